@@ -254,8 +254,10 @@ Power grid
 Standard-cell rails are on Metal1. Over the SRAMs the grid uses horizontal
 Metal5 and vertical TopMetal1 straps, and elsewhere horizontal TopMetal2 straps
 over vertical TopMetal1. A TopMetal1/TopMetal2 core ring (8 um wide, 5 um
-apart) is joined to the six VDD and six VSS core pads. The TopMetal1 and
-TopMetal2 straps are 4 um wide at a 75.6 um pitch, with TopMetal2 kept 10 um
+apart) is joined to the six VDD and six VSS core pads. The TopMetal1 straps
+are 4 um wide at a 50.4 um pitch, so that no Metal1 rail carries more than
+25.2 um of a row's current to its stack, and the TopMetal2 straps are 4 um wide
+at a 75.6 um pitch, with TopMetal2 kept 10 um
 clear of every SRAM, and the Metal5 straps over the SRAMs are 2 um wide at a 25
 um pitch. TopMetal2 stays off the SRAMs, so the channel gets its
 own TopMetal2 pair fed from the west and east ring sides. TopMetal2 lines wider

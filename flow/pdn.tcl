@@ -27,12 +27,14 @@ foreach inst [$block getInsts] {
 }
 
 # Core grid and ring. TopMetal2 lines wider than 5 um need 5 um to a parallel neighbour,
-# so the ring keeps that spacing and the straps stay at 4 um.
+# so the ring keeps that spacing and the straps stay at 4 um. The Metal1 rails reach
+# TopMetal1 every 50.4 um: at 75.6 um one VDD rail of run5 carried 84.7% of the Metal1
+# current limit at 1.25 times the workload's power, against the 70% allowed.
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {8.0} -spacings {5.0} \
     -core_offsets {2.0} -connect_to_pads
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins -extend_to_core_ring
-add_pdn_stripe -grid {core} -layer {TopMetal1} -width {4.0} -pitch {75.6} -offset {13.6} \
+add_pdn_stripe -grid {core} -layer {TopMetal1} -width {4.0} -pitch {50.4} -offset {13.6} \
     -extend_to_core_ring
 add_pdn_stripe -grid {core} -layer {TopMetal2} -width {4.0} -pitch {75.6} -offset {13.6} \
     -extend_to_core_ring
