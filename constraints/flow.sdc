@@ -13,6 +13,10 @@ set_false_path -from [get_ports test_mode]
 
 # scan_en changes only between shift and capture; a whole core period covers its tree.
 set_input_delay 0.0 -clock core_clk [get_ports scan_en]
+# Every core flop also takes if_clk through the root mux here, so the one-period crossing
+# bound would hold scan_en to 11.4 ns and leave no room for the delay cells that its hold
+# needs in shift. The tester's shift period is 40 ns, so scan_en gets 20 ns to every flop.
+set_max_delay 20.0 -from [get_ports scan_en]
 
 # Scan-in and scan-out use the frame data pins only in shift, where sign-off times them
 # against the tester at 25 MHz. Held to the board's setup budgets here, they would pull the

@@ -41,7 +41,27 @@ $(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 	tail -3 $@
 
-finish: route
+# Timing repair on the routed chip with extracted parasitics (flow/route_eco.tcl). It
+# rewrites 5_route.odb, so its log is touched last to mark the database as repaired.
+.PHONY: eco
+eco: route
+	$(MAKE) --no-print-directory $(FLOW_WORK)/route_eco.log
+
+$(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
+	mkdir -p $(FLOW_WORK)/eco
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base \
+	ECO_DIR=$(FLOW_WORK)/eco PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_TIMING_LIBS)" \
+	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
+	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.05 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+	touch $@
+	grep -A8 "^ECO after repair" $@
+
+finish: eco
 	$(ORFS) finish
 
 # Seal ring and fill go into the top cell of the streamed GDS only, never into the database.
@@ -68,6 +88,8 @@ KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 TIMING_LIBS := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_LIB)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach macro,1P_2048x64 2P_1024x32 1P_512x64 1P_1024x16 1P_256x32,$(SRAM_LIB)/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+FAST_TIMING_LIBS := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_LIB)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach macro,1P_2048x64 2P_1024x32 1P_512x64 1P_1024x16 1P_256x32,$(SRAM_LIB)/RM_IHPSG13_$(macro)_c2_bm_bist_fast_1p32V_m55C.lib)
 
 .PHONY: place-timing
 place-timing:

@@ -1,0 +1,47 @@
+# Delay cells for the hold misses that repair_timing leaves (RSZ-0064)
+
+# repair_timing -hold gives up on a few endpoints, chiefly the board inputs, which need about
+# the whole interface tree's insertion (over 2 ns at the fast corner) on their data paths.
+# Each round walks the shortest path to every endpoint still short of the margin, back from
+# the endpoint, and puts one delay cell in front of the first input pin whose setup slack can
+# pay for it. Output ports get theirs in front of the pad input.
+proc add_hold_delays {margin rounds estimate} {
+    set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+    set setup_reserve 1.0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # Pins first: a slack query starts a new search, which frees the path ends.
+        set short_paths {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+            lappend short_paths [[$path_end path] pins]
+        }
+
+        set pins {}
+        foreach path_pins $short_paths {
+            if {[get_property [lindex $path_pins 0] is_port]} {
+                set path_pins [lrange $path_pins 1 end]
+            }
+            foreach pin $path_pins {
+                if {[get_property $pin is_port] || [get_property $pin is_register_clock]} {
+                    break
+                }
+                if {[get_property $pin direction] ne "input"} {
+                    continue
+                }
+                if {[get_property $pin slack_max] >= $setup_reserve} {
+                    dict set pins [get_full_name $pin] $pin
+                    break
+                }
+            }
+        }
+
+        foreach {name pin} $pins {
+            set buffer eco_hold_[regsub -all {[^A-Za-z0-9]+} $name _]_$round
+            insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
+        }
+        utl::info FLW 985 "Hold round $round: [llength $short_paths] endpoints short of $margin ns, [dict size $pins] delay cells."
+        if {![dict size $pins]} {
+            break
+        }
+        eval $estimate
+    }
+}

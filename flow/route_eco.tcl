@@ -1,0 +1,124 @@
+# Timing repair on the routed chip, with extracted parasitics at the slow and fast corners
+
+# Libraries by corner
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+read_db $::env(RESULTS_DIR)/5_route.odb
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] global_route_setup.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# Extraction of the routed wires
+define_process_corner -ext_model_index 0 X
+proc extract_routed {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+extract_routed $::env(ECO_DIR)/before.spef
+
+puts "ECO before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
+
+# Cells as routed
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair: slew and capacitance first, then setup, then hold with margin
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+
+# Hold misses left by repair. New nets carry no parasitics until the next extraction, and a
+# delay cell sits beside its load, so the rounds run on the extracted wires as they are.
+source [file join [file dirname [info script]] hold_delays.tcl]
+add_hold_delays $::env(HOLD_SLACK_MARGIN) 10 {}
+
+# Legalize only new and resized cells. Every other cell is locked where it was routed.
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+}
+detailed_placement -max_displacement {1000 150}
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins moved or changed lose their wires and are routed again
+set touched {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name]} {
+        lassign [dict get $routed $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 981 "ECO: $changed_cells new, resized or moved cells, [dict size $touched] nets to route again."
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# Antennas, as in the routing stage
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 5} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+    incr antenna_round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_routed $::env(ECO_DIR)/after.spef
+puts "ECO after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
