@@ -28,12 +28,16 @@ check:
 	BUILD=$(BUILD) bash scripts/check.sh
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, then
-# the project's own layout checks. Each part runs even if an earlier one fails.
+# the project's own layout and netlist checks. Each part runs even if an earlier one fails.
 SIGNOFF_OUT ?= $(BUILD)/signoff/southerly_iwf
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-clocks check-current-density BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan BUILD=$(BUILD) CHECK_ODB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	BUILD=$(BUILD) bash scripts/scan_shift_sim.sh $(FINAL_NETLIST) || status=1; \
+	BUILD=$(BUILD) bash scripts/bist_netlist_sim.sh $(FINAL_NETLIST) || status=1; \
+	BUILD=$(BUILD) bash scripts/xcheck_sim.sh --netlist $(FINAL_NETLIST) || status=1; \
 	exit $$status
