@@ -26,8 +26,22 @@ set mux_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
 set mux_y [expr {[$core yMax] - 2 * [$row_height dy]}]
 $root_mux setLocation $mux_x $mux_y
 $root_mux setPlacementStatus PLACED
+source [file join [file dirname [info script]] cts_trunk.tcl]
 detailed_placement
 utl::info FLW 953 "Root mux at ([ord::dbu_to_microns [[$root_mux getBBox] xMin]], [ord::dbu_to_microns [[$root_mux getBBox] yMin]]) beside u_pad_core_clk."
+
+# The tree builder moves every clock gate and mux to the middle of its fanout, which put
+# the root mux 1.3 mm from its pad and the BIST gate on an SRAM, from where legalization
+# took it 826 um away. Hold them, and the trunk, where they stand until the tree is built.
+set ::clock_held_cells [concat [list $root_mux] $::clock_trunk_cells]
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend ::clock_held_cells $inst
+    }
+}
+foreach inst $::clock_held_cells {
+    $inst setPlacementStatus FIRM
+}
 
 # Legalization after the tree build uses the default reach of 240 um, and a clock gate or
 # buffer that the builder drops between stacked SRAMs then has no legal site (DPL-0036).

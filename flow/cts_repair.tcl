@@ -4,8 +4,17 @@
 $::test_clock_pin connect $::test_clock_net
 utl::info FLW 952 "Root mux A1 back on [$::test_clock_net getName]."
 
+# Trunk, root mux and clock gates free again
+foreach inst $::clock_held_cells {
+    $inst setPlacementStatus PLACED
+}
+foreach net $::clock_slot_nets {
+    $net setDoNotTouch 0
+}
+
 source [file join [file dirname [info script]] cts_sram_leaves.tcl]
 source [file join [file dirname [info script]] cts_fanout.tcl]
+source [file join [file dirname [info script]] cts_balance.tcl]
 
 # Port budgets count from the mean clock arrival, which the SDC can only find once the
 # tree exists, so read it again before repair.

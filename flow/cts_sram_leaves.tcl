@@ -74,24 +74,28 @@ foreach macro [$block getInsts] {
         continue
     }
 
-    # The capture leaf with the fewest sinks
-    set best ""
-    foreach flop [lsort -unique $flops] {
-        set leaf [[$flop findITerm CLK] getNet]
-        if {$best eq "" || [sram_sink_count $leaf] < [sram_sink_count $best]} {
-            set best $leaf
+    # The capture leaf with the fewest sinks that has room, else a new leaf on the parent
+    # of the first capture leaf whose parent has room
+    set leaves [lsort -unique [lmap flop $flops {[$flop findITerm CLK] getNet}]]
+    set leaves [lsort -command {apply {{a b} {expr {[sram_sink_count $a] - [sram_sink_count $b]}}}} $leaves]
+    set target ""
+    foreach leaf $leaves {
+        if {[sram_sink_count $leaf] + [llength $clock_pins] <= $max_fanout} {
+            set target $leaf
+            set how "on leaf [$leaf getName]"
+            break
         }
     }
-    set old_net [[lindex $clock_pins 0] getNet]
-
-    if {[sram_sink_count $best] + [llength $clock_pins] <= $max_fanout} {
-        set target $best
-        set how "on leaf [$best getName]"
-    } else {
-        set leaf_buffer [sram_driver $best]
-        set parent [[$leaf_buffer findITerm A] getNet]
-        if {[sram_sink_count $parent] + 1 > $max_fanout} {
-            utl::warn FLW 961 "[$macro getName]: capture leaf and its parent are full, left on the macro tree."
+    if {$target eq ""} {
+        foreach leaf $leaves {
+            set parent [[[sram_driver $leaf] findITerm A] getNet]
+            if {[sram_sink_count $parent] + 1 <= $max_fanout} {
+                break
+            }
+            set parent ""
+        }
+        if {$parent eq ""} {
+            utl::warn FLW 961 "[$macro getName]: every capture leaf and its parent are full, left on the macro tree."
             continue
         }
         set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
@@ -105,7 +109,7 @@ foreach macro [$block getInsts] {
         set pin_box [[lindex $clock_pins 0] getBBox]
         $buffer setLocation [$pin_box xMin] [$pin_box yMin]
         $buffer setPlacementStatus PLACED
-        set how "on new leaf $name beside leaf [$best getName]"
+        set how "on new leaf $name beside leaf [$leaf getName]"
     }
     foreach iterm $clock_pins {
         $iterm disconnect
