@@ -73,7 +73,8 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree. The kit's fanout limit of 8 binds clock nets too, so leaves take 8 sinks, and
 # the trunk is buffered every 300 um. The tree builder sizes the leaf clusters itself, which
 # gave 0.5 ns less insertion than a fixed 60 um diameter. CTS_ARGS replaces the separate
-# variables, so they are repeated there.
+# variables, so they are repeated there. cts_trunk.tcl appends -clk_nets with the net of
+# each region's tap and each gated net.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \

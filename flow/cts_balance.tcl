@@ -2,7 +2,7 @@
 
 # The north strip's tree starts at the top of the trunk and reaches its registers well
 # before the trees below the slot. Buffers of about 0.13 ns go in front of each early tap
-# until its mean arrival is within 80 ps of the latest region's.
+# until the middle of its arrival range is within 80 ps of the latest region's.
 set block [ord::get_db_block]
 set step_cell [lindex [get_lib_cells */sg13g2_buf_4] 0]
 set step_delay 0.13
@@ -76,9 +76,24 @@ proc mean_arrival {pins} {
     return [expr {$count ? $sum / $count : 0.0}]
 }
 
+# Middle of the arrival range, so that aligned regions spread no wider than the widest
+proc middle_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        return 0.0
+    }
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+}
+
 # Clock gates up their region's tree
 # A gated branch adds the gate and a tree of its own below a leaf, so its registers come
-# 0.4 to 0.5 ns after the rest of the region. Each gate's clock input moves to the
+# up to 0.6 ns after the rest of the region. Each gate's clock input moves to the
 # ancestor net of its leaf whose arrival takes that lateness off, as far up as the tap.
 set direct_means {}
 foreach gate [$block getInsts] {
@@ -108,7 +123,6 @@ foreach gate [$block getInsts] {
         dict set direct_means $tap [mean_arrival [tree_sinks [[$driver findITerm X] getNet] 0]]
     }
     set lateness [expr {[mean_arrival [tree_sinks [[$gate findITerm GCLK] getNet]]] - [dict get $direct_means $tap]}]
-    set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
     set leaf_arrival [get_property [get_pins [[net_driver $leaf] getName]/X] arrival_max_rise]
     set best $leaf
     set best_error [expr {abs($lateness)}]
@@ -128,6 +142,9 @@ foreach gate [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# The interface tree is aligned to the core tree too, because in shift scan_clk drives
+# both and their spread is one skew.
+set core_latest 0.0
 foreach label {core if} {
     # Each region's tree hangs from its tap, and the delay goes in front of the tap
     set taps {}
@@ -144,16 +161,20 @@ foreach label {core if} {
     for {set round 1} {$round <= 8} {incr round} {
         set means {}
         dict for {region pins} $sinks {
-            dict set means $region [mean_arrival $pins]
+            dict set means $region [middle_arrival $pins]
         }
-        set latest [tcl::mathfunc::max {*}[dict values $means]]
+        # The target is fixed in the first round, or buffers that overshoot it by less
+        # than a step would make every region chase them.
+        if {$round == 1} {
+            set latest [tcl::mathfunc::max $core_latest {*}[dict values $means]]
+        }
         set early {}
         dict for {region mean} $means {
             if {$mean < $latest - $tolerance} {
                 lappend early $region
             }
         }
-        utl::info FLW 985 "$label clock round $round, mean arrival [join [lmap {region mean} $means {format "%s %.3f" $region $mean}] {, }] ns."
+        utl::info FLW 985 "$label clock round $round, middle of arrival range [join [lmap {region mean} $means {format "%s %.3f" $region $mean}] {, }] ns."
         if {![llength $early]} {
             break
         }
@@ -169,5 +190,8 @@ foreach label {core if} {
             }
         }
         estimate_parasitics -placement
+    }
+    if {$label eq "core"} {
+        set core_latest $latest
     }
 }

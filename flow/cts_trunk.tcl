@@ -136,6 +136,41 @@ foreach gate [$block getInsts] {
     }
 }
 
+# Every gate beside its registers, unless that spot is on a macro. A gate left where
+# placement put it drives up to 500 um of wire to its tree at single strength, which
+# made its registers 0.4 to 0.6 ns later than the rest of the region.
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+            incr count
+        }
+    }
+    if {!$count} {
+        continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            set blocked 1
+        }
+    }
+    if {!$blocked} {
+        $gate setLocation $x $y
+    }
+}
+
 # Core trunk starts at the root mux output, the interface trunk at its pad
 set core_root [[[$block findInst u_core.u_core_clk_mux.u_mux] findITerm X] getNet]
 set if_pad [$block findInst u_pad_if_clk]
