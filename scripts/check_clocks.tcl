@@ -55,14 +55,16 @@ foreach pin [get_pins -hierarchical */*_CLK] {
     }
 }
 
-# Late arrival of the rising edge at each sink, per clock, in ns
-sta::worst_slack_cmd max
+# Late arrival of the rising edge at each sink, per clock, in ns. A sink that two clocks
+# reach counts under each of them with the later arrival.
 set arrivals {}
 dict for {name pin} $sinks {
-    set vertex [lindex [$pin vertices] 0]
-    dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
-        lassign $key clock
-        dict lappend arrivals $clock [list [expr {$seconds * 1e9}] $name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "INF" || $arrival eq "-INF"} {
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        dict lappend arrivals [get_name $clock] [list $arrival $name]
     }
 }
 
