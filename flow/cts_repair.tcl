@@ -24,29 +24,9 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# Output hold at the pads. The board's 2 ns hold needs about 1 ns more than the fast
-# corner gives, and repair leaves these pad nets short (RSZ-0064), so delay cells go in
-# front of each pad input, one a round, until every output meets hold with margin.
-set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
-set pad_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_IOPad*Out*"] -filter "direction == input"]
-for {set round 1} {$round <= 6} {incr round} {
-    set short {}
-    foreach pin $pad_inputs {
-        if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
-            lappend short $pin
-        }
-    }
-    if {![llength $short]} {
-        break
-    }
-    foreach pin $short {
-        # Without explicit names insert_buffer crashes while it makes up its own.
-        set name hold_pad_[regsub -all {[^A-Za-z0-9]+} [get_full_name $pin] _]_$round
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-    }
-    estimate_parasitics -placement
-    utl::info FLW 955 "Output hold round $round: delay cells before [llength $short] pad pins."
-}
+# Hold misses that repair leaves, the board inputs and outputs among them
+source [file join [file dirname [info script]] hold_delays.tcl]
+add_hold_delays hold_delay $::env(HOLD_SLACK_MARGIN) 10 {estimate_parasitics -placement}
 
 detailed_placement
 check_placement -verbose

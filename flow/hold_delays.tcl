@@ -5,7 +5,7 @@
 # Each round walks the shortest path to every endpoint still short of the margin, back from
 # the endpoint, and puts one delay cell in front of the first input pin whose setup slack can
 # pay for it. Output ports get theirs in front of the pad input.
-proc add_hold_delays {margin rounds estimate} {
+proc add_hold_delays {prefix margin rounds estimate} {
     set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
     set setup_reserve 1.0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -35,7 +35,7 @@ proc add_hold_delays {margin rounds estimate} {
         }
 
         foreach {name pin} $pins {
-            set buffer eco_hold_[regsub -all {[^A-Za-z0-9]+} $name _]_$round
+            set buffer ${prefix}_[regsub -all {[^A-Za-z0-9]+} $name _]_$round
             insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
         }
         utl::info FLW 985 "Hold round $round: [llength $short_paths] endpoints short of $margin ns, [dict size $pins] delay cells."

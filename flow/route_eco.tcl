@@ -31,13 +31,26 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
-puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
+puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 
-# Cells as routed
+# Cells and net connections as routed
 set block [ord::get_db_block]
 set routed {}
 foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set routed_nets [$net getName] [net_pins $net]
+    }
 }
 
 remove_fillers
@@ -51,7 +64,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1
 # Hold misses left by repair. New nets carry no parasitics until the next extraction, and a
 # delay cell sits beside its load, so the rounds run on the extracted wires as they are.
 source [file join [file dirname [info script]] hold_delays.tcl]
-add_hold_delays $::env(HOLD_SLACK_MARGIN) 10 {}
+add_hold_delays eco_hold $::env(HOLD_SLACK_MARGIN) 10 {}
 
 # Legalize only new and resized cells. Every other cell is locked where it was routed.
 set unchanged {}
@@ -89,6 +102,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Repair also moves loads between nets, and a wire left on such a net no longer matches its
+# pins (DRT-1010, non-orthogonal wire), so every net whose pins changed is routed again too.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -119,6 +143,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
-puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]"
+puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
