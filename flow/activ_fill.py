@@ -1,42 +1,128 @@
-# Activ fill in tiles, outside every cell outline and inside the seal ring
+# Activ, GatPoly and Metal1 fill in tiles, outside every cell outline and inside the seal ring
 import pya
 
 ACTIV_FILLER = (1, 22)
+GATPOLY_FILLER = (5, 22)
+METAL1 = (8, 0)
+METAL1_FILLER = (8, 22)
 EDGE_SEAL = (39, 0)
-TILE = 3.4
-PITCH = 5.0
-# AFil.c and AFil.d ask for 1.1 um to Cont, GatPoly and NWell. Every device shape lies
-# inside some cell, so growing the outlines by that much covers them all.
+SEAL_MARGIN = 5.0
+
+# Device layers that the kit's fill rules keep away from, and the no-fill layers
+KEEP_OUT_LAYERS = [(1, 0), (1, 23), (5, 0), (5, 23), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0),
+                   (31, 0), (32, 0), (46, 21)]
+
+# AFil.c, GFil.d and GFil.e ask for 1.1 um from the device layers and NWell. Every device
+# shape lies inside some cell, so growing the outlines by that much covers them all.
 CLEARANCE = 1.1
+METAL1_SPACE = 0.42
 
 layout = pya.Layout()
 layout.read(input)
 top = layout.top_cell()
 dbu = layout.dbu
 
-# Cell outlines, filler cells included, without the seal ring and the metal fill
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def box(width, height):
+    return pya.Box(-um(width / 2), -um(height / 2), um(width / 2), um(height / 2))
+
+
+def fill_cell(name, shapes):
+    cell = layout.create_cell(name)
+    for layer, width, height in shapes:
+        cell.shapes(layout.layer(*layer)).insert(box(width, height))
+    return cell
+
+
+def fill(region, cell, pitch, margin):
+    # Place a tile on every grid point whose footprint fits the region, and return the
+    # region that is left at the given margin from the tiles. Cell.fill_region left most
+    # of a region with many holes empty here.
+    footprint = cell.bbox()
+    fits = region.sized(-footprint.width() // 2, -footprint.height() // 2, 2)
+    step = um(pitch)
+    area = fits.bbox()
+    points = pya.Region()
+    for x in range(area.left // step * step, area.right + 1, step):
+        for y in range(area.bottom // step * step, area.top + 1, step):
+            points.insert(pya.Box(x - 1, y - 1, x + 1, y + 1))
+    placed = pya.Region()
+    for point in points.inside(fits).each():
+        center = point.bbox().center()
+        top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans(center.x, center.y)))
+        placed.insert(footprint.moved(center.x, center.y))
+    return region - placed.sized(um(margin))
+
+
+# Cell outlines, without vias, the seal ring and the metal fill
 outlines = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("sealring") or name.endswith("_FILL_CELL"):
+    if name.startswith("VIA") or name.startswith("sealring") or name.endswith("_FILL_CELL"):
         continue
     outlines.insert(instance.bbox())
 outlines.merge()
 
 seal = pya.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
 holes = sorted(seal.merged().holes().each(), key=lambda polygon: polygon.area())
-inside = pya.Region(holes[-1]).sized(int(-5.0 / dbu))
+inside = pya.Region(holes[-1]).sized(-um(SEAL_MARGIN))
 
-free = inside - outlines.sized(int(CLEARANCE / dbu))
+# Device shapes drawn in the top cell itself
+top_devices = pya.Region()
+for layer in KEEP_OUT_LAYERS:
+    index = layout.find_layer(*layer)
+    if index is not None:
+        top_devices.insert(top.shapes(index))
 
-cell = layout.create_cell("activ_fill_tile")
-cell.shapes(layout.layer(*ACTIV_FILLER)).insert(pya.Box(0, 0, int(TILE / dbu), int(TILE / dbu)))
+free = inside - outlines.sized(um(CLEARANCE)) - top_devices.sized(um(CLEARANCE))
+free.merge()
 
-pitch = pya.Vector(int(PITCH / dbu), 0), pya.Vector(0, int(PITCH / dbu))
-top.fill_region(free, cell.cell_index(), cell.bbox(), pitch[0], pitch[1], pya.Point(0, 0))
+# Activ and GatPoly together
+# The GatPoly square encloses its Activ square by 0.2 um, so no poly edge crosses the
+# Activ filler (GFil.j asks 0.18 um of end cap where one does). Poly squares stand 0.8 um
+# apart (GFil.c) and stay under the 5 um maximum width (GFil.a and AFil.a).
+large = fill_cell("activ_poly_fill_large", [(ACTIV_FILLER, 4.4, 4.4), (GATPOLY_FILLER, 4.8, 4.8)])
+small = fill_cell("activ_poly_fill_small", [(ACTIV_FILLER, 1.2, 1.2), (GATPOLY_FILLER, 1.6, 1.6)])
+left = fill(free, large, 5.6, 0.8)
+fill(left, small, 2.4, 0.8)
 
-print(f"activ fill: {free.area() * dbu * dbu / 1e6:.3f} mm2 free, "
-      f"{len(list(top.each_inst()))} instances in the top cell")
+# Metal1 in the free area
+# Cells keep their own Metal1 inside their outlines. Outside them there are only the top
+# cell's wires, the via cells and the kit's fill.
+wires = pya.Region()
+for layer in (METAL1, METAL1_FILLER):
+    index = layout.find_layer(*layer)
+    if index is None:
+        continue
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_cells("*")
+    shapes.select_cells("VIA*")
+    shapes.select_cells("*_FILL_CELL")
+    wires.insert(shapes)
+    wires.insert(top.shapes(index))
+metal_free = inside - outlines.sized(um(METAL1_SPACE)) - wires.sized(um(METAL1_SPACE))
+metal_free.merge()
+
+metal_large = fill_cell("metal1_fill_large", [(METAL1_FILLER, 4.0, 4.0)])
+metal_small = fill_cell("metal1_fill_small", [(METAL1_FILLER, 1.2, 1.2)])
+left = fill(metal_free, metal_large, 4.6, 0.6)
+fill(left, metal_small, 1.8, 0.6)
+
+counts = {}
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("activ_poly_fill") or name.startswith("metal1_fill"):
+        counts[name] = counts.get(name, 0) + 1
+print(f"fill: {free.area() * dbu * dbu / 1e6:.3f} mm2 free of devices, "
+      f"{metal_free.area() * dbu * dbu / 1e6:.3f} mm2 free of Metal1, {counts}")
+
+for cell in (large, small, metal_large, metal_small):
+    if cell.parent_cells() == 0:
+        layout.delete_cell(cell.cell_index())
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
