@@ -38,7 +38,7 @@ proc add_hold_delays {prefix margin rounds estimate} {
             set buffer ${prefix}_[regsub -all {[^A-Za-z0-9]+} $name _]_$round
             insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $buffer -net_name ${buffer}_net
         }
-        utl::info FLW 985 "Hold round $round: [llength $short_paths] endpoints short of $margin ns, [dict size $pins] delay cells."
+        utl::info FLW 987 "Hold round $round: [llength $short_paths] endpoints short of $margin ns, [dict size $pins] delay cells."
         if {![dict size $pins]} {
             break
         }

@@ -113,6 +113,21 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# The router cannot read back its own wires that end on off-track pins of the SRAMs and
+# pads (DRT-1010 on run7, the tie-high nets of the BIST pins among them), so every net of
+# a macro or pad pin is routed again as well.
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isPad]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
