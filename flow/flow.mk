@@ -65,8 +65,8 @@ finish: eco
 	$(ORFS) finish
 
 # Seal ring and fill go into the top cell of the streamed GDS only, never into the database.
-# Activ fill comes from our own tile script, because the kit's filler runs for hours on a
-# die of this size with it.
+# The kit's filler draws the metal fill. Activ, GatPoly and the rest of Metal1 come from our
+# own tile script, because the kit's front-end fill runs for hours on a die of this size.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 FINAL_GDS := $(FLOW_RESULTS)/southerly_iwf.gds
