@@ -33,24 +33,11 @@ report_tns -max -digits 3
 report_tns -min -digits 3
 puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 
-# Cells and net connections as routed
+# Cells as routed
 set block [ord::get_db_block]
 set routed {}
 foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $pins]
-}
-set routed_nets {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set routed_nets [$net getName] [net_pins $net]
-    }
 }
 
 remove_fillers
@@ -83,8 +70,7 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Nets whose pins moved or changed lose their wires and are routed again
-set touched {}
+# Cells the ECO added, resized or moved
 set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -95,48 +81,21 @@ foreach inst [$block getInsts] {
         }
     }
     incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
 }
-# Repair also moves loads between nets, and a wire left on such a net no longer matches its
-# pins (DRT-1010, non-orthogonal wire), so every net whose pins changed is routed again too.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-        dict set touched $name $net
-    }
-}
-# The router cannot read back its own wires that end on off-track pins of the SRAMs and
-# pads (DRT-1010 on run7, the tie-high nets of the BIST pins among them), so every net of
-# a macro or pad pin is routed again as well.
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isPad]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-utl::info FLW 981 "ECO: $changed_cells new, resized or moved cells, [dict size $touched] nets to route again."
+utl::info FLW 981 "ECO: $changed_cells new, resized or moved cells."
 
 global_route -end_incremental
+
+# Every signal wire goes, and detailed routing starts again from the updated guides. Kept
+# wires broke the incremental route on run7: the router cannot read back its wires on the
+# SRAMs' and pads' off-track pins (DRT-1010), and with those rerouted it reported over
+# 150,000 violations in its first pass.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
 # Antennas, as in the routing stage
