@@ -272,28 +272,71 @@ workload's power.
 Clock trees
 -----------
 
-Both trees start at their pads in the middle of the north edge. ``core_clk``
-passes the test root mux, runs down the slot to the channel centre, and fans out
-along the channel and up and down the bands (about 4,500 flops, 11 SRAMs and
-the clock gates). ``if_clk`` runs along the north strip to the west and east
-bands (about 1,500 flops). Insertion delay from the pad to any flop or SRAM is
-3.5 ns at most with skew within 0.6 ns, on both trees at the slow corner. Clock
-gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with the test
-enable on ``scan_en``: one per staging FIFO storage row and one for the BIST
-controller.
+Both trees start at their pads in the middle of the north edge. Each pad
+drives a fixed trunk of ``sg13g2_buf_16`` cells: one beside the pad, one at the
+north end of the slot and one in the channel. From the trunk, five regions get
+a tap buffer and a tree of their own: the north strip, the channel, the rows
+south of the banks, and the west and east bands. ``core_clk`` passes the test
+root mux first and reaches about 4,500 flops, the 11 SRAMs and the clock gates.
+``if_clk`` reaches about 1,500 flops in the north strip and the two bands.
+Insertion delay from the pad to any flop or SRAM is 3.5 ns at most with skew
+within 0.6 ns, on both trees at the slow corner, and ``scan_clk`` in shift must
+meet the same skew over both trees together.
 
-The core root mux is placed beside the ``core_clk`` pad at double drive, and its
-``if_clk`` input is kept off the interface tree while the trees are built, so
-the test path does not become a leaf of the other tree. Each SRAM's clock pin
-hangs on the leaf that clocks its read capture registers, which gives the bank
-read path its launch and capture clocks from one buffer. Delay cells in front
-of the output pads give the board's 2 ns output hold at the fast corner, and the
-board and tester ports are timed from the clock pads, as the specification
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with the
+test enable on ``scan_en``: one per staging FIFO storage row and two for the
+BIST controller. The BIST gate is copied during the tree build because its
+registers lie in the channel and in the north strip, and one gate there would
+send its tree across the SRAM field twice. Each gate is placed at the middle of
+its registers, and after the build its clock input moves up its region's tree
+by the lateness of its registers.
+
+The regions are then balanced on the middle of their arrival ranges. Delay
+buffers go in front of each early tap until every region is within 80 ps of the
+latest one, and the interface tree is aligned to the core tree, because
+``scan_clk`` drives both in shift. The tree builder would move the root mux to
+the middle of its fanout, so the mux, the trunk and the gates are held in place
+during the build. The root mux sits beside the ``core_clk`` pad at double drive,
+and its ``if_clk`` input is kept off the interface tree during the build, so the
+test path does not become a leaf of the other tree.
+
+Each SRAM's clock pin hangs on the leaf that clocks its read capture registers,
+which gives the bank read path its launch and capture clocks from one buffer.
+The board and tester ports are timed from the clock pads, as the specification
 times them at the pins.
 
-Seal ring and fill exist in the GDS only: the kit's seal ring and metal fill,
-and Activ tiles of 3.4 um on a 5 um pitch kept 1.1 um off every cell
-outline, because the kit's Activ fill does not finish on a die of this size.
+Hold
+----
+
+The board's input hold of 0 ns at the pins needs about the whole interface
+tree's insertion on every input path at the fast corner, over 2 ns, and the
+board's 2 ns output hold needs about 1 ns more than the fast corner gives. The
+resizer's hold repair gives up on some of these paths, so after each repair the
+flow walks the shortest path of every endpoint still short of the hold margin
+(0.1 ns after the tree, 0.05 ns on the routed chip), back from the endpoint, and puts an ``sg13g2_dlygate4sd3_1`` in front of the
+first input pin whose setup slack is at least 1 ns. It repeats this until no
+endpoint is short. The same rounds run after the tree and on the routed chip.
+
+Routed ECO
+----------
+
+The routed chip is repaired once more before the finishing steps. Parasitics
+are extracted from the routed wires, slew, capacitance, setup and hold are
+repaired at the slow and fast corners, and only new and resized cells are
+legalized. The guides are then updated and the chip is routed again in full
+from them, because the router cannot read back its own wires on the off-track
+pins of the SRAMs and pads.
+
+Seal ring and fill
+------------------
+
+Seal ring and fill exist in the GDS only. The kit's scripts draw the seal ring
+and the metal fill. Our own script draws the front-end fill, because the kit's
+Activ and GatPoly fill does not finish on a die of this size. Its tiles are a
+4.4 um Activ square inside a 4.8 um GatPoly square on a 5.6 um pitch, then
+1.2 um Activ in 1.6 um GatPoly on a 2.4 um pitch in what is left, kept 1.1 um
+off every cell outline and 5 um inside the seal ring. It also adds Metal1 fill
+of 1.2 um squares on a 1.8 um pitch, 0.42 um from any Metal1.
 
 Timing budgets
 --------------
