@@ -48,6 +48,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_halos.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_cleanup.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

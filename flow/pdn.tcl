@@ -42,7 +42,22 @@ add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 add_pdn_connect -grid {core} -layers {TopMetal1 TopMetal2}
 
 # SRAM grids: Metal5 straps across the upright Metal4 supply pins, joined to the core
-# grid's TopMetal1 straps that pass over the macro
+# grid's TopMetal1 straps that pass over the macro. pdngen runs a strap on past the
+# macro's side to a TopMetal1 strap just outside it, and on run7 those vias overlapped the
+# rail stacks of the standard cells beside the macro (TV1.a, TV1.b and M5.b). Metal5
+# blockages along both sides of each macro stop that, and flow/pdn_cleanup.tcl removes
+# them before placement.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set side [ord::microns_to_dbu 8.0]
+set ::pdn_side_blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        foreach {x0 x1} [list [expr {[$box xMin] - $side}] [$box xMin] [$box xMax] [expr {[$box xMax] + $side}]] {
+            lappend ::pdn_side_blockages [odb::dbObstruction_create $block $metal5 $x0 [$box yMin] $x1 [$box yMax]]
+        }
+    }
+}
 define_pdn_grid -macro -name {sram} -voltage_domains {CORE} -cells [lsort -unique $sram_masters] \
     -grid_over_boundary -halo {0.0}
 add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.0} -pitch {25.0} -offset {10.0}
