@@ -55,7 +55,7 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
 	ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_TIMING_LIBS)" \
 	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
 	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-	SETUP_SLACK_MARGIN=0.05 HOLD_SLACK_MARGIN=0.05 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
 	touch $@

@@ -43,15 +43,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repair: slew and capacitance first, then setup, then hold with margin
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+# Repair: slew and capacitance first, then setup, then hold. The chip is routed again in
+# full afterwards, and on run8 that moved setup by up to 1 ns on weakly driven nets, so the
+# margins here are wider than the flow's.
+set setup_margin 0.3
+set hold_margin 0.1
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # Hold misses left by repair. New nets carry no parasitics until the next extraction, and a
 # delay cell sits beside its load, so the rounds run on the extracted wires as they are.
 source [file join [file dirname [info script]] hold_delays.tcl]
-add_hold_delays eco_hold $::env(HOLD_SLACK_MARGIN) 10 {}
+add_hold_delays eco_hold $hold_margin 10 {}
 
 # Legalize only new and resized cells. Every other cell is locked where it was routed.
 set unchanged {}
