@@ -135,6 +135,11 @@ ports = ["frame_in_data", "frame_out_data"]
 stage = "layout"
 reason = "Scan chains are stitched after global placement: scan-in on frame_in_data, scan-out through the test_mode muxes on frame_out_data."
 
+# The kit's extra DRC rules take over an hour on this die and are left out, as a release
+# run leaves them out for a design of over 10,000 cells
+[decks]
+extra_rules = false
+
 # Power and drop at the testbench's sustained full-duplex run
 [power]
 workload = "test=workload"
