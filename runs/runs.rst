@@ -15,18 +15,27 @@ run3     2026-12-25  detailed place     +0.394 (ideal)   0           .         0
 run4     2026-12-25  clock tree         +0.225           0           +0.096    .         .      .            56,863
 run5     2026-12-25  GDS, sign-off      -4.531           -585.2      -0.353    0         0      54.3%        .
 run6     2026-12-25  detailed route     +0.055 (grt)     0           .         0         .      .            .
+run7     2026-12-25  GDS, sign-off      -2.841           -158.1      -1.399    0         0      54.5%        .
+run8     2026-12-25  routed ECO         -1.051 (ECO)     -4.3        -0.019    0         0      .            .
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
 parasitics, and run5 is extracted (the flow's nominal SPEF, functional SDC, slow corner
-for setup and fast for hold). The DRC column of run5 counts the router's markers.
+for setup and fast for hold). The DRC column of run5 and later counts the router's
+markers. run7's slack is sign-off's (func, slow corner, hold at the slow corner, the
+worst of the three). run8's is the ECO's own extraction with the flow SDC, after
+the ECO; it was stopped in the GDS step.
 
 RTL of each run, by the last RTL commit before its synthesis: run1 and run2
 before 50a438f (pre-freeze integration), run3 and run4 at 50a438f, run5 at
-1577e68, run6 at cb6a647 (the RTL freeze). The bench, coverage and mutation
+1577e68, run6 to run9 at cb6a647 (the RTL freeze). run7 to run9 are ``make
+signoff`` in fresh clones: run7 at 70e8a3a, run8 at 24fcd50 with 52574fb pulled
+before its ECO, run9 at ab81aeb with the ECO margins (db86d06) and the sign-off
+settings (476eb71) pulled before the steps that read them. The bench, coverage and mutation
 figures in the README come from the frozen RTL at cb6a647, through CI's
 ``make check``.
 
 Records: ``place_die_size.rst`` (run1 to run3), ``cts_tree.rst`` (run4),
 ``route_run5.rst`` and ``signoff_run5.rst`` (run5), ``route_run6.rst`` (run6, frozen RTL, stopped
-at 70% of detailed routing when the session's runs ended).
+at 70% of detailed routing when the session's runs ended), ``cts_run7.rst`` (tree
+trials on run7's placement), ``signoff_run7.rst`` (run7), ``eco_run8.rst`` (run8).
