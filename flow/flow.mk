@@ -41,8 +41,10 @@ $(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 	tail -3 $@
 
-# Timing repair on the routed chip with extracted parasitics (flow/route_eco.tcl). It
-# rewrites 5_route.odb, so its log is touched last to mark the database as repaired.
+# Timing repair on the routed chip with extracted parasitics (flow/route_eco.tcl), in two
+# rounds, because the full reroute of each round moves slack on weakly driven nets (run9:
+# -1.60 ns before the first round, -0.65 ns after it). It rewrites 5_route.odb, so its log
+# is touched last to mark the database as repaired.
 .PHONY: eco
 eco: route
 	$(MAKE) --no-print-directory $(FLOW_WORK)/route_eco.log
@@ -56,10 +58,10 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
 	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
 	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-		openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl > $@.tmp 2>&1
+		sh -c 'for round in 1 2; do ECO_ROUND=$$round openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl || exit 1; done' > $@.tmp 2>&1
 	mv $@.tmp $@
 	touch $@
-	grep -A8 "^ECO after repair" $@
+	grep -A5 "^ECO after repair" $@
 
 finish: eco
 	$(ORFS) finish

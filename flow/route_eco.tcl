@@ -24,9 +24,9 @@ proc extract_routed {spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
-extract_routed $::env(ECO_DIR)/before.spef
+extract_routed $::env(ECO_DIR)/before_$::env(ECO_ROUND).spef
 
-puts "ECO before repair"
+puts "ECO round $::env(ECO_ROUND) before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
@@ -55,7 +55,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 # Hold misses left by repair. New nets carry no parasitics until the next extraction, and a
 # delay cell sits beside its load, so the rounds run on the extracted wires as they are.
 source [file join [file dirname [info script]] hold_delays.tcl]
-add_hold_delays eco_hold $hold_margin 10 {}
+add_hold_delays eco$::env(ECO_ROUND)_hold $hold_margin 10 {}
 
 # Legalize only new and resized cells. Every other cell is locked where it was routed.
 set unchanged {}
@@ -115,8 +115,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_routed $::env(ECO_DIR)/after.spef
-puts "ECO after repair"
+extract_routed $::env(ECO_DIR)/after_$::env(ECO_ROUND).spef
+puts "ECO after repair, round $::env(ECO_ROUND)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
