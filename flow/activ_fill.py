@@ -1,4 +1,4 @@
-# Activ, GatPoly and Metal1 fill in tiles, outside every cell outline and inside the seal ring
+# Activ, GatPoly and Metal1 to Metal5 fill in tiles, outside every cell outline and inside the seal ring
 import pya
 
 ACTIV_FILLER = (1, 22)
@@ -112,15 +112,53 @@ metal_small = fill_cell("metal1_fill_small", [(METAL1_FILLER, 1.2, 1.2)])
 left = fill(metal_free, metal_large, 4.6, 0.6)
 fill(left, metal_small, 1.8, 0.6)
 
+# Metal2 to Metal5 in every gap of the routing
+# Standard cells carry no metal above Metal1, so only the outlines of cells that draw on a
+# layer (SRAMs, pads) block it. Their own metal stays unread, which keeps the run short.
+UPPER_METALS = {"metal2": (10, 0, 22), "metal3": (30, 0, 22), "metal4": (50, 0, 22),
+                "metal5": (67, 0, 22)}
+fill_cells = [large, small, metal_large, metal_small]
+upper_free = {}
+for name, (layer, drawing, filler) in UPPER_METALS.items():
+    indices = [layout.find_layer(layer, purpose) for purpose in (drawing, 2, filler)]
+    indices = [index for index in indices if index is not None]
+    macros = pya.Region()
+    for instance in top.each_inst():
+        cell = instance.cell
+        if cell.name.startswith("VIA") or cell.name.startswith("sealring") \
+                or cell.name.endswith("_FILL_CELL"):
+            continue
+        if any(not cell.bbox_per_layer(index).empty() for index in indices):
+            macros.insert(instance.bbox())
+    wires = pya.Region()
+    for index in indices:
+        shapes = top.begin_shapes_rec(index)
+        shapes.unselect_cells("*")
+        shapes.select_cells("VIA*")
+        shapes.select_cells("*_FILL_CELL")
+        wires.insert(shapes)
+        wires.insert(top.shapes(index))
+    layer_free = inside - macros.sized(um(METAL1_SPACE)) - wires.sized(um(METAL1_SPACE))
+    layer_free.merge()
+    upper_free[name] = layer_free.area() * dbu * dbu / 1e6
+
+    upper_large = fill_cell(f"{name}_fill_large", [((layer, filler), 4.0, 4.0)])
+    upper_small = fill_cell(f"{name}_fill_small", [((layer, filler), 1.2, 1.2)])
+    left = fill(layer_free, upper_large, 4.6, 0.6)
+    fill(left, upper_small, 1.8, 0.6)
+    fill_cells += [upper_large, upper_small]
+
 counts = {}
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("activ_poly_fill") or name.startswith("metal1_fill"):
+    if name.startswith("activ_poly_fill") or "_fill_" in name and name.startswith("metal"):
         counts[name] = counts.get(name, 0) + 1
 print(f"fill: {free.area() * dbu * dbu / 1e6:.3f} mm2 free of devices, "
-      f"{metal_free.area() * dbu * dbu / 1e6:.3f} mm2 free of Metal1, {counts}")
+      f"{metal_free.area() * dbu * dbu / 1e6:.3f} mm2 free of Metal1, "
+      + ", ".join(f"{area:.3f} mm2 free of {name}" for name, area in upper_free.items())
+      + f", {counts}")
 
-for cell in (large, small, metal_large, metal_small):
+for cell in fill_cells:
     if cell.parent_cells() == 0:
         layout.delete_cell(cell.cell_index())
 
