@@ -115,6 +115,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Written before the extraction, which drops the router's patches (run9: 16,026 Metal2
+# minimum-area violations in sign-off's routing check)
+write_db $::env(RESULTS_DIR)/5_route.odb
+
 extract_routed $::env(ECO_DIR)/after_$::env(ECO_ROUND).spef
 puts "ECO after repair, round $::env(ECO_ROUND)"
 report_worst_slack -max -digits 3
@@ -122,5 +126,3 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 puts "slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
-
-write_db $::env(RESULTS_DIR)/5_route.odb
