@@ -320,12 +320,14 @@ endpoint is short. The same rounds run after the tree and on the routed chip.
 Routed ECO
 ----------
 
-The routed chip is repaired once more before the finishing steps. Parasitics
-are extracted from the routed wires, slew, capacitance, setup and hold are
-repaired at the slow and fast corners, and only new and resized cells are
-legalized. The guides are then updated and the chip is routed again in full
-from them, because the router cannot read back its own wires on the off-track
-pins of the SRAMs and pads.
+The routed chip is repaired in two more rounds before the finishing steps. In
+each round, parasitics are extracted from the routed wires, slew, capacitance,
+setup and hold are repaired at the slow and fast corners with wider margins
+than the flow's (0.3 ns setup, 0.1 ns hold, 20% slew and capacitance), and only
+new and resized cells are legalized. The guides are then updated and the chip
+is routed again in full from them, because the router cannot read back its own
+wires on the off-track pins of the SRAMs and pads. The database is written
+before the round's last extraction, which would drop the router's patches.
 
 Seal ring and fill
 ------------------
@@ -336,7 +338,9 @@ Activ and GatPoly fill does not finish on a die of this size. Its tiles are a
 4.4 um Activ square inside a 4.8 um GatPoly square on a 5.6 um pitch, then
 1.2 um Activ in 1.6 um GatPoly on a 2.4 um pitch in what is left, kept 1.1 um
 off every cell outline and 5 um inside the seal ring. It also adds Metal1 fill
-of 1.2 um squares on a 1.8 um pitch, 0.42 um from any Metal1.
+of 1.2 um squares on a 1.8 um pitch, 0.42 um from any Metal1, and Metal2 to
+Metal5 fill of 4.0 um squares, then 1.2 um squares, in every gap of the routing
+0.42 um from the layer's own shapes.
 
 Timing budgets
 --------------
