@@ -8,38 +8,48 @@ cells go the other way through reassembly. The core runs at 87.5 MHz, the ports
 at the 50 MHz board clock, and payload sits in 1,024 linked 64-byte buffers in
 four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
-![Placed chip](runs/layout.png)
+![Routed chip](runs/layout.png)
 
-**Status: not signed off.** The chip has been taken once through clock tree,
-routing, seal ring and fill to a GDS (run5, from the RTL at commit 1577e68,
-three fixes before the freeze) and through most of the sign-off; a second build of the frozen RTL
-(run6) reached detailed routing. Open items stand in `signoff/pending` and in
-the table below, and the runs in `runs/runs.rst`.
+The picture is run9b, the best routed database (see below).
+
+**Status: not signed off.** `make signoff` has run end to end from fresh
+clones: run7 (commit 70e8a3a; its sign-off was ended by the kernel's
+out-of-memory killer inside drc) and run9 (commit ab81aeb with three later
+commits pulled before the steps that read them), which gave
+`SIGNOFF FAIL` with 22 checks passed, among them lvs, equiv, rtl, gatesim,
+crossings, power and ir. A copy of run9's routed database went through two more
+ECO rounds (run9b) and was judged on the function, timing and layout checks.
+Open items stand in `signoff/pending` and in the table below, and the runs in
+`runs/runs.rst`.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload` on the frozen RTL (CI and `tb/run.sh`) |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-6.15 ns** after routing (run5); +0.055 ns at global route after the new repair (run6) | `runs/signoff_run5.rst`, `runs/route_run6.rst` |
-| Interface clock 50 MHz, 600 ps uncertainty | met at placement (+0.668 ns, run3); not reported separately after routing | run3 |
-| Hold at the fast corner with 50 ps uncertainty; board output hold 2 ns | **-0.30 ns** fast, -0.51 ns slow; outputs -0.09 ns func, -0.28 ns shift | run5 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | **core_clk 2.68 to 4.43 ns (1.75 ns skew), if_clk 2.40 to 3.34 ns (0.95 ns)** at the slow corner | run5, `scripts/check_clocks.tcl` |
-| Slew, capacitance, fanout | **674 slew and 299 capacitance misses** (routing detours round SRAMs), 32 clock roots at fanout 16 | run5 sign-off |
-| Static IR drop 1.6% at the workload's power | VDD 0.72%, VSS 0.59% | run5 sign-off |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | **84.7%** on one Metal1 rail, every via at 11% or less | run5, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | seal ring and fill in the GDS; router 0 markers, 0 antenna violations; **DRC and LVS not judged** (the run was stopped inside them) | run5 |
-| Utilization 52% | 52.1% after placement (run3); 54.3% on the routed database without filler (run5) | run3, run5 |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload` on the frozen RTL, run9 sign-off |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-1.54 ns** func, -0.76 ns mbist (run9); **-0.46 ns** func, -0.21 ns mbist after two more ECO rounds (run9b) | `runs/signoff_run9.rst` |
+| Interface clock 50 MHz, 600 ps uncertainty | +0.23 ns at the slow corner for paths captured on if_clk (func, run9b) | run9b sign-off report |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | **-0.12 ns** fast in shift at 2 endpoints, func met (run9); met in every mode and corner (run9b, +0.03 ns); output hold met | run9, run9b |
+| Recovery | **-0.41 ns** in shift (run9); met (run9b) | run9, run9b |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | insertion 2.35 to 3.20 ns at the slow corner; **skew 0.78 ns core_clk, 0.79 ns if_clk** at the slow corner, typical and fast met | run9, `scripts/check_clocks.tcl` |
+| Clock pin slew 150 ps at the typical corner (sign-off) | **520 ps**, 272 of 8,318 clock pins over; port register skew met | run9 |
+| Slew, capacitance, fanout | **93 slew, 80 capacitance pins** over at the slow corner, **one clock buffer at fanout 24** | run9b |
+| Static IR drop 1.6% at the workload's power | passes (power 49.7 mW on the workload) | run9 sign-off |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 62.6% on the worst Metal1 rail | run9, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | LVS clean; **DRC 6 markers** (2 Metal1 density windows, M2.a and M2.b at two router spots); seal ring and fill in the GDS | run9 sign-off |
+| Routing on Metal1 to Metal5 | every rule met in run9b; **run9: 19,454 minimum-area violations** from the ECO's write order, since fixed; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run9, run9b |
+| Utilization 52% | 53.7% on the routed database without filler | run9, `scripts/check_floorplan.tcl` |
 | Die square, 88 pads | 3.4 mm square, 88 pads | run3 onward |
-| About 32,000 placed cells | 50,042 placed cells (8,259 scan flops); the planned size is corrected, see the specification | run3 |
-| Full scan and clock gating | 8 chains of 850 to 1,095 flops, shift simulation passes on a placed netlist; 33 clock gates | `scripts/scan_shift_sim.sh` on a stitched placement |
-| Memory BIST on every SRAM | all 11 pass on a placed netlist; planted faults found | `scripts/bist_netlist_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.1% lines, 94.6% branches | `signoff run --only coverage` on the frozen RTL |
-| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and 70% (14 of 20) | `signoff run --only mutants`, CI |
+| About 32,000 placed cells | 50,548 placed cells (8,318 scan flops); the planned size is corrected, see the specification | run9 |
+| Full scan and clock gating | 8 chains of 851 to 1,103 flops, shift simulation passes on the final netlist; 33 clock gates and the BIST gate's copy | run9, `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI | run9, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run9, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.1% lines, 94.6% branches | `signoff run --only coverage` on the frozen RTL, run9 |
+| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30, one more proved equivalent) and 70% (14 of 20) | run9 sign-off, CI |
 
-Figures in bold miss their target. The setup, hold, slew and clock figures of
-run5 come from a layout routed without repair at global route; run6 repairs
-there, but it did not finish.
+Figures in bold miss their target. The flow now runs the routed ECO in two
+rounds and writes its database before the last extraction, so a new
+`make signoff` should land near run9b; that has not been run end to end.
 
 ## RTL freeze
 
@@ -59,7 +69,8 @@ freeze's changes move a few hundred cells).
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
 | `make units` | Unit benches and proofs under `tests/unit` |
 | `make bench` | The top-level testbench on the RTL, through the sign-off tool |
-| `make signoff` | The whole sign-off from a clean checkout |
+| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It takes about three hours on 8 threads and needs about 30 GB of memory. |
+| `make eco`, `make gds` | The flow through the routed ECO, or through the seal ring and fill |
 
 Tools the project needs, all on the machine image: the installed `signoff`
 command (the project's sign-off; only `SIGNOFF PASS` counts as signed off),
