@@ -1,8 +1,8 @@
-Clock trees by region (run7, tree stage)
-========================================
+Clock trees by region (trials on run7's placement)
+==================================================
 
-run7 takes the placement of the rel1 build (commit 70e8a3a) through the tree
-stage again with the trees rebuilt. Every figure here is from the tree stage:
+These trials take run7's placement (commit 70e8a3a) through the tree stage
+again with the trees rebuilt. Every figure here is from the tree stage:
 slow corner, placement parasitics with the platform's clock wire RC, timed in
 func and shift with the committed constraints. The specification asks for at
 most 3.5 ns from pad to any flop or SRAM clock pin and at most 0.6 ns of skew.
@@ -10,7 +10,7 @@ most 3.5 ns from pad to any flop or SRAM clock pin and at most 0.6 ns of skew.
 Cause
 -----
 
-The tree of rel1 read core_clk 3.72 to 6.83 ns and if_clk 3.41 to 4.55 ns.
+The tree of run7 read core_clk 3.72 to 6.83 ns and if_clk 3.41 to 4.55 ns.
 Tracing the earliest and latest pins showed three causes.
 
 The tree builder now moves every clock gate and mux to the middle of its
@@ -66,7 +66,7 @@ Results
 -------
 
 =========================  ===================  ===================
-Figure                     rel1 tree            run7 tree
+Figure                     run7 tree            regional tree
 =========================  ===================  ===================
 core_clk insertion (ns)    3.72 to 6.83         2.52 to 3.11
 core_clk skew (ns)         3.11                 0.59
