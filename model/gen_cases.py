@@ -768,7 +768,30 @@ def close():
     case.write()
 
 
-RUNS = [workload, translate, police, errors, utopia, spi, bist, resets, quota, close]
+def overlong():
+    case = Case("overlong", 11)
+    generator = case.random
+    plain = case.connect(90, 0x5A, 0x009, 0x090, translate=0)
+    case.freeze_tables()
+    length = 4000
+    case.params[0] = 16
+    case.params[1] = 200
+    case.params[2] = length
+
+    # A frame far over the limit is in flight when the datapath reset is asked for.
+    # With PORT_TIMEOUT 16 it outlasts 16 x PORT_TIMEOUT + 4,096 core cycles and the sweep after them.
+    case.frame(plain_frame(generator, plain.dlci, length), hold=True, expect=False)
+
+    # Then normal traffic, checked whole
+    case.device.counters = [0] * 17
+    for index in range(8):
+        case.frame(plain_frame(generator, plain.dlci, generator.randrange(10, 200)), hold=index == 0)
+        case.pdu(plain, payload_bytes(generator, generator.randrange(10, 200)), hold=index == 0)
+        case.device.release_a2f()
+    case.write()
+
+
+RUNS = [workload, translate, police, errors, utopia, spi, bist, resets, quota, close, overlong]
 
 if __name__ == "__main__":
     for run in RUNS:
