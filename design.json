@@ -70,7 +70,8 @@
       "+test=bist",
       "+test=resets",
       "+test=quota",
-      "+test=close"
+      "+test=close",
+      "+test=overlong"
     ],
     "timescale": "1ns/1ps"
   },

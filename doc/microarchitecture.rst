@@ -678,8 +678,9 @@ Ports and reset sequence
   sequence, after the FIFOs are released, and never after a chip reset.
   ``seq_busy`` is the inverse of ``ports_open``.
 - The close step lasts at least 16 core cycles and then waits for all four
-  ports. A watchdog of 16 x ``PORT_TIMEOUT`` + 4,096 core cycles goes on without
-  a port that never goes idle.
+  ports, however long a frame in flight takes. Each port cuts a transfer
+  stalled for ``PORT_TIMEOUT`` cycles, so only a frame that never ends holds
+  the sequence, and ``rst_n`` still resets the chip then.
 - From chip reset release to ``ports_open`` takes 1,030 core cycles.
 
 Measured line-rate margins at ``STAGE_DEPTH`` 8: a cell still takes exactly 53

@@ -103,7 +103,6 @@ module iwf_core #(
         .sw_dp_req(sw_dp_req),
         .bist_req(bist_req),
         .bist_done(bist_done),
-        .port_timeout(port_timeout),
         .port_closed(port_closed),
         .core_rst_n(core_rst_n),
         .dp_rst_n(dp_rst_n),

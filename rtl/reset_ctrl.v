@@ -14,7 +14,6 @@ module reset_ctrl (
     input         sw_dp_req,
     input         bist_req,
     input         bist_done,
-    input  [15:0] port_timeout,
     input  [3:0]  port_closed,
 
     output        core_rst_n,
@@ -158,9 +157,6 @@ module reset_ctrl (
     reg        take_bist;
     reg  [2:0] state;
     reg  [4:0] count;
-    reg  [20:0] watchdog;
-    reg  [20:0] watchdog_limit;
-    reg         watchdog_out;
     reg  [9:0] index;
     reg        sweeping;
     reg        tables;
@@ -187,9 +183,6 @@ module reset_ctrl (
             take_bist <= 1'b0;
             state <= S_INIT;
             count <= 5'd0;
-            watchdog <= 21'd0;
-            watchdog_limit <= 21'd4096;
-            watchdog_out <= 1'b0;
             index <= 10'd0;
             sweeping <= 1'b0;
             tables <= 1'b0;
@@ -202,12 +195,6 @@ module reset_ctrl (
             abort <= 1'b0;
             if_done <= 1'b0;
             dp_done <= 1'b0;
-
-            // A port that never goes idle is given 16 x PORT_TIMEOUT + 4096
-            // core cycles, enough for a 1,600-byte frame, before the sequence
-            // goes on without it.
-            watchdog_limit <= {1'b0, port_timeout, 4'd0} + 21'd4096;
-            watchdog_out <= (watchdog >= watchdog_limit);
 
             if (~sw_if_req)
                 if_armed <= 1'b1;
@@ -241,18 +228,18 @@ module reset_ctrl (
                         if (bist_pending)
                             bist_armed <= 1'b0;
                         count <= 5'd0;
-                        watchdog <= 21'd0;
-                        watchdog_out <= 1'b0;
                     end
                 end
 
                 // The first 16 cycles let a stale port_closed from the last
-                // reopening die out before it is believed.
+                // reopening die out before it is believed. There is no time
+                // limit here: a frame in flight must finish before the logic
+                // behind its port is reset, and each port cuts a stalled
+                // transfer after PORT_TIMEOUT cycles on its own.
                 S_CLOSE: begin
-                    watchdog <= watchdog + 21'd1;
                     if (count != 5'd16)
                         count <= count + 5'd1;
-                    else if (all_closed | watchdog_out) begin
+                    else if (all_closed) begin
                         state <= S_PREHOLD;
                         hold_tables <= dp_side;
                     end

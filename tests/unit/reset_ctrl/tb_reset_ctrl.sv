@@ -13,7 +13,6 @@ module tb_reset_ctrl;
     reg         sw_dp_req = 0;
     reg         bist_req = 0;
     reg         bist_done = 0;
-    reg  [15:0] port_timeout = 16'd4096;
     reg  [3:0]  port_closed = 4'hF;
 
     wire core_rst_n;
@@ -45,7 +44,6 @@ module tb_reset_ctrl;
         .sw_dp_req(sw_dp_req),
         .bist_req(bist_req),
         .bist_done(bist_done),
-        .port_timeout(port_timeout),
         .port_closed(port_closed),
         .core_rst_n(core_rst_n),
         .dp_rst_n(dp_rst_n),
