@@ -41,24 +41,35 @@ $(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
 	touch $@
 	tail -3 $@
 
-# Timing repair on the routed chip with extracted parasitics (flow/route_eco.tcl), in two
-# rounds, because the full reroute of each round moves slack on weakly driven nets (run9:
-# -1.60 ns before the first round, -0.65 ns after it). It rewrites 5_route.odb, so its log
-# is touched last to mark the database as repaired.
+# Timing repair on the routed chip (flow/route_eco.tcl), in two rounds, because the full
+# reroute of each round moves slack on weakly driven nets (run9: -1.60 ns before the first
+# round, -0.65 ns after it). Each round first runs sign-off's parasitics check on the routed
+# database, so that repair reads the same maximum and minimum RC as sign-off. The ECO
+# rewrites 5_route.odb, so its log is touched last to mark the database as repaired.
 .PHONY: eco
 eco: route
 	$(MAKE) --no-print-directory $(FLOW_WORK)/route_eco.log
 
+ECO_PARASITICS = $(FLOW_WORK)/eco/parasitics_$$round
+
 $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
 	mkdir -p $(FLOW_WORK)/eco
-	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base \
-	ECO_DIR=$(FLOW_WORK)/eco PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_TIMING_LIBS)" \
-	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
-	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-		sh -c 'for round in 1 2; do ECO_ROUND=$$round openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl || exit 1; done' > $@.tmp 2>&1
+	rm -f $@.tmp
+	for round in 1 2; do \
+		signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
+			--out $(ECO_PARASITICS) -j $(NUM_CORES) > $(ECO_PARASITICS).log 2>&1; \
+		tail -1 $(ECO_PARASITICS).log; \
+		RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base \
+		ECO_DIR=$(FLOW_WORK)/eco ECO_ROUND=$$round PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		ECO_SPEF_SLOW=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+		ECO_SPEF_FAST=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+		ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_TIMING_LIBS)" \
+		ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
+		DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+		FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+			openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl >> $@.tmp 2>&1 || exit 1; \
+	done
 	mv $@.tmp $@
 	touch $@
 	grep -A5 "^ECO after repair" $@

@@ -24,7 +24,14 @@ proc extract_routed {spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
-extract_routed $::env(ECO_DIR)/before_$::env(ECO_ROUND).spef
+# Repair reads sign-off's own parasitics, maximum RC at the slow corner and minimum RC at
+# the fast one. OpenRCX's nominal extraction read about 0.9 ns better than sign-off on run9.
+foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+    if {![file exists $file]} {
+        utl::error FLW 982 "ECO: no sign-off parasitics $file for the $corner corner."
+    }
+    read_spef -corner $corner $file
+}
 
 puts "ECO round $::env(ECO_ROUND) before repair"
 report_worst_slack -max -digits 3
@@ -119,8 +126,9 @@ check_placement -verbose
 # minimum-area violations in sign-off's routing check)
 write_db $::env(RESULTS_DIR)/5_route.odb
 
+# Nominal extraction of the result, for the log only
 extract_routed $::env(ECO_DIR)/after_$::env(ECO_ROUND).spef
-puts "ECO after repair, round $::env(ECO_ROUND)"
+puts "ECO after repair, round $::env(ECO_ROUND), nominal RC"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

@@ -5,10 +5,12 @@ patience = 4
 # The flow's build folder; make signoff passes its own with -D build=
 [vars]
 build = "build"
+# The routed ECO reads the parasitics of its own database with -D stage=5_route
+stage = "6_final"
 
 [files]
 synth = "$build/flow/results/ihp-sg13g2/southerly_iwf/base/1_2_yosys.v"
-odb = "$build/flow/results/ihp-sg13g2/southerly_iwf/base/6_final.odb"
+odb = "$build/flow/results/ihp-sg13g2/southerly_iwf/base/$stage.odb"
 gds = "$build/flow/results/ihp-sg13g2/southerly_iwf/base/southerly_iwf.gds"
 
 # Pad cells' views for each locked corner
