@@ -240,7 +240,11 @@ BIST requested during traffic                  The request waits for the
                                                init sweep runs and every table
                                                must be loaded again.
 SPI table access during a reset or BIST        Waits until the sweep ends; the
-                                               registers stay readable.
+                                               registers stay readable. One
+                                               write waits; a further
+                                               ``TBL_DATA_LO`` write while it
+                                               waits is ignored (no write and
+                                               no step of ``TBL_ADDR``).
 =============================================  =================================
 
 Resets

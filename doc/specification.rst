@@ -321,8 +321,9 @@ Routed ECO
 ----------
 
 The routed chip is repaired in two more rounds before the finishing steps. In
-each round, parasitics are extracted from the routed wires, slew, capacitance,
-setup and hold are repaired at the slow and fast corners with wider margins
+each round, the sign-off command extracts the routed wires (maximum RC at the
+slow corner, minimum RC at the fast one), and slew, capacitance,
+setup and hold are repaired on those parasitics with wider margins
 than the flow's (0.3 ns setup, 0.1 ns hold, 20% slew and capacitance), and only
 new and resized cells are legalized. The guides are then updated and the chip
 is routed again in full from them, because the router cannot read back its own
