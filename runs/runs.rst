@@ -19,6 +19,8 @@ run7     2026-12-25  GDS, sign-off      -2.841           -158.1      -1.399    0
 run8     2026-12-25  routed ECO         -1.051 (ECO)     -4.3        -0.019    0         0      .            .
 run9     2026-12-26  GDS, sign-off      -1.541           -30.9       -0.116    0         0      53.7%        50,548
 run9b    2026-12-26  ECO rounds 2, 3    -0.456           -1.8        +0.034    .         0      .            .
+run10    2026-12-26  GDS, sign-off      -4.548           -39.0       met       0         .      .            .
+run11    2026-12-26  routed ECO         -0.029 (ECO)     -0.1        +0.090    0         .      .            .
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -28,7 +30,11 @@ markers. run7's slack is sign-off's (func, slow corner, hold at the slow corner,
 worst of the three). run8's is the ECO's own extraction with the flow SDC, after
 the ECO; it was stopped in the GDS step. run9 and run9b are sign-off's, every mode and
 corner. run9b is run9's routed database after two more ECO rounds, judged on the
-function, timing and layout checks only.
+function, timing and layout checks only. run10 is sign-off's, every mode and
+corner. run11's slack is the ECO's own after its second round (nominal
+OpenRCX extraction, flow SDC); its repair read sign-off's parasitics. It was
+stopped in the metal fill, after 6_final.odb and the unfilled GDS were written,
+because its fill and run10's DRC together left under 7 GB of memory free.
 
 RTL of each run, by the last RTL commit before its synthesis: run1 and run2
 before 50a438f (pre-freeze integration), run3 and run4 at 50a438f, run5 at
@@ -36,14 +42,17 @@ before 50a438f (pre-freeze integration), run3 and run4 at 50a438f, run5 at
 signoff`` in fresh clones: run7 at 70e8a3a, run8 at 24fcd50 with 52574fb pulled
 before its ECO, run9 at ab81aeb with the ECO margins (db86d06), the upper metal fill
 (e73cff0) and the sign-off settings (476eb71) pulled before the steps that read
-them. The bench, coverage and mutation
-figures in the README come from the frozen RTL at cb6a647, through CI's
-``make check``.
+them. run10 is ``make signoff`` in a fresh clone
+at 89d3c2e, with nothing pulled. run11 is ``make signoff`` in a fresh clone at
+754743d: the reset controller fix (5f1dc88, the RTL's first change after the
+freeze) and the ECO on sign-off's parasitics (e5d0744). The bench, coverage and
+mutation figures in the README come from 5f1dc88, through ``signoff run --only``
+and CI's ``make check``.
 
 Records: ``place_die_size.rst`` (run1 to run3), ``cts_tree.rst`` (run4),
 ``route_run5.rst`` and ``signoff_run5.rst`` (run5), ``route_run6.rst`` (run6, frozen RTL, stopped
 at 70% of detailed routing when the session's runs ended), ``cts_run7.rst`` (tree
 trials on run7's placement), ``signoff_run7.rst`` (run7), ``eco_run8.rst`` (run8),
-``signoff_run9.rst`` (run9 and run9b). ``signoff.csv`` holds the figures that
+``signoff_run9.rst`` (run9 and run9b), ``signoff_run10.rst`` (run10 and run11). ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote on run9b, against which the sign-off's record
 check compares later runs.

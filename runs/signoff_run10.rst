@@ -1,0 +1,72 @@
+Whole sign-off from a clean checkout, and the ECO on sign-off's parasitics (run10, run11)
+========================================================================================
+
+run10 is ``make signoff NUM_CORES=8`` in a fresh clone at commit 89d3c2e, with
+an empty HOME and nothing pulled: the frozen RTL, the regional trees, two
+rounds of the routed ECO on OpenRCX's nominal extraction, seal ring and fill.
+It reached the GDS in about 4 hours 15 minutes, slowed by other runs on the
+machine, and the sign-off followed.
+
+DRC, LVS and the rtl check were still running when this record was written.
+Checks that passed: design, size, structure, bench, equiv, antenna, placement,
+crossings, grid, parasitics, coverage, corners, exceptions, constrained, sdc,
+gatesim, power, macros and ir.
+
+=============  ==============================================================
+Check          run10
+=============  ==============================================================
+slack          setup -4.55 ns in func (45 endpoints, -39.0 ns in all) and
+               in mbist (20 endpoints), slow corner; hold, recovery and the
+               other checks met in every mode and corner
+electrical     104 slew and 100 capacitance pins over (slow), one clock
+               buffer at fanout 24
+clocks         clock pin slew 501 ps at the typical corner (277 pins); port
+               register skew passes in every mode
+routing        every rule met, so the pending row for the rules failed as
+               unused; top_layer (tool row)
+mutants        25 of 30, one more proved equivalent
+=============  ==============================================================
+
+The worst setup path runs from the BIST compare pipeline of buffer bank 0
+(``u_core.u_bufmgr.g_bank[0].u_sram.expect_pipe[1]``) to the connection map's
+error flag, through buffers that the ECO added::
+
+    wire25403/X (sg13g2_buf_1)      4 loads  0.363 pF  slew 2.291  +1.701 ns
+    wire25401/X (sg13g2_buf_1)      6 loads  0.328 pF  slew 2.061  +1.578 ns
+    load_slew25399/X (sg13g2_buf_1) 3 loads  0.280 pF  slew 1.761  +1.345 ns
+
+(the ECO's own timing of its result, nominal RC). Each single-strength buffer
+drives a long net after the full reroute. The ECO repaired on OpenRCX's
+nominal extraction, which reads far better than sign-off's maximum-RC corner
+on the same database:
+
+=====================================  ==========  =============
+run10's routed database, before ECO    setup WNS   hold WNS
+=====================================  ==========  =============
+OpenRCX, nominal (flow SDC)            -2.69 ns    -1.07 ns
+sign-off's parasitics (flow SDC)       -3.93 ns    -0.99 ns
+=====================================  ==========  =============
+
+After its two rounds the ECO read -3.27 ns on its own extraction, worse than
+after its first round (-2.32 ns), and sign-off read -4.55 ns.
+
+run11: the ECO on sign-off's parasitics
+---------------------------------------
+
+Each ECO round now runs sign-off's parasitics check on the routed database
+first and repairs on its slow and fast SPEF (commit e5d0744). run11 is
+``make signoff`` in a fresh clone at 754743d, which also holds the reset
+controller fix (5f1dc88). Its ECO, in its log:
+
+=============================  ===========  ===========  ==========
+run11 ECO                      setup WNS    hold WNS     slew / cap
+=============================  ===========  ===========  ==========
+round 1, before (sign-off RC)  -3.57 ns     -0.38 ns     444 / 190
+round 1, after (nominal RC)    -0.95 ns     +0.07 ns     153 / 61
+round 2, before (sign-off RC)  -1.95 ns     +0.02 ns     190 / 81
+round 2, after (nominal RC)    -0.03 ns     +0.09 ns     128 / 47
+=============================  ===========  ===========  ==========
+
+run11 was stopped in the metal fill, after 6_final.odb and the unfilled GDS
+were written, because its fill and run10's DRC together left under 7 GB of
+memory. Its sign-off did not run.

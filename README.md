@@ -10,16 +10,18 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run9b, the best routed database (see below).
+The picture is run10, routed from a clean checkout.
 
 **Status: not signed off.** `make signoff` has run end to end from fresh
-clones: run7 (commit 70e8a3a; its sign-off was ended by the kernel's
-out-of-memory killer inside drc) and run9 (commit ab81aeb with three later
-commits pulled before the steps that read them), which gave
-`SIGNOFF FAIL` with 22 checks passed, among them lvs, equiv, rtl, gatesim,
-crossings, power and ir. A copy of run9's routed database went through two more
-ECO rounds (run9b) and was judged on the function, timing and layout checks.
-Open items stand in `signoff/pending` and in the table below, and the runs in
+clones: run9 (commit ab81aeb with three later commits pulled before the steps
+that read them) and run10 (commit 89d3c2e, nothing pulled), which gave
+failures on setup (-4.55 ns), clocks, electrical, routing (the tool row and an
+unused pending row) and mutants, with bench, equiv, gatesim, crossings, power
+and ir among the checks passed; its DRC, LVS and rtl checks were still running
+when this was written. The routed ECO now repairs on
+sign-off's own parasitics, and run11 (commit 754743d) read -0.03 ns after its
+second round on the ECO's nominal extraction; its sign-off has not run. Open
+items stand in `signoff/pending` and in the table below, and the runs in
 `runs/runs.rst`.
 
 ## Targets and results
@@ -27,34 +29,36 @@ Open items stand in `signoff/pending` and in the table below, and the runs in
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload` on the frozen RTL, run9 sign-off |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-1.54 ns** func, -0.76 ns mbist (run9); **-0.46 ns** func, -0.21 ns mbist after two more ECO rounds (run9b) | `runs/signoff_run9.rst` |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-4.55 ns** func and mbist (run10, ECO on nominal RC); **-0.46 ns** func (run9b); -0.03 ns on the ECO's own nominal reading after repair on sign-off's parasitics (run11, sign-off not run) | `runs/signoff_run10.rst`, `runs/signoff_run9.rst` |
 | Interface clock 50 MHz, 600 ps uncertainty | +0.23 ns at the slow corner for paths captured on if_clk (func, run9b) | run9b sign-off report |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | **-0.12 ns** fast in shift at 2 endpoints, func met (run9); met in every mode and corner (run9b, +0.03 ns); output hold met | run9, run9b |
-| Recovery | **-0.41 ns** in shift (run9); met (run9b) | run9, run9b |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, output hold met | run10 sign-off |
+| Recovery | met in every mode and corner | run10 sign-off |
 | Clock insertion 3.5 ns and skew 0.6 ns, both clocks | insertion 2.35 to 3.20 ns at the slow corner; **skew 0.78 ns core_clk, 0.79 ns if_clk** at the slow corner, typical and fast met | run9, `scripts/check_clocks.tcl` |
-| Clock pin slew 150 ps at the typical corner (sign-off) | **520 ps**, 272 of 8,318 clock pins over; port register skew met | run9 |
-| Slew, capacitance, fanout | **93 slew, 80 capacitance pins** over at the slow corner, **one clock buffer at fanout 24** | run9b |
-| Static IR drop 1.6% at the workload's power | passes (power 49.7 mW on the workload) | run9 sign-off |
+| Clock pin slew 150 ps at the typical corner (sign-off) | **501 ps**, 277 of 8,318 clock pins over; port register skew met | run10 |
+| Slew, capacitance, fanout | **104 slew, 100 capacitance pins** over at the slow corner, **one clock buffer at fanout 24** | run10 |
+| Static IR drop 1.6% at the workload's power | passes | run10 sign-off |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 62.6% on the worst Metal1 rail | run9, `scripts/check_current_density.py` |
 | DRC and LVS clean, seal ring and fill | LVS clean; **DRC 6 markers** (2 Metal1 density windows, M2.a and M2.b at two router spots); seal ring and fill in the GDS | run9 sign-off |
-| Routing on Metal1 to Metal5 | every rule met in run9b; **run9: 19,454 minimum-area violations** from the ECO's write order, since fixed; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run9, run9b |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 (run9) | run10 sign-off |
 | Utilization 52% | 53.7% on the routed database without filler | run9, `scripts/check_floorplan.tcl` |
 | Die square, 88 pads | 3.4 mm square, 88 pads | run3 onward |
 | About 32,000 placed cells | 50,548 placed cells (8,318 scan flops); the planned size is corrected, see the specification | run9 |
 | Full scan and clock gating | 8 chains of 851 to 1,103 flops, shift simulation passes on the final netlist; 33 clock gates and the BIST gate's copy | run9, `scripts/scan_shift_sim.sh` |
 | Memory BIST on every SRAM | all 11 pass on the final netlist through SPI | run9, `scripts/bist_netlist_sim.sh` |
 | No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run9, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.1% lines, 94.6% branches | `signoff run --only coverage` on the frozen RTL, run9 |
-| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30, one more proved equivalent) and 70% (14 of 20) | run9 sign-off, CI |
+| RTL coverage 90% of lines and branches | 97.3% lines, 95.1% branches | `signoff run --only coverage` at 5f1dc88 |
+| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30, one more proved equivalent) and 70% (14 of 20) | `signoff run --only mutants` at 5f1dc88, run10 sign-off, CI |
 
-Figures in bold miss their target. The flow now runs the routed ECO in two
-rounds and writes its database before the last extraction, so a new
-`make signoff` should land near run9b; that has not been run end to end.
+Figures in bold miss their target. Rows that name run9 were not measured
+again on run10 when this table was written.
 
 ## RTL freeze
 
 The RTL is frozen at commit cb6a647. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The outline
+from a report, a review or a failing test, named in its commit. One has
+followed: 5f1dc88 removes the reset controller's watchdog, for the failing
+bench run overlong (a datapath reset closed the ports while a long incoming
+frame was still being taken). The outline
 that 52% gives, for the limits' die-area goal: die 3400 x 3400 um
 (11,560,000 um2), core 2683.68 x 2683.80 um (7,202,460 um2), 52.1% utilization
 after placement (flow run3, on the RTL two fixes before the freeze; the
