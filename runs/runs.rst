@@ -44,8 +44,8 @@ before its ECO, run9 at ab81aeb with the ECO margins (db86d06), the upper metal 
 (e73cff0) and the sign-off settings (476eb71) pulled before the steps that read
 them. run10 is ``make signoff`` in a fresh clone
 at 89d3c2e, with nothing pulled. run11 is ``make signoff`` in a fresh clone at
-754743d: the reset controller fix (5f1dc88, the RTL's first change after the
-freeze) and the ECO on sign-off's parasitics (e5d0744). The bench, coverage and
+e5d0744, with the reset controller fix (5f1dc88, the RTL's first change after
+the freeze) and the ECO on sign-off's parasitics. The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.
 

@@ -55,7 +55,7 @@ run11: the ECO on sign-off's parasitics
 
 Each ECO round now runs sign-off's parasitics check on the routed database
 first and repairs on its slow and fast SPEF (commit e5d0744). run11 is
-``make signoff`` in a fresh clone at 754743d, which also holds the reset
+``make signoff`` in a fresh clone at e5d0744, which also holds the reset
 controller fix (5f1dc88). Its ECO, in its log:
 
 =============================  ===========  ===========  ==========

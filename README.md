@@ -19,7 +19,7 @@ failures on setup (-4.55 ns), clocks, electrical, routing (the tool row and an
 unused pending row) and mutants, with bench, equiv, gatesim, crossings, power
 and ir among the checks passed; its DRC, LVS and rtl checks were still running
 when this was written. The routed ECO now repairs on
-sign-off's own parasitics, and run11 (commit 754743d) read -0.03 ns after its
+sign-off's own parasitics, and run11 (commit e5d0744) read -0.03 ns after its
 second round on the ECO's nominal extraction; its sign-off has not run. Open
 items stand in `signoff/pending` and in the table below, and the runs in
 `runs/runs.rst`.
