@@ -20,7 +20,7 @@ run8     2026-12-25  routed ECO         -1.051 (ECO)     -4.3        -0.019    0
 run9     2026-12-26  GDS, sign-off      -1.541           -30.9       -0.116    0         0      53.7%        50,548
 run9b    2026-12-26  ECO rounds 2, 3    -0.456           -1.8        +0.034    .         0      .            .
 run10    2026-12-26  GDS, sign-off      -4.548           -39.0       met       0         .      .            .
-run11    2026-12-26  routed ECO         -0.029 (ECO)     -0.1        +0.090    0         .      .            .
+run11    2026-12-26  routed ECO         -0.900           -29.1       met       0         .      .            .
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -31,10 +31,10 @@ worst of the three). run8's is the ECO's own extraction with the flow SDC, after
 the ECO; it was stopped in the GDS step. run9 and run9b are sign-off's, every mode and
 corner. run9b is run9's routed database after two more ECO rounds, judged on the
 function, timing and layout checks only. run10 is sign-off's, every mode and
-corner. run11's slack is the ECO's own after its second round (nominal
-OpenRCX extraction, flow SDC); its repair read sign-off's parasitics. It was
-stopped in the metal fill, after 6_final.odb and the unfilled GDS were written,
-because its fill and run10's DRC together left under 7 GB of memory free.
+corner. run11's ECO repaired on sign-off's parasitics; the run was stopped in
+the metal fill, after 6_final.odb and the unfilled GDS were written, because its
+fill and run10's DRC together left under 7 GB of memory free, and its slack is
+sign-off's timing group on 6_final.odb (every mode and corner).
 
 RTL of each run, by the last RTL commit before its synthesis: run1 and run2
 before 50a438f (pre-freeze integration), run3 and run4 at 50a438f, run5 at

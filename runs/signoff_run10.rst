@@ -69,4 +69,23 @@ round 2, after (nominal RC)    -0.03 ns     +0.09 ns     128 / 47
 
 run11 was stopped in the metal fill, after 6_final.odb and the unfilled GDS
 were written, because its fill and run10's DRC together left under 7 GB of
-memory. Its sign-off did not run.
+memory. Its 6_final.odb was then judged with ``signoff run --only timing``
+(in run11's clone, so its pending list is that of e5d0744):
+
+=============================  ==================  ==================
+Sign-off, timing group         run10               run11
+=============================  ==================  ==================
+setup, func and mbist, slow    -4.55 ns (45, 20)   -0.90 ns (67, 67)
+hold, recovery                 met                 met
+clock pin slew, typical        501 ps (277 pins)   372 ps (229 pins)
+slew / capacitance (slow)      104 / 100           110 / 32
+parasitics                     pass                fail: 1 net
+=============================  ==================  ==================
+
+run11's worst setup path runs from ``u_core.u_reset.sweep_active`` to
+``u_core.u_translator.conn[8]`` (67 endpoints, -29.1 ns in all). The
+parasitics check found one net of 55,295 with partial parasitics in every
+corner, net22042, from place22043/X (sg13g2_buf_1) to seven gate inputs,
+which suggests an open. The router reported no violations after the ECO's
+second round, and the ECO's own parasitics checks before each round passed,
+so the open came with the second round's reroute. LVS did not run on run11.

@@ -19,8 +19,9 @@ failures on setup (-4.55 ns), clocks, electrical, routing (the tool row and an
 unused pending row) and mutants, with bench, equiv, gatesim, crossings, power
 and ir among the checks passed; its DRC, LVS and rtl checks were still running
 when this was written. The routed ECO now repairs on
-sign-off's own parasitics, and run11 (commit e5d0744) read -0.03 ns after its
-second round on the ECO's nominal extraction; its sign-off has not run. Open
+sign-off's own parasitics, and run11 (commit e5d0744) read -0.90 ns in
+sign-off's timing group, with one net left partly open by the ECO's reroute;
+its DRC, LVS and the other groups have not run. Open
 items stand in `signoff/pending` and in the table below, and the runs in
 `runs/runs.rst`.
 
@@ -29,12 +30,12 @@ items stand in `signoff/pending` and in the table below, and the runs in
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload` on the frozen RTL, run9 sign-off |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-4.55 ns** func and mbist (run10, ECO on nominal RC); **-0.46 ns** func (run9b); -0.03 ns on the ECO's own nominal reading after repair on sign-off's parasitics (run11, sign-off not run) | `runs/signoff_run10.rst`, `runs/signoff_run9.rst` |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-4.55 ns** func and mbist (run10, ECO on nominal RC); **-0.90 ns** func and mbist (run11, ECO on sign-off's parasitics, timing group only) | `runs/signoff_run10.rst`, `runs/signoff_run9.rst` |
 | Interface clock 50 MHz, 600 ps uncertainty | +0.23 ns at the slow corner for paths captured on if_clk (func, run9b) | run9b sign-off report |
 | Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, output hold met | run10 sign-off |
 | Recovery | met in every mode and corner | run10 sign-off |
 | Clock insertion 3.5 ns and skew 0.6 ns, both clocks | insertion 2.35 to 3.20 ns at the slow corner; **skew 0.78 ns core_clk, 0.79 ns if_clk** at the slow corner, typical and fast met | run9, `scripts/check_clocks.tcl` |
-| Clock pin slew 150 ps at the typical corner (sign-off) | **501 ps**, 277 of 8,318 clock pins over; port register skew met | run10 |
+| Clock pin slew 150 ps at the typical corner (sign-off) | **501 ps**, 277 of 8,318 clock pins over (run10); **372 ps**, 229 pins (run11); port register skew met | run10, run11 |
 | Slew, capacitance, fanout | **104 slew, 100 capacitance pins** over at the slow corner, **one clock buffer at fanout 24** | run10 |
 | Static IR drop 1.6% at the workload's power | passes | run10 sign-off |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 62.6% on the worst Metal1 rail | run9, `scripts/check_current_density.py` |
