@@ -7,25 +7,50 @@ rounds of the routed ECO on OpenRCX's nominal extraction, seal ring and fill.
 It reached the GDS in about 4 hours 15 minutes, slowed by other runs on the
 machine, and the sign-off followed.
 
-DRC, LVS and the rtl check were still running when this record was written.
-Checks that passed: design, size, structure, bench, equiv, antenna, placement,
-crossings, grid, parasitics, coverage, corners, exceptions, constrained, sdc,
-gatesim, power, macros and ir.
+Verdict::
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 22 passed; failed: routing, slack;
+    open: mutants, drc, clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+Passed: design, size, structure, bench, equiv, antenna, placement, crossings,
+grid, parasitics, coverage, corners, exceptions, constrained, sdc, gatesim,
+power (49.8 mW on the workload), macros, ir, rtl, lvs and goals.
 
 =============  ==============================================================
 Check          run10
 =============  ==============================================================
 slack          setup -4.55 ns in func (45 endpoints, -39.0 ns in all) and
-               in mbist (20 endpoints), slow corner; hold, recovery and the
-               other checks met in every mode and corner
+               in mbist (20 endpoints), slow corner; hold (+0.05 ns),
+               recovery and the rest met in every mode and corner, so the
+               pending rows for hold and recovery failed as unused
 electrical     104 slew and 100 capacitance pins over (slow), one clock
                buffer at fanout 24
 clocks         clock pin slew 501 ps at the typical corner (277 pins); port
                register skew passes in every mode
 routing        every rule met, so the pending row for the rules failed as
                unused; top_layer (tool row)
+drc            M1Fil.h in 2 windows; run9's M2.a and M2.b spots are gone.
+               1,032 Pad.fR markers where a bond pad meets its I/O cell are
+               not counted by the check
 mutants        25 of 30, one more proved equivalent
+record         setup, excepted endpoints and power differ from run9b's row
 =============  ==============================================================
+
+The own checks on the final layout:
+
+=============================  ================================================
+Check                          run10
+=============================  ================================================
+clock insertion and skew       FAIL: core_clk skew 1.06 ns slow, 0.81 ns
+                               typical, 0.63 ns fast; if_clk 0.75 ns slow,
+                               typical and fast pass; insertion at most
+                               3.48 ns (scan_clk, slow)
+current density                PASS, VDD Metal1 66.6% of the limit at 1.25
+                               times the workload's power
+floorplan and scan plan        PASS, 53.7% utilization, no signal wire above
+                               Metal5
+scan shift on 6_final.v        PASS, 8 chains of 851 to 1,103 flops
+=============================  ================================================
 
 The worst setup path runs from the BIST compare pipeline of buffer bank 0
 (``u_core.u_bufmgr.g_bank[0].u_sram.expect_pipe[1]``) to the connection map's

@@ -15,10 +15,10 @@ The picture is run10, routed from a clean checkout.
 **Status: not signed off.** `make signoff` has run end to end from fresh
 clones: run9 (commit ab81aeb with three later commits pulled before the steps
 that read them) and run10 (commit 89d3c2e, nothing pulled), which gave
-failures on setup (-4.55 ns), clocks, electrical, routing (the tool row and an
-unused pending row) and mutants, with bench, equiv, gatesim, crossings, power
-and ir among the checks passed; its DRC, LVS and rtl checks were still running
-when this was written. The routed ECO now repairs on
+`SIGNOFF FAIL` with 22 checks passed, among them lvs, equiv, rtl, gatesim,
+crossings, power and ir. It failed on setup (-4.55 ns) and on routing (the
+tool row), and left clocks, electrical, DRC (two Metal1 density windows),
+mutants and the record open. The routed ECO now repairs on
 sign-off's own parasitics, and run11 (commit e5d0744) read -0.90 ns in
 sign-off's timing group, with one net left partly open by the ECO's reroute;
 its DRC, LVS and the other groups have not run. Open
@@ -34,24 +34,24 @@ items stand in `signoff/pending` and in the table below, and the runs in
 | Interface clock 50 MHz, 600 ps uncertainty | +0.23 ns at the slow corner for paths captured on if_clk (func, run9b) | run9b sign-off report |
 | Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, output hold met | run10 sign-off |
 | Recovery | met in every mode and corner | run10 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | insertion 2.35 to 3.20 ns at the slow corner; **skew 0.78 ns core_clk, 0.79 ns if_clk** at the slow corner, typical and fast met | run9, `scripts/check_clocks.tcl` |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | insertion at most 3.48 ns; **core_clk skew 1.06 ns slow, 0.81 ns typical, 0.63 ns fast; if_clk 0.75 ns slow**, typical and fast met | run10, `scripts/check_clocks.tcl` |
 | Clock pin slew 150 ps at the typical corner (sign-off) | **501 ps**, 277 of 8,318 clock pins over (run10); **372 ps**, 229 pins (run11); port register skew met | run10, run11 |
 | Slew, capacitance, fanout | **104 slew, 100 capacitance pins** over at the slow corner, **one clock buffer at fanout 24** | run10 |
-| Static IR drop 1.6% at the workload's power | passes | run10 sign-off |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 62.6% on the worst Metal1 rail | run9, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | LVS clean; **DRC 6 markers** (2 Metal1 density windows, M2.a and M2.b at two router spots); seal ring and fill in the GDS | run9 sign-off |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 (run9) | run10 sign-off |
-| Utilization 52% | 53.7% on the routed database without filler | run9, `scripts/check_floorplan.tcl` |
+| Static IR drop 1.6% at the workload's power | passes (power 49.8 mW on the workload) | run10 sign-off |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 66.6% on the worst Metal1 rail | run10, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | LVS clean; **DRC 2 markers** (Metal1 density in two 800 um windows over the west band); seal ring and fill in the GDS | run10 sign-off |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run10 |
+| Utilization 52% | 53.7% on the routed database without filler | run10, `scripts/check_floorplan.tcl` |
 | Die square, 88 pads | 3.4 mm square, 88 pads | run3 onward |
 | About 32,000 placed cells | 50,548 placed cells (8,318 scan flops); the planned size is corrected, see the specification | run9 |
-| Full scan and clock gating | 8 chains of 851 to 1,103 flops, shift simulation passes on the final netlist; 33 clock gates and the BIST gate's copy | run9, `scripts/scan_shift_sim.sh` |
+| Full scan and clock gating | 8 chains of 851 to 1,103 flops, shift simulation passes on the final netlist; 33 clock gates and the BIST gate's copy | run10, `scripts/scan_shift_sim.sh` |
 | Memory BIST on every SRAM | all 11 pass on the final netlist through SPI | run9, `scripts/bist_netlist_sim.sh` |
 | No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run9, `scripts/xcheck_sim.sh` |
 | RTL coverage 90% of lines and branches | 97.3% lines, 95.1% branches | `signoff run --only coverage` at 5f1dc88 |
 | Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30, one more proved equivalent) and 70% (14 of 20) | `signoff run --only mutants` at 5f1dc88, run10 sign-off, CI |
 
-Figures in bold miss their target. Rows that name run9 were not measured
-again on run10 when this table was written.
+Figures in bold miss their target. Rows that name run9 or run9b were not
+measured again on run10 when this table was written.
 
 ## RTL freeze
 
