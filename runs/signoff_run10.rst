@@ -50,7 +50,12 @@ current density                PASS, VDD Metal1 66.6% of the limit at 1.25
 floorplan and scan plan        PASS, 53.7% utilization, no signal wire above
                                Metal5
 scan shift on 6_final.v        PASS, 8 chains of 851 to 1,103 flops
+memory BIST on 6_final.v       PASS, 11 SRAMs, 19 passed, 0 failed
+four-state X check             PASS, RTL and netlist, 9,030 samples, 0 errors
 =============================  ================================================
+
+``make signoff`` ended with an error, from the sign-off verdict and the clock
+check, after about 7 hours in all on a machine that other runs shared.
 
 The worst setup path runs from the BIST compare pipeline of buffer bank 0
 (``u_core.u_bufmgr.g_bank[0].u_sram.expect_pipe[1]``) to the connection map's

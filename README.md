@@ -43,10 +43,10 @@ items stand in `signoff/pending` and in the table below, and the runs in
 | Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run10 |
 | Utilization 52% | 53.7% on the routed database without filler | run10, `scripts/check_floorplan.tcl` |
 | Die square, 88 pads | 3.4 mm square, 88 pads | run3 onward |
-| About 32,000 placed cells | 50,548 placed cells (8,318 scan flops); the planned size is corrected, see the specification | run9 |
+| About 32,000 placed cells | 50,548 placed cells (8,318 scan flops); the planned size is corrected, see the specification | run9 (run10: 52,305 cells after synthesis) |
 | Full scan and clock gating | 8 chains of 851 to 1,103 flops, shift simulation passes on the final netlist; 33 clock gates and the BIST gate's copy | run10, `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI | run9, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run9, `scripts/xcheck_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI | run10, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run10, `scripts/xcheck_sim.sh` |
 | RTL coverage 90% of lines and branches | 97.3% lines, 95.1% branches | `signoff run --only coverage` at 5f1dc88 |
 | Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30, one more proved equivalent) and 70% (14 of 20) | `signoff run --only mutants` at 5f1dc88, run10 sign-off, CI |
 
