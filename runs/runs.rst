@@ -19,7 +19,7 @@ run7     2026-12-25  GDS, sign-off      -2.841           -158.1      -1.399    0
 run8     2026-12-25  routed ECO         -1.051 (ECO)     -4.3        -0.019    0         0      .            .
 run9     2026-12-26  GDS, sign-off      -1.541           -30.9       -0.116    0         0      53.7%        50,548
 run9b    2026-12-26  ECO rounds 2, 3    -0.456           -1.8        +0.034    .         0      .            .
-run10    2026-12-26  GDS, sign-off      -4.548           -39.0       met       0         .      .            .
+run10    2026-12-26  GDS, sign-off      -4.548           -39.0       +0.049    0         .      53.7%        .
 run11    2026-12-26  routed ECO         -0.900           -29.1       met       0         .      .            .
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
