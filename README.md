@@ -29,7 +29,7 @@ items stand in `signoff/pending` and in the table below, and the runs in
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload` on the frozen RTL, run9 sign-off |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run10 sign-off and `signoff run --only bench` at 5f1dc88 |
 | Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-4.55 ns** func and mbist (run10, ECO on nominal RC); **-0.90 ns** func and mbist (run11, ECO on sign-off's parasitics, timing group only) | `runs/signoff_run10.rst`, `runs/signoff_run9.rst` |
 | Interface clock 50 MHz, 600 ps uncertainty | +0.23 ns at the slow corner for paths captured on if_clk (func, run9b) | run9b sign-off report |
 | Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, output hold met | run10 sign-off |
@@ -50,8 +50,13 @@ items stand in `signoff/pending` and in the table below, and the runs in
 | RTL coverage 90% of lines and branches | 97.3% lines, 95.1% branches | `signoff run --only coverage` at 5f1dc88 |
 | Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30, one more proved equivalent) and 70% (14 of 20) | `signoff run --only mutants` at 5f1dc88, run10 sign-off, CI |
 
-Figures in bold miss their target. Rows that name run9 or run9b were not
-measured again on run10 when this table was written.
+Figures in bold miss their target; every other row is met. Rows that name
+run9 or run9b were not measured again on run10 when this table was written.
+The runs and their commits: run9 at ab81aeb with db86d06, e73cff0 and 476eb71
+pulled, run9b on run9's database, run10 at 89d3c2e and run11 at e5d0744 (see
+`runs/runs.rst`). Still open: setup, clock skew and clock pin slew, slew and
+capacitance, the Metal1 density windows, mutants, the record, the one open net
+of run11's ECO, and the top-layer tool row.
 
 ## RTL freeze
 
