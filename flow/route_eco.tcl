@@ -24,6 +24,15 @@ proc extract_routed {spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
+remove_fillers
+global_route -start_incremental
+
+# Every net first gets a global-route estimate, and sign-off's SPEF then replaces it on the
+# routed nets. A net that repair adds or changes is estimated again from its new route.
+# With the SPEF alone such nets had no wire at all, so run12's first round put a buf_1 on
+# 0.31 pF and lost 1.2 ns of setup.
+estimate_parasitics -global_routing
+
 # Repair reads sign-off's own parasitics, maximum RC at the slow corner and minimum RC at
 # the fast one. OpenRCX's nominal extraction read about 0.9 ns better than sign-off on run9.
 foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
@@ -47,8 +56,6 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-remove_fillers
-global_route -start_incremental
 source [file join [file dirname [info script]] clock_trim.tcl]
 
 # Registers keep their size, so no clock pin moves and the clock wires stay as routed.
@@ -78,8 +85,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
-# Hold misses left by repair. New nets carry no parasitics until the next extraction, and a
-# delay cell sits beside its load, so the rounds run on the extracted wires as they are.
+# Hold misses left by repair
 source [file join [file dirname [info script]] hold_delays.tcl]
 add_hold_delays eco$::env(ECO_ROUND)_hold $hold_margin 10 {}
 
