@@ -29,12 +29,14 @@ check:
 
 # Whole sign-off from a clean checkout: every stage to GDS, the sign-off command, then
 # the project's own layout and netlist checks. Each part runs even if an earlier one fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/southerly_iwf
+SIGNOFF_FLAGS ?=
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory check-current-density BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory pi-report BUILD=$(BUILD) || status=1; \
