@@ -346,7 +346,10 @@ that arrives more than 0.55 ns ahead of its clock's latest sink a buffer of its
 own, then repairs slew, capacitance, setup (0.1 ns margin) and hold (0.05 ns)
 with the register and clock gate masters barred from resizing, so that no clock
 pin moves. Only new and resized cells are legalized, and only the nets of the
-cells that changed lose their wires and are routed again. The clock nets keep
+cells that changed lose their wires and are routed again. Repair reads every net
+that it adds or changes on a global-route estimate with the fitted layer RC,
+because such a net has no extracted wire until the next extraction. Every other
+net keeps sign-off's extraction. The clock nets keep
 the routing that the tree was balanced on, apart from the leaves the clock step
 changed. A step fails on any violation the router leaves, and the ECO ends with
 sign-off's parasitics check on its result, which fails it on an open net.
