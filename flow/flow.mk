@@ -112,6 +112,12 @@ check-floorplan:
 	CHECK_ODB=$(or $(CHECK_ODB),$(FLOW_RESULTS)/3_place.odb) CHECK_CONFIG=$(abspath flow/config.mk) \
 		openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
+# Asynchronous reset on every flop and latch of the synthesized netlist
+.PHONY: check-resets
+check-resets:
+	python3 scripts/check_resets.py $(or $(CHECK_NETLIST),$(FLOW_RESULTS)/1_2_yosys.v) \
+		$(foreach lib,$(TYP_TIMING_LIBS),--liberty $(lib))
+
 # Setup timing after placement at the slow corner, one report per mode
 KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

@@ -1,6 +1,6 @@
 #!/bin/bash
 # The project's test command: unit benches, sign-off's function checks, the flow
-# through placement with its early sign-off, and the floorplan check.
+# through placement with its early sign-off, the floorplan check and the reset check.
 set -u
 build=${BUILD:-build}
 logs=$build/check
@@ -71,14 +71,15 @@ begin function signoff_verdict "$build/function.log" run signoff/southerly_iwf.t
     --out "$build/signoff-function"
 begin place make BUILD="$build" NUM_CORES="$flow_cores" place
 
-# Results in the order that the steps end. The early sign-off and the floorplan check
-# start once placement has passed, and fail without it.
+# Results in the order that the steps end. The early sign-off, the floorplan check and
+# the reset check of the synthesized netlist start once placement has passed, and fail
+# without it.
 passed=0
 failed=0
 reported=" "
-while [ $((passed + failed)) -lt 5 ]; do
+while [ $((passed + failed)) -lt 6 ]; do
     sleep 2
-    for name in units function place early floorplan; do
+    for name in units function place early floorplan resets; do
         case "$reported" in
             *" $name "*) continue ;;
         esac
@@ -103,9 +104,11 @@ while [ $((passed + failed)) -lt 5 ]; do
                 begin early signoff_verdict "$build/early.log" run signoff/southerly_iwf.toml \
                     --early "$odb" -j "$early_cores" --out "$build/signoff-early"
                 begin floorplan make BUILD="$build" check-floorplan
+                begin resets make BUILD="$build" check-resets
             else
                 begin early place_failed
                 begin floorplan place_failed
+                begin resets place_failed
             fi
         fi
     done
@@ -114,4 +117,4 @@ wait
 
 echo "== all steps: $(( $(date +%s) - started )) s"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 5 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]

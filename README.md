@@ -87,8 +87,9 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, and the floorplan check. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 1,146 s (19 minutes) in a fresh clone at 4b7e4fd with an empty HOME, 5 passed, while run12's ECO ran on 8 threads beside it. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 1,146 s (19 minutes) in a fresh clone at 4b7e4fd with an empty HOME, 5 passed, while run12's ECO ran on 8 threads beside it. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
+| `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
 | `make units` | Unit benches and proofs under `tests/unit` |
 | `make bench` | The top-level testbench on the RTL, through the sign-off tool |
