@@ -101,11 +101,17 @@ R10    Band macros faced only halos and core       high      Cell strips of 170 
                                                                                                    ``A_DOUT`` pins of the F2A and 12 of the A2F
                                                                                                    descriptor RAM are over 64 fF at the slow
                                                                                                    corner, up to 142 fF.
-R11    The size was tuned on synthesized cells,    medium    Every flop has a reset;               Not covered by a test. The placed cell counts
-       but placement adds about 6,000, so                    ``STAGE_DEPTH`` is chosen on placed   stand in the run records, 50,042 at depth 8 in
-       ``STAGE_DEPTH`` cannot reach 32,000                   cells, and the planned size is        run3's placement and 55,521 in run10's
-       placed cells.                                         corrected rather than padded.         sign-off. No check confirms that every flop
-                                                                                                   has a reset.
+R11    The size was tuned on synthesized cells,    medium    Every flop has a reset;               The sizing is not covered by a test. The
+       but placement adds about 6,000, so                    ``STAGE_DEPTH`` is chosen on placed   placed cell counts stand in the run records,
+       ``STAGE_DEPTH`` cannot reach 32,000                   cells, and the planned size is        50,042 at depth 8 in run3's placement and
+       placed cells.                                         corrected rather than padded.         55,521 in run10's sign-off. The reset check
+                                                                                                   ``make check-resets`` runs in ``make check``.
+                                                                                                   On the synthesized netlist of commit c070850
+                                                                                                   it finds the reset pin of all 8,316 flops
+                                                                                                   driven by logic, none tied to a constant or
+                                                                                                   unconnected, and no latch. It fails on a copy
+                                                                                                   of that netlist with one flop's ``RESET_B``
+                                                                                                   tied to ``1'b1``.
 S1     A sender stops mid-PDU on 23 VCs. Their     high      Reassembly timeout walk frees the     In bench run ``quota`` a VC that stops mid-PDU
        chains hold the whole ATM-to-frame quota              partial chain of a VC with no cell    is freed three quarters of a walk period to
        and every other VC fails allocation.                  for one to two walk periods, counts   two periods later, counted in ``PDU_TIMEOUT``
