@@ -43,7 +43,8 @@ $(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
 	tail -3 $@
 
 # Clock leaves over sign-off's clock pin slew limit at the typical corner are split first
-# (flow/clock_eco.tcl). Timing is then repaired on the routed chip (flow/route_eco.tcl) in
+# (flow/clock_eco.tcl), and clock subtrees that routing left early are delayed into the skew
+# window at the slow corner (flow/clock_balance.tcl). Timing is then repaired on the routed chip (flow/route_eco.tcl) in
 # two rounds. Each round first runs sign-off's parasitics check on the routed database, so
 # that repair reads the same maximum and minimum RC as sign-off, and reroutes only the nets
 # it changed. The same check on the result fails the stage on a net left open (run11 had
@@ -67,6 +68,17 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/clock_eco.tcl >> $@.tmp 2>&1
 	grep "FLW-099[14]" $@.tmp
+	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
+		--out $(FLOW_WORK)/eco/parasitics_balance -j $(NUM_CORES) > $(FLOW_WORK)/eco/parasitics_balance.log 2>&1; \
+		tail -1 $(FLOW_WORK)/eco/parasitics_balance.log
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base \
+	ECO_SPEF_SLOW=$(FLOW_WORK)/eco/parasitics_balance/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(FLOW_WORK)/eco/parasitics_balance/parasitics/fast_1p32V_m40C.spef \
+	ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/clock_balance.tcl >> $@.tmp 2>&1
+	grep "FLW-096[123]" $@.tmp
 	for round in 1 2; do \
 		signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
 			--out $(ECO_PARASITICS) -j $(NUM_CORES) > $(ECO_PARASITICS).log 2>&1; \

@@ -27,12 +27,6 @@ proc extract_routed {spef} {
 remove_fillers
 global_route -start_incremental
 
-# Every net first gets a global-route estimate, and sign-off's SPEF then replaces it on the
-# routed nets. A net that repair adds or changes is estimated again from its new route.
-# With the SPEF alone such nets had no wire at all, so run12's first round put a buf_1 on
-# 0.31 pF and lost 1.2 ns of setup.
-estimate_parasitics -global_routing
-
 # Repair reads sign-off's own parasitics, maximum RC at the slow corner and minimum RC at
 # the fast one. OpenRCX's nominal extraction read about 0.9 ns better than sign-off on run9.
 foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
@@ -41,6 +35,12 @@ foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST
     }
     read_spef -corner $corner $file
 }
+
+# A net that repair adds or changes gets a placement estimate with the fitted layer RC.
+# With the SPEF alone such nets had no wire at all, so run12's first round put a buf_1 on
+# 0.31 pF and lost 1.2 ns of setup. Global-route estimates stopped run13's round with
+# RSZ-0074 on a net whose stored guides missed a pin.
+est::set_parasitics_src placement
 
 puts "ECO round $::env(ECO_ROUND) before repair"
 report_worst_slack -max -digits 3
