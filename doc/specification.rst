@@ -341,13 +341,18 @@ minimum RC at the fast one, and the typical corner for clock pin slew).
 First the clock leaves are mended. Each leaf with clock pins over 130 ps at the
 typical corner (sign-off allows 150 ps) gets a twin of its driver at the middle
 of the slow pins, which move onto it, or its driver is moved there when every
-pin is slow. Then two signal rounds follow. Each round first gives a clock pin
+pin is slow. Then the trees are balanced at the slow corner. Routing moves
+whole subtrees against each other (run13 read 0.79 ns of core_clk skew on
+sign-off's extraction, against 0.53 ns on placement estimates after the tree),
+so each subtree whose sinks all arrive more than 0.48 ns before the clock's
+latest sink gets delay cells in front of its top buffer, one at a time, until
+its earliest sink is inside that window. Then two signal rounds follow. Each round first gives a clock pin
 that arrives more than 0.55 ns ahead of its clock's latest sink a buffer of its
 own, then repairs slew, capacitance, setup (0.1 ns margin) and hold (0.05 ns)
 with the register and clock gate masters barred from resizing, so that no clock
 pin moves. Only new and resized cells are legalized, and only the nets of the
 cells that changed lose their wires and are routed again. Repair reads every net
-that it adds or changes on a global-route estimate with the fitted layer RC,
+that it adds or changes on a placement estimate with the fitted layer RC,
 because such a net has no extracted wire until the next extraction. Every other
 net keeps sign-off's extraction. The clock nets keep
 the routing that the tree was balanced on, apart from the leaves the clock step
