@@ -1,0 +1,79 @@
+Routed skew, the clock balance and the ECO's new-net estimates (run13)
+=====================================================================
+
+run13 is ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` in a fresh clone
+at commit 1cb5d5a, with an empty HOME and nothing pulled. It is the first
+whole run on the RTL with dbb4caa. It routed in about 55 minutes and stopped
+in the ECO's first signal round.
+
+Where it stopped
+----------------
+
+The ECO of 11389e7 gave every net a global-route estimate and then read
+sign-off's SPEF over it, so that the nets that repair adds would have a wire
+(run12 had lost 1.2 ns through a ``buf_1`` on 0.31 pF that repair saw with
+none). On this database the resizer could not rebuild a changed net from the
+stored guides::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_65817_/Y' and net '_25231_' at grid (1854000, 903600): found route to 1 pins, expected 2
+
+The same call works on the kit's small test design. The ECO now reads the SPEF
+alone and sets the estimate source to placement, so that only the nets repair
+changes are estimated, with the fitted layer RC (0b94170).
+
+Clock skew after routing
+------------------------
+
+On sign-off's extraction at the slow corner, after the clock leaf step, the
+core clock arrived from 2.173 to 2.959 ns (0.786 ns of skew, against 0.6). The
+placement estimate after the tree had read 2.286 to 2.818 ns (0.532 ns). No
+single sink was to blame: 2,078 sinks on 283 leaves arrived more than 0.55 ns
+before the latest, most of them under two subtrees, the BIST gated clock
+below the north delay chain (2.173 to 2.372 ns) and the east tap (2.386 to
+2.645 ns). The trim of single sinks in the ECO stops at 40, so it left them.
+
+``flow/clock_balance.tcl`` now runs after the clock leaf step. It walks each
+tree from its clock port and, at the top of every subtree whose sinks all
+arrive more than 0.48 ns before the clock's latest sink, puts delay cells in
+front of the top buffer until the earliest sink is inside. On a copy of
+run13's routed database it added three cells and routed clean:
+
+=====================================  ===========  ===========
+core_clk, sign-off's SPEF              before       after
+=====================================  ===========  ===========
+subtree below north delay chain        2.173 ns     +0.331 ns (dlygate4sd1, buf_2)
+east tap subtree                       2.386 ns     +0.105 ns (buf_2)
+skew slow / typical / fast             0.786 ns     0.481 / 0.429 / 0.397 ns
+latest insertion, slow                 2.959 ns     2.932 ns
+=====================================  ===========  ===========
+
+The figures after are ``scripts/check_clocks.tcl`` in func mode on sign-off's
+extraction of the balanced copy. if_clk stayed at 0.469 ns.
+
+The first signal round on that copy
+-----------------------------------
+
+The first signal round of the ECO (placement estimates for changed nets) ran
+on the balanced copy, 4 threads. It started at +0.229 ns setup and -0.254 ns
+hold on sign-off's SPEF, with 226 slew and 134 capacitance pins over, and
+inserted 183 buffers (58 fanout, 201 slew, 198 capacitance violations) and 7
+hold buffers. Sign-off's extraction of the result read:
+
+====================  =========  =========
+Figure                before     after
+====================  =========  =========
+setup, slow           +0.229 ns  -0.711 ns
+hold, fast            -0.254 ns  -0.029 ns
+slew / capacitance    226 / 134  124 / 83
+====================  =========  =========
+
+The worst path now ends at the link SRAM's ``B_MEN`` and passes two new fanout
+buffers, ``fanout26497`` (0.93 ns from its driver's pin) and ``fanout26463``
+(0.46 ns), both ``sg13g2_buf_1``. Their loads are four and five
+``sg13g2_antennanp`` diodes and four gates each. The diodes that routing adds
+for antennas count against the kit's fanout limit of 8, so the ECO splits nets
+that met the limit before routing, and the resizer places a ``buf_1`` next to
+the loads, 817 um from the driver of ``fanout26497``, whose input net was
+routed with 0.47 pF. The placement estimate of that net was not printed. The
+next change is to keep the diodes out of the ECO's fanout repair, or to size
+the split for the far end of the net.
