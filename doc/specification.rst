@@ -354,7 +354,10 @@ pin moves. Only new and resized cells are legalized, and only the nets of the
 cells that changed lose their wires and are routed again. Repair reads every net
 that it adds or changes on a placement estimate with the fitted layer RC,
 because such a net has no extracted wire until the next extraction. Every other
-net keeps sign-off's extraction. The clock nets keep
+net keeps sign-off's extraction. The ECO reads the standard cells from a
+run-time copy of the kit's Liberty in which the antenna diode carries no fanout
+load, because sign-off counts diodes as capacitance only, and the diodes that
+routing adds took 58 nets of run13 over the fanout limit of 8. The clock nets keep
 the routing that the tree was balanced on, apart from the leaves the clock step
 changed. A step fails on any violation the router leaves, and the ECO ends with
 sign-off's parasitics check on its result, which fails it on an open net.

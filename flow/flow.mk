@@ -56,7 +56,19 @@ eco: route
 
 ECO_PARASITICS = $(FLOW_WORK)/eco/parasitics_$$round
 
-$(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
+# The ECO reads the standard cells from run-time copies in which antenna diodes carry no
+# fanout load, as in sign-off. Otherwise repair splits every routed net whose diodes take
+# it over the limit of 8 (58 nets on run13).
+ECO_LIB_DIR = $(FLOW_WORK)/eco/lib
+ECO_TIMING_LIBS = $(ECO_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(TIMING_LIBS))
+ECO_FAST_TIMING_LIBS = $(ECO_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(FAST_TIMING_LIBS))
+
+$(ECO_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib flow/diode_fanout_lib.py
+	mkdir -p $(ECO_LIB_DIR)
+	python3 flow/diode_fanout_lib.py $< $@
+
+$(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb \
+		$(ECO_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
 	mkdir -p $(FLOW_WORK)/eco
 	rm -f $@.tmp
 	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
@@ -74,7 +86,7 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
 	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base \
 	ECO_SPEF_SLOW=$(FLOW_WORK)/eco/parasitics_balance/parasitics/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(FLOW_WORK)/eco/parasitics_balance/parasitics/fast_1p32V_m40C.spef \
-	ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+	ECO_SLOW_LIBS="$(ECO_TIMING_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
 	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/clock_balance.tcl >> $@.tmp 2>&1
@@ -88,7 +100,7 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb
 		ECO_SPEF_SLOW=$(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef \
 		ECO_SPEF_FAST=$(ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
 		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-		ECO_SLOW_LIBS="$(TIMING_LIBS)" ECO_FAST_LIBS="$(FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+		ECO_SLOW_LIBS="$(ECO_TIMING_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
 		ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
 		DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
 		FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
