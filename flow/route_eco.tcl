@@ -82,6 +82,99 @@ foreach net [$block getNets] {
 set setup_margin 0.1
 set hold_margin 0.05
 repair_design -slew_margin 20 -cap_margin 20
+
+# Slew and capacitance misses that repair_design leaves. It judges a net's repair on its
+# own wire model and leaves some extracted misses as they are (run14's second round: 143
+# slew misses, 14 buffers). Each such net's driver is sized up one step a pass, and a net
+# whose driver cannot grow (a register, or the largest size) gets a buffer at the middle of
+# its loads. Pad pins facing the board are left out, as in sign-off.
+proc electrical_nets {report_file} {
+    report_check_types -max_slew -max_capacitance -violators > $report_file
+    set nets {}
+    set stream [open $report_file]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+            continue
+        }
+        # Bus bits match as written, brackets inside an instance name only when escaped
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [regsub -all {([][])} $name {\\\1}]]
+        }
+        if {$pin eq ""} {
+            utl::warn FLW 977 "ECO electrical: pin $name not found."
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"
+            || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        dict set nets [$net getName] [list $net [get_nets -of_objects $pin]]
+    }
+    close $stream
+    return [dict values $nets]
+}
+
+proc next_size {master_name} {
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master_name -> family size]} {
+        return ""
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+        set name [get_name $cell]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $size
+            && $name ni $::register_masters && ($best eq "" || $other < [lindex $best 1])} {
+            set best [list $name $other]
+        }
+    }
+    return [lindex $best 0]
+}
+
+set electrical_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+set dbu [$block getDbUnitsPerMicron]
+set split_nets {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set sized 0
+    set split 0
+    foreach entry [electrical_nets $::env(ECO_DIR)/electrical_$::env(ECO_ROUND)_$pass.rpt] {
+        lassign $entry net sta_net
+        set driver ""
+        set x 0
+        set y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lassign [$iterm getAvgXY] found load_x load_y
+                incr x $load_x
+                incr y $load_y
+                incr loads
+            }
+        }
+        if {$driver eq "" || !$loads} {
+            continue
+        }
+        set larger [next_size [[$driver getMaster] getName]]
+        if {$larger ne ""} {
+            replace_cell [$driver getName] $larger
+            incr sized
+        } elseif {[$net getName] ni $split_nets} {
+            lappend split_nets [$net getName]
+            set location [list [expr {$x / $loads / double($dbu)}] [expr {$y / $loads / double($dbu)}]]
+            set buffer eco$::env(ECO_ROUND)_electrical_[llength $split_nets]
+            insert_buffer -buffer_cell $electrical_buffer -net $sta_net -location $location \
+                -buffer_name $buffer -net_name ${buffer}_net
+            incr split
+        }
+    }
+    utl::info FLW 978 "ECO electrical pass $pass: $sized drivers sized up, $split nets buffered, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] left, pads included."
+    if {!$sized && !$split} {
+        break
+    }
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
