@@ -75,5 +75,35 @@ for antennas count against the kit's fanout limit of 8, so the ECO splits nets
 that met the limit before routing, and the resizer places a ``buf_1`` next to
 the loads, 817 um from the driver of ``fanout26497``, whose input net was
 routed with 0.47 pF. The placement estimate of that net was not printed. The
-next change is to keep the diodes out of the ECO's fanout repair, or to size
-the split for the far end of the net.
+Sign-off itself counts antenna diodes as capacitance and not as fanout (its
+electrical note, and fanout passes on the same copy before the ECO, at most 7
+of 8), so the ECO now reads run-time copies of the standard-cell Liberty in
+which the diode's pin has no fanout load (0c5f1f0). All 58 fanout violations of
+the copy were diodes. The same first round on the same balanced copy then
+inserted 58 buffers instead of 183, and changed 144 cells on 291 nets:
+
+====================  =========  ================  ================
+Figure                before     after, 0b94170    after, 0c5f1f0
+====================  =========  ================  ================
+setup, slow           +0.229 ns  -0.711 ns         +0.317 ns
+hold, fast            -0.254 ns  -0.029 ns         -0.054 ns
+slew / capacitance    226 / 134  124 / 83          115 / 81
+====================  =========  ================  ================
+
+These are OpenSTA with the flow SDC on sign-off's extraction of each result
+(slow and fast corners), and the slew and capacitance counts include the pad
+pins that face the board's 8 pF, which sign-off does not judge.
+
+Slew and capacitance
+--------------------
+
+repair_design leaves most extracted slew misses as they are: it judges each
+net on its own wire model, and run14's second round reported 143 slew misses
+and inserted 14 buffers. The ECO now sizes the driver of each net still over
+a limit one step a pass, and gives a net whose driver cannot grow (a register,
+whose size the ECO keeps, or the largest size) a ``buf_4`` at the middle of
+its loads. On the copy after the first round this left 9 of 123 misses off the
+pads, on the ECO's own estimate, in three passes (100 drivers sized, 50 nets
+buffered). Most of the misses were the reassembly state SRAM's ``A_DIN`` and
+``A_ADDR`` pins (up to 1.76 ns against 0.60 ns), driven by registers. This
+step has not been through a reroute and an extraction yet.
