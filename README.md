@@ -10,22 +10,20 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run12, routed from a fresh clone.
+The picture is run14, routed from a fresh clone (`make layout-image`).
 
-**Status: not signed off.** The last whole run, run12 (`make signoff` in a
-fresh clone at c1f9dba, with the ECO, fill and pending-row commits pulled
-before the steps that read them, `runs/signoff_run12.rst`), used wire estimates
-fitted to sign-off's extraction and the RTL that keeps the BIST compare pipes
-and the sweep flag local. Its routed chip met setup on sign-off's parasitics
-before the ECO (+0.13 ns at the slow corner), and the clock ECO brought clock
-skew and clock pin slew inside their limits. The ECO's signal rounds then
-buffered nets whose new wires they could not see, and sign-off's groups
-without the GDS read setup -1.39 ns on the reassembler's CRC loop, with 89 slew
-and 52 capacitance pins over; 21 groups passed. Since run12 the RTL has a fix
-for an interface reset with cells backed up (dbb4caa, the bench run `close`),
-so run12's netlist is not the one to release, and no flow has run on the fixed
-RTL beyond CI's placement. Open items stand in `signoff/pending` and in the
-table below, and the runs in `runs/runs.rst`.
+**Status: not signed off.** The last whole run, run14 (`make signoff` in a
+fresh clone at 0b94170 with nothing pulled, `runs/signoff_run14.rst`), is the
+first on the RTL with dbb4caa and the first with the clock balance step, which
+brought both clocks inside their skew and insertion limits on the final layout.
+It misses setup by 0.50 ns on one path into the link SRAM, and 101 slew and 53
+capacitance pins are over at the slow corner. Both come from the routed ECO:
+it split routed nets that only the antenna diodes took over the fanout limit,
+and it left the misses that repair_design reads as met on its own wire model.
+Both are fixed in the flow since (0c5f1f0, 0d20009) and measured on a copy of
+run13's routed chip (`runs/eco_run13.rst`), but no whole run has carried them
+to sign-off yet. Open items stand in `signoff/pending` and in the table below,
+and the runs in `runs/runs.rst`.
 
 ## Targets and results
 
