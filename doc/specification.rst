@@ -344,9 +344,11 @@ of the slow pins, which move onto it, or its driver is moved there when every
 pin is slow. Then the trees are balanced at the slow corner. Routing moves
 whole subtrees against each other (run13 read 0.79 ns of core_clk skew on
 sign-off's extraction, against 0.53 ns on placement estimates after the tree),
-so each subtree whose sinks all arrive more than 0.48 ns before the clock's
-latest sink gets delay cells in front of its top buffer, one at a time, until
-its earliest sink is inside that window. Then two signal rounds follow. Each round first gives a clock pin
+so each subtree whose sinks all arrive more than 0.48 ns before the latest
+sink of either clock gets delay cells in front of its top buffer, one at a time, until
+its earliest sink is inside that window. Both trees are balanced to the same
+latest sink, because both carry scan_clk in shift mode. Then two signal rounds
+follow. Each round first gives a clock pin
 that arrives more than 0.55 ns ahead of its clock's latest sink a buffer of its
 own, then repairs slew, capacitance, setup (0.1 ns margin) and hold (0.05 ns)
 with the register and clock gate masters barred from resizing, so that no clock

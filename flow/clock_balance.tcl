@@ -164,9 +164,12 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set added 0
+# Both trees carry scan_clk in shift mode, so each is balanced to the latest sink of
+# either clock (run14: core_clk 2.878 to 3.387 ns and if_clk 2.347 to 2.852 ns left
+# scan_clk 1.101 ns of skew).
 foreach clock_name {core_clk if_clk} {
     lassign [sink_arrivals] arrivals by_clock
-    set latest [tcl::mathfunc::max {*}[dict get $by_clock $clock_name]]
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $by_clock]]]
     set low [expr {$latest - $window}]
     set high [expr {$latest - $guard}]
 

@@ -22,6 +22,9 @@ run9b    2026-12-26  ECO rounds 2, 3    -0.456           -1.8        +0.034    .
 run10    2026-12-26  GDS, sign-off      -4.548           -39.0       +0.049    0         .      53.7%        .
 run11    2026-12-26  routed ECO         -0.900           -29.1       met       0         .      .            .
 run12    2026-12-26  GDS, sign-off      -1.389           -36.2       +0.039    0         0      53.9%        .
+run13    2026-12-26  routed ECO         +0.411 (routed)  0           -0.242    0         0      .            .
+run14    2026-12-26  GDS, sign-off      -0.501           -2.45       RUN14HOLD    0         0      RUN14UTIL        .
+run15    2026-12-26  RUN15STAGE
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -52,7 +55,11 @@ the freeze) and the ECO on sign-off's parasitics. run12 is ``make signoff`` in a
 at c1f9dba, with the RTL of a7d3dc9 (the kept compare pipes and sweep flag
 copies), commits of the ECO, the fill and the pending rows pulled before the
 steps that read them, and a restart at the ECO (``runs/signoff_run12.rst``);
-its clone ended at a2d64c7 on the branch ``run12-flow``.
+its clone ended at a2d64c7 on the branch ``run12-flow``. run13 is ``make
+signoff`` in a fresh clone at 1cb5d5a, the first run on the RTL with dbb4caa;
+it stopped in the ECO's first signal round (RSZ-0074), and its slack is
+sign-off's extraction of the routed chip after the clock leaf step. run14 is
+``make signoff`` in a fresh clone at 0b94170 with nothing pulled.
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.
@@ -64,6 +71,7 @@ trials on run7's placement), ``signoff_run7.rst`` (run7), ``eco_run8.rst`` (run8
 ``signoff_run9.rst`` (run9 and run9b), ``signoff_run10.rst`` (run10 and run11),
 ``rc_correlation_run10.rst`` (the wire estimates against run10's extraction),
 ``power_integrity_run10.rst``, ``power_integrity_run12.rst`` and
-``bist_netlist_run10.rst``, and ``signoff_run12.rst`` (run12). ``signoff.csv`` holds the figures that
+``bist_netlist_run10.rst``, ``signoff_run12.rst`` (run12), ``eco_run13.rst`` (run13 and the ECO trials on
+its routed copy) and ``signoff_run14.rst`` (run14). ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote on run9b, against which the sign-off's record
 check compares later runs.
