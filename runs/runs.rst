@@ -23,8 +23,8 @@ run10    2026-12-26  GDS, sign-off      -4.548           -39.0       +0.049    0
 run11    2026-12-26  routed ECO         -0.900           -29.1       met       0         .      .            .
 run12    2026-12-26  GDS, sign-off      -1.389           -36.2       +0.039    0         0      53.9%        .
 run13    2026-12-26  routed ECO         +0.411 (routed)  0           -0.242    0         0      .            .
-run14    2026-12-26  GDS, sign-off      -0.501           -2.45       RUN14HOLD    0         0      RUN14UTIL        .
-run15    2026-12-26  RUN15STAGE
+run14    2026-12-26  GDS, sign-off      -0.501           -2.45       +0.015    0         0      53.9%        56,106
+run15    2026-12-26  routed ECO         .                .           .         .         .      .            .
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -59,7 +59,11 @@ its clone ended at a2d64c7 on the branch ``run12-flow``. run13 is ``make
 signoff`` in a fresh clone at 1cb5d5a, the first run on the RTL with dbb4caa;
 it stopped in the ECO's first signal round (RSZ-0074), and its slack is
 sign-off's extraction of the routed chip after the clock leaf step. run14 is
-``make signoff`` in a fresh clone at 0b94170 with nothing pulled.
+``make signoff`` in a fresh clone at 0b94170 with nothing pulled; its DRC
+column is sign-off's. run15 is ``make signoff NUM_CORES=6`` in a fresh clone at
+0c5f1f0 with the ECO's electrical step (0d20009) and the record row's removal
+pulled before the steps that read them; it was still running when this table
+was written.
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.

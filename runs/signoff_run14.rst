@@ -7,7 +7,7 @@ of dbb4caa, the clock balance step and the ECO that estimates its changed nets
 by placement (``runs/eco_run13.rst``). It took 21 minutes from synthesis to
 global route, 28 for detailed routing, 68 for the ECO and 35 for the finishing
 steps and the GDS on 8 threads, with other runs beside it, and the sign-off
-SIGNOFF_MINUTES more.
+78 minutes more.
 
 Stage by stage
 --------------
@@ -22,7 +22,7 @@ after the tree (placement estimate)   +0.290 ns    +0.087    flow, fitted RC
 global route, after its repair        +0.112 ns    .         flow, fitted RC
 routed, after the clock balance       -0.149 ns    -0.727    sign-off's parasitics
 after the first signal round          -0.364 ns    -0.235    sign-off's parasitics
-final                                 -0.501 ns    HOLD_FINAL  sign-off, func
+final                                 -0.501 ns    +0.015    sign-off, every mode
 ====================================  ===========  ========  ==========================
 
 The tree builder gave run14 a different tree from run13's on the same placement
@@ -45,4 +45,33 @@ manager's free counter to the link SRAM's ``B_MEN``) runs through one of them
 Sign-off
 --------
 
-SIGNOFF_SECTION
+``SIGNOFF FAIL``: 24 groups passed, among them drc (0 markers, the 1,032 markers
+inside the pads' black boxes not counted), lvs, clocks, ir (0.41%), antenna,
+equiv, gatesim and power (49.97 mW on the workload). Open: slack (the setup
+item above), electrical, mutants (25 of 30) and the routing tool row. record
+failed only because the pending list still held its row while ``--record``
+wrote the figures, so run14's row is now ``runs/signoff.csv`` and the row is
+gone.
+
+===============================  ==========================  ===========================
+Figure                           run14                       Limit
+===============================  ==========================  ===========================
+setup, func, slow                -0.501 ns (8 endpoints)     0
+setup, mbist, slow               +0.098 ns                   0
+hold, worst (shift, fast)        +0.015 ns                   0
+slew / capacitance pins, slow    101 / 53                    0
+clock pin slew, typical          127 ps                      150 ps
+static IR drop                   0.41% (4.97 mV)             1.6%
+placed cells, utilization        56,106, 53.9%               .
+===============================  ==========================  ===========================
+
+The project's clock check passes core_clk and if_clk at every corner in func
+and mbist (slow: core_clk 2.878 to 3.387 ns, skew 0.509 ns; if_clk 2.347 to
+2.852 ns, 0.505 ns) but fails scan_clk in shift at every corner (1.101 ns slow,
+0.817 typical, 0.685 fast). In shift mode scan_clk drives both trees, and the
+clock balance had lined each tree up with its own latest sink, 0.54 ns apart.
+It now balances both trees to the latest sink of either clock (f8c60d2), not
+yet tried in a run. Current density passes (worst 26.5% of the Metal1 limit on
+VDD at 1.25 times the workload's power). The power-integrity report, the
+floorplan check, the scan shift, BIST and four-state runs on run14's netlist
+had not finished when this record was written.
