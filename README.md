@@ -29,39 +29,42 @@ and the runs in `runs/runs.rst`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run12 sign-off and CI at 4b7e4fd |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run14 sign-off and CI at 39e5fc3 |
 | Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance on back-to-back records, half of them on 16 hot connections, each verdict against the bucket model | `tests/unit/policer` (CI at 4b7e4fd); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-1.39 ns** func and mbist (32 endpoints on the CRC loop, after the ECO); +0.13 ns on the routed chip before the ECO | run12, `runs/signoff_run12.rst` |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run12 sign-off groups |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner (+0.039 ns), output hold met | run12 sign-off groups |
-| Recovery | met in every mode and corner | run12 sign-off groups |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | insertion at most 2.95 ns; core_clk skew 0.548 ns slow, 0.485 typical, 0.447 fast; if_clk 0.529, 0.366, 0.308 ns | run12, `scripts/check_clocks.tcl` |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin; port register skew met | run12 sign-off groups |
-| Slew, capacitance, fanout | **89 slew, 52 capacitance pins** over at the slow corner; fanout met | run12 sign-off groups |
-| Static IR drop 1.6% at the workload's power | passes (power 48.3 mW on the workload); 0.39% VDD, 0.33% VSS fed only at the supply pads | run12 sign-off groups, `runs/power_integrity_run12.rst` |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 22.6% on the worst Metal1 rail | run12, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | run10: LVS clean, DRC 2 Metal1 density markers. run12: the kit's density deck finds no marker (Metal1 44.2% over the die, no window under M1Fil.h); sign-off's DRC and LVS of run12 had not finished when this was written; seal ring and fill in the GDS | run10, run12 (`runs/signoff_run12.rst`) |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-0.50 ns** in func (8 endpoints, the buffer manager's free counter to the link SRAM's `B_MEN`), +0.098 ns in mbist | run14, `runs/signoff_run14.rst` |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run14 sign-off |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner (+0.015 ns, shift at the fast corner), output hold met | run14 sign-off |
+| Recovery | met in every mode and corner | run14 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | core_clk 2.878 to 3.387 ns (skew 0.509 ns) and if_clk 2.347 to 2.852 ns (0.505 ns) at the slow corner, inside the limits at every corner in func and mbist; **scan_clk in shift 1.101 ns** slow, 0.817 typical, 0.685 fast | run14, `scripts/check_clocks.tcl` |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin (worst 127 ps); port register skew met | run14 sign-off |
+| Slew, capacitance, fanout | **101 slew, 53 capacitance pins** over at the slow corner; fanout met | run14 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.41% (power 49.97 mW on the workload); run12: 0.48% VDD, 0.41% VSS at 1.25 times fed only at the supply pads | run14 sign-off, `runs/power_integrity_run12.rst` |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 26.5% on the worst Metal1 rail | run14, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run14 sign-off |
 | TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run12, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run12 |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run14 sign-off (tool row), run12 (floorplan check) |
 | Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run12, `scripts/check_floorplan.tcl`, sign-off goals |
 | Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run12, `doc/pinout.rst` |
-| About 32,000 placed cells | 52,740 cells after synthesis (8,316 scan flops); the planned size is corrected, see the specification | run12 |
+| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 56,106 placed; the planned size is corrected, see the specification | run14 sign-off |
 | Full scan and clock gating | 8 chains of 850 to 1,103 flops; each starts at the flop of its clock domain nearest its scan-in pad (224 to 676 um from it) and ends at the one nearest its scan-out mux (241 to 1,060 um from the scan-out pad); shift simulation passes on the final netlist | run12, `scripts/scan_shift_sim.sh` |
 | Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM | run12, `scripts/bist_netlist_sim.sh` |
 | No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run12, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | passes | CI at 4b7e4fd, run12 sign-off groups |
-| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed | CI at 4b7e4fd, run12 sign-off groups |
+| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run14 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run14 sign-off, mutants-only run at e8e194c |
 
-Figures in bold miss their target. The other rows are met, apart from DRC and
-LVS, which run12 has not finished in sign-off. Still open: setup
-after the ECO, slew and capacitance, mutants, the record, a sign-off DRC and
-LVS of run12, the top-layer tool row, and a whole run on the RTL with dbb4caa.
+Figures in bold miss their target. Rows that still name run12 (TopMetal2
+spacing, utilization by the floorplan check, pads, scan chains, BIST and the
+four-state run on the final netlist) have not been read on run14 yet, because
+run14's own checks after the sign-off were still running when this was
+written. Still open: setup and the slew and capacitance pins after the ECO,
+scan_clk skew in shift, mutants and the top-layer tool row.
 
-The commits behind the figures: run12 started at c1f9dba, and its clone ended at
-a2d64c7 on the branch `run12-flow`, which holds run12's RTL (a7d3dc9) with the
-ECO, fill and pending-row commits it pulled; its sign-off groups, own checks and
-density deck are in `runs/signoff_run12.rst`. CI figures are from ci9 at
-4b7e4fd. run10 is 89d3c2e.
+The commits behind the figures: run14 is `make signoff` in a fresh clone at
+0b94170 with nothing pulled (`runs/signoff_run14.rst`); the ECO changes since
+(0c5f1f0, 0d20009) and the shift-mode clock balance (f8c60d2) are measured on a
+copy of run13's routed chip (`runs/eco_run13.rst`) or not yet run. run12 is
+c1f9dba with the commits it pulled, ending at a2d64c7 on the branch
+`run12-flow`. CI figures are from ci10 at 39e5fc3.
 
 ## RTL freeze
 
@@ -85,13 +88,13 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 1,146 s (19 minutes) in a fresh clone at 4b7e4fd with an empty HOME, 5 passed, while run12's ECO ran on 8 threads beside it. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 751 s (12.5 minutes) in a fresh clone at 39e5fc3 with an empty HOME (ci10), 6 passed, while run13 routed on 8 threads beside it. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
 | `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
 | `make units` | Unit benches and proofs under `tests/unit` |
 | `make bench` | The top-level testbench on the RTL, through the sign-off tool |
-| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It needs about 30 GB of memory. run12 took about 1 hour 40 minutes from synthesis to the routed chip on 8 threads, an hour for the ECO and another for the GDS, with other work on the machine, and the sign-off about 2 hours more. |
+| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It needs about 30 GB of memory. run14 took 49 minutes from synthesis to the routed chip on 8 threads, 68 for the ECO, 35 for the finishing steps and the GDS, and 78 for the sign-off, with other runs beside it; `SIGNOFF_FLAGS=--record` records the run's figures. |
 | `make eco`, `make gds` | The flow through the routed ECO, or through the seal ring and fill |
 | `make views` | The hand-off views from the final database and sign-off's parasitics, without running the flow again (see below) |
 | `make views-check` | Reads each view back once with the tool that uses it; `make views` ends with it |
@@ -127,11 +130,11 @@ sign-off's late path at the slow corner.
 
 ## Release
 
-No release has been declared. Release 1.0 waits for a whole `make signoff` on
-the RTL with dbb4caa. The best routed database, run12's, has a netlist without
-that fix, in which an interface reset with cells backed up leaves `cell_out`
-misaligned, and it misses setup by 1.39 ns after its ECO, so it is not handed
-over. `signoff run --release` has not been run on it.
+No release has been declared. run14 is the first whole run on the RTL with
+dbb4caa, but it misses setup and the electrical limits, and scan_clk skew in
+shift, so `signoff run --release` would fail on open items and has not been
+run. The mutation score (25 of 30) stays open after three rounds of aimed
+tests, so a release needs that row settled as well.
 
 ## Documents
 
