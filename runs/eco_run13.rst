@@ -107,3 +107,28 @@ pads, on the ECO's own estimate, in three passes (100 drivers sized, 50 nets
 buffered). Most of the misses were the reassembly state SRAM's ``A_DIN`` and
 ``A_ADDR`` pins (up to 1.76 ns against 0.60 ns), driven by registers. This
 step has not been through a reroute and an extraction yet.
+
+The fixes in a whole run (run15)
+--------------------------------
+
+run15 is ``make signoff NUM_CORES=6`` in a fresh clone at 0c5f1f0 (the diode
+fanout fix), with the electrical step (0d20009) pulled before its ECO. Its tree
+and trunk routing came out like run13's (core_clk 2.197 to 2.899 ns before the
+balance), and the balance added four cells. On sign-off's extraction of the
+routed chip after both signal rounds, with OpenSTA and the flow SDC:
+
+==========================  ==========  ================  ==========
+Figure                      routed      after round 1     final
+==========================  ==========  ================  ==========
+setup, slow                 +0.154 ns   +0.323 ns         +0.325 ns
+hold, fast                  -0.250 ns   -0.019 ns         +0.026 ns
+slew / capacitance          259 / 132   39 / 48           31 / 37
+==========================  ==========  ================  ==========
+
+Of the 68 misses left, 52 are pad pins facing the board's 8 pF, which sign-off
+does not judge. The other 16 are five SRAM BIST inputs (up to 0.93 ns against
+0.60 ns) and eleven descriptor SRAM ``A_DOUT`` outputs over their 60 fF limit
+(up to 0.13 pF). ``scripts/check_clocks.tcl`` on the same database and SPEF
+passes func and shift at the slow and fast corners (core_clk skew 0.510 ns,
+if_clk 0.493 ns, scan_clk 0.544 ns slow). run15's finishing steps, GDS and
+sign-off had not run when this was written.

@@ -20,9 +20,12 @@ It misses setup by 0.50 ns on one path into the link SRAM, and 101 slew and 53
 capacitance pins are over at the slow corner. Both come from the routed ECO:
 it split routed nets that only the antenna diodes took over the fanout limit,
 and it left the misses that repair_design reads as met on its own wire model.
-Both are fixed in the flow since (0c5f1f0, 0d20009) and measured on a copy of
-run13's routed chip (`runs/eco_run13.rst`), but no whole run has carried them
-to sign-off yet. Open items stand in `signoff/pending` and in the table below,
+Both are fixed in the flow since (0c5f1f0, 0d20009). In run15, a fresh clone
+at 0c5f1f0 with 0d20009 pulled before its ECO, the routed chip after the ECO
+read +0.325 ns setup, +0.026 ns hold and 16 slew or capacitance misses off the
+pads on sign-off's extraction, with both clocks and scan_clk inside their skew
+limit (`runs/eco_run13.rst`), but run15 had not reached sign-off when this was
+written. Open items stand in `signoff/pending` and in the table below,
 and the runs in `runs/runs.rst`.
 
 ## Targets and results
