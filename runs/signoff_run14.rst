@@ -72,6 +72,8 @@ and mbist (slow: core_clk 2.878 to 3.387 ns, skew 0.509 ns; if_clk 2.347 to
 clock balance had lined each tree up with its own latest sink, 0.54 ns apart.
 It now balances both trees to the latest sink of either clock (f8c60d2), not
 yet tried in a run. Current density passes (worst 26.5% of the Metal1 limit on
-VDD at 1.25 times the workload's power). The power-integrity report, the
-floorplan check, the scan shift, BIST and four-state runs on run14's netlist
-had not finished when this record was written.
+VDD at 1.25 times the workload's power), and so do the power-integrity report
+(VDD 0.52%, VSS 0.42% at 1.25 times, fed only at the supply pads), the
+floorplan check (53.9%, 0 of 530 TopMetal2 pairs too close, no signal wire
+above Metal5), the scan shift (8 chains), memory BIST (11 of 11 SRAMs) and the
+four-state run (0 errors in 9,030 samples) on the final netlist.

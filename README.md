@@ -41,26 +41,23 @@ and the runs in `runs/runs.rst`.
 | Clock insertion 3.5 ns and skew 0.6 ns, both clocks | core_clk 2.878 to 3.387 ns (skew 0.509 ns) and if_clk 2.347 to 2.852 ns (0.505 ns) at the slow corner, inside the limits at every corner in func and mbist; **scan_clk in shift 1.101 ns** slow, 0.817 typical, 0.685 fast | run14, `scripts/check_clocks.tcl` |
 | Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin (worst 127 ps); port register skew met | run14 sign-off |
 | Slew, capacitance, fanout | **101 slew, 53 capacitance pins** over at the slow corner; fanout met | run14 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.41% (power 49.97 mW on the workload); run12: 0.48% VDD, 0.41% VSS at 1.25 times fed only at the supply pads | run14 sign-off, `runs/power_integrity_run12.rst` |
+| Static IR drop 1.6% at the workload's power | passes, 0.41% (power 49.97 mW on the workload); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times | run14 sign-off and `make pi-report` |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 26.5% on the worst Metal1 rail | run14, `scripts/check_current_density.py` |
 | DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run14 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run12, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run14 sign-off (tool row), run12 (floorplan check) |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run12, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run12, `doc/pinout.rst` |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run14, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run14 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run14, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run14, `scripts/check_floorplan.tcl`, `doc/pinout.rst` (run12) |
 | About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 56,106 placed; the planned size is corrected, see the specification | run14 sign-off |
-| Full scan and clock gating | 8 chains of 850 to 1,103 flops; each starts at the flop of its clock domain nearest its scan-in pad (224 to 676 um from it) and ends at the one nearest its scan-out mux (241 to 1,060 um from the scan-out pad); shift simulation passes on the final netlist | run12, `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM | run12, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run12, `scripts/xcheck_sim.sh` |
+| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned; shift simulation passes on the final netlist. The chain ends were measured on run12 only (heads 224 to 676 um, tails 241 to 1,060 um from their pads) | run14, `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM | run14, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples, RTL and final netlist | run14, `scripts/xcheck_sim.sh` |
 | RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run14 sign-off |
 | Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run14 sign-off, mutants-only run at e8e194c |
 
-Figures in bold miss their target. Rows that still name run12 (TopMetal2
-spacing, utilization by the floorplan check, pads, scan chains, BIST and the
-four-state run on the final netlist) have not been read on run14 yet, because
-run14's own checks after the sign-off were still running when this was
-written. Still open: setup and the slew and capacitance pins after the ECO,
-scan_clk skew in shift, mutants and the top-layer tool row.
+Figures in bold miss their target; the other rows are met on run14. Still
+open: setup and the slew and capacitance pins after the ECO, scan_clk skew in
+shift, mutants and the top-layer tool row.
 
 The commits behind the figures: run14 is `make signoff` in a fresh clone at
 0b94170 with nothing pulled (`runs/signoff_run14.rst`); the ECO changes since
