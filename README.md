@@ -64,7 +64,7 @@ The commits behind the figures: run14 is `make signoff` in a fresh clone at
 (0c5f1f0, 0d20009) and the shift-mode clock balance (f8c60d2) are measured on a
 copy of run13's routed chip (`runs/eco_run13.rst`) or not yet run. run12 is
 c1f9dba with the commits it pulled, ending at a2d64c7 on the branch
-`run12-flow`. CI figures are from ci10 at 39e5fc3.
+`run12-flow`. CI figures are from ci11 at b82092d.
 
 ## RTL freeze
 
@@ -88,7 +88,7 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 751 s (12.5 minutes) in a fresh clone at 39e5fc3 with an empty HOME (ci10), 6 passed, while run13 routed on 8 threads beside it. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 643 s (11 minutes) in a fresh clone at b82092d with an empty HOME (ci11), 6 passed, while run15 ran on 6 threads beside it. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
 | `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
