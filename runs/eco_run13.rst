@@ -130,5 +130,12 @@ does not judge. The other 16 are five SRAM BIST inputs (up to 0.93 ns against
 0.60 ns) and eleven descriptor SRAM ``A_DOUT`` outputs over their 60 fF limit
 (up to 0.13 pF). ``scripts/check_clocks.tcl`` on the same database and SPEF
 passes func and shift at the slow and fast corners (core_clk skew 0.510 ns,
-if_clk 0.493 ns, scan_clk 0.544 ns slow). run15's finishing steps, GDS and
-sign-off had not run when this was written.
+if_clk 0.493 ns, scan_clk 0.544 ns slow).
+
+run15's sign-off then read setup and hold met in every mode and corner; its
+slack group failed only on the setup row that the pending list still held,
+which is now removed. Its electrical group left 5 slew pins (SRAM BIST inputs,
+the worst the bucket-state SRAM's ``A_BIST_WEN`` at 0.93 ns against 0.60 ns)
+and 11 capacitance pins (descriptor SRAM ``A_DOUT`` outputs, up to 131 fF
+against 64 fF) at the slow corner. Its DRC, LVS and own checks had not
+finished when this was written.

@@ -24,8 +24,9 @@ Both are fixed in the flow since (0c5f1f0, 0d20009). In run15, a fresh clone
 at 0c5f1f0 with 0d20009 pulled before its ECO, the routed chip after the ECO
 read +0.325 ns setup, +0.026 ns hold and 16 slew or capacitance misses off the
 pads on sign-off's extraction, with both clocks and scan_clk inside their skew
-limit (`runs/eco_run13.rst`), but run15 had not reached sign-off when this was
-written. Open items stand in `signoff/pending` and in the table below,
+limit. Sign-off's timing group then met setup and hold in every mode and
+corner, with 5 slew and 11 capacitance pins still over (`runs/eco_run13.rst`).
+run15's DRC, LVS and own checks had not finished when this was written. Open items stand in `signoff/pending` and in the table below,
 and the runs in `runs/runs.rst`.
 
 ## Targets and results
@@ -34,13 +35,13 @@ and the runs in `runs/runs.rst`.
 |---|---|---|
 | Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run14 sign-off and CI at 39e5fc3 |
 | Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance on back-to-back records, half of them on 16 hot connections, each verdict against the bucket model | `tests/unit/policer` (CI at 4b7e4fd); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | **-0.50 ns** in func (8 endpoints, the buffer manager's free counter to the link SRAM's `B_MEN`), +0.098 ns in mbist | run14, `runs/signoff_run14.rst` |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner in run15's sign-off timing group (+0.325 ns on the flow's own timing of the same extraction); run14 **-0.50 ns** in func (8 endpoints into the link SRAM's `B_MEN`) | run15 sign-off (`runs/eco_run13.rst`), run14 (`runs/signoff_run14.rst`) |
 | Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run14 sign-off |
 | Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner (+0.015 ns, shift at the fast corner), output hold met | run14 sign-off |
 | Recovery | met in every mode and corner | run14 sign-off |
 | Clock insertion 3.5 ns and skew 0.6 ns, both clocks | core_clk 2.878 to 3.387 ns (skew 0.509 ns) and if_clk 2.347 to 2.852 ns (0.505 ns) at the slow corner, inside the limits at every corner in func and mbist; **scan_clk in shift 1.101 ns** slow, 0.817 typical, 0.685 fast | run14, `scripts/check_clocks.tcl` |
 | Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin (worst 127 ps); port register skew met | run14 sign-off |
-| Slew, capacitance, fanout | **101 slew, 53 capacitance pins** over at the slow corner; fanout met | run14 sign-off |
+| Slew, capacitance, fanout | **5 slew, 11 capacitance pins** over at the slow corner (SRAM BIST inputs, descriptor SRAM `A_DOUT` over 64 fF); fanout met. run14: 101 and 53 | run15 sign-off, run14 sign-off |
 | Static IR drop 1.6% at the workload's power | passes, 0.41% (power 49.97 mW on the workload); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times | run14 sign-off and `make pi-report` |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 26.5% on the worst Metal1 rail | run14, `scripts/check_current_density.py` |
 | DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run14 sign-off |
@@ -56,8 +57,9 @@ and the runs in `runs/runs.rst`.
 | Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run14 sign-off, mutants-only run at e8e194c |
 
 Figures in bold miss their target; the other rows are met on run14. Still
-open: setup and the slew and capacitance pins after the ECO, scan_clk skew in
-shift, mutants and the top-layer tool row.
+open: 16 slew and capacitance pins (run15), scan_clk skew in shift (run14;
+met on run15's routed chip), mutants and the top-layer tool row, and a whole
+run with nothing pulled that carries the ECO fixes.
 
 The commits behind the figures: run14 is `make signoff` in a fresh clone at
 0b94170 with nothing pulled (`runs/signoff_run14.rst`); the ECO changes since
