@@ -137,5 +137,9 @@ slack group failed only on the setup row that the pending list still held,
 which is now removed. Its electrical group left 5 slew pins (SRAM BIST inputs,
 the worst the bucket-state SRAM's ``A_BIST_WEN`` at 0.93 ns against 0.60 ns)
 and 11 capacitance pins (descriptor SRAM ``A_DOUT`` outputs, up to 131 fF
-against 64 fF) at the slow corner. Its DRC, LVS and own checks had not
-finished when this was written.
+against 64 fF) at the slow corner. Its clocks group failed clock pin slew at
+the typical corner on 7 of 8,316 pins, the worst 152.6 ps against 150 ps
+(``u_core.u_segmenter.u_reader.free_count[5]``), in every mode; run14 had
+passed it (worst 127 ps). The clock leaf step aims at 130 ps before the signal
+rounds, which then reroute neighbouring nets, and no step checks clock pin slew
+after them. Its DRC, LVS and own checks had not finished when this was written.

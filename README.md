@@ -40,7 +40,7 @@ and the runs in `runs/runs.rst`.
 | Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner (+0.015 ns, shift at the fast corner), output hold met | run14 sign-off |
 | Recovery | met in every mode and corner | run14 sign-off |
 | Clock insertion 3.5 ns and skew 0.6 ns, both clocks | core_clk 2.878 to 3.387 ns (skew 0.509 ns) and if_clk 2.347 to 2.852 ns (0.505 ns) at the slow corner, inside the limits at every corner in func and mbist; **scan_clk in shift 1.101 ns** slow, 0.817 typical, 0.685 fast | run14, `scripts/check_clocks.tcl` |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin (worst 127 ps); port register skew met | run14 sign-off |
+| Clock pin slew 150 ps at the typical corner (sign-off) | run14: met at every clock pin (worst 127 ps); run15: **7 pins over, worst 152.6 ps**; port register skew met | run14 and run15 sign-off |
 | Slew, capacitance, fanout | **5 slew, 11 capacitance pins** over at the slow corner (SRAM BIST inputs, descriptor SRAM `A_DOUT` over 64 fF); fanout met. run14: 101 and 53 | run15 sign-off, run14 sign-off |
 | Static IR drop 1.6% at the workload's power | passes, 0.41% (power 49.97 mW on the workload); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times | run14 sign-off and `make pi-report` |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 26.5% on the worst Metal1 rail | run14, `scripts/check_current_density.py` |
@@ -57,9 +57,10 @@ and the runs in `runs/runs.rst`.
 | Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run14 sign-off, mutants-only run at e8e194c |
 
 Figures in bold miss their target; the other rows are met on run14. Still
-open: 16 slew and capacitance pins (run15), scan_clk skew in shift (run14;
-met on run15's routed chip), mutants and the top-layer tool row, and a whole
-run with nothing pulled that carries the ECO fixes.
+open: 16 slew and capacitance pins (run15), clock pin slew on 7 pins of run15
+(152.6 ps against 150 ps at the typical corner, met on run14), scan_clk skew in
+shift (run14; met on run15's routed chip), mutants and the top-layer tool row,
+and a whole run with nothing pulled that carries the ECO fixes.
 
 The commits behind the figures: run14 is `make signoff` in a fresh clone at
 0b94170 with nothing pulled (`runs/signoff_run14.rst`); the ECO changes since
