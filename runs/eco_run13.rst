@@ -142,5 +142,8 @@ the typical corner on 7 of 8,316 pins, the worst 152.6 ps against 150 ps
 (``u_core.u_segmenter.u_reader.free_count[5]``), in every mode; run14 had
 passed it (worst 127 ps). The clock leaf step aims at 130 ps before the signal
 rounds, which then reroute neighbouring nets, and no step checks clock pin slew
-after them. Its DRC passed (0 markers); its LVS and own checks had not finished
-when this was written.
+after them. Its DRC (0 markers) and LVS passed. The verdict was SIGNOFF FAIL,
+23 groups passed; failed slack (only the stale setup row) and clocks (the pin
+slew above); open electrical, mutants and the routing tool row. The project's
+clock check passed every corner and mode, scan_clk in shift included (0.544 ns
+slow). The remaining own checks had not finished when this was written.

@@ -26,8 +26,8 @@ read +0.325 ns setup, +0.026 ns hold and 16 slew or capacitance misses off the
 pads on sign-off's extraction, with both clocks and scan_clk inside their skew
 limit. Sign-off's timing group then met setup and hold in every mode and
 corner, with 5 slew and 11 capacitance pins still over (`runs/eco_run13.rst`).
-run15's DRC passed; its LVS and own checks had not finished when this was
-written. Open items stand in `signoff/pending` and in the table below,
+run15's DRC and LVS passed, and its verdict was SIGNOFF FAIL on the clock pin
+slew below and the stale setup row. Open items stand in `signoff/pending` and in the table below,
 and the runs in `runs/runs.rst`.
 
 ## Targets and results
