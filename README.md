@@ -45,7 +45,7 @@ and the runs in `runs/runs.rst`.
 | Slew, capacitance, fanout | **5 slew, 11 capacitance pins** over at the slow corner (SRAM BIST inputs, descriptor SRAM `A_DOUT` over 64 fF); fanout met. run14: 101 and 53 | run15 sign-off, run14 sign-off |
 | Static IR drop 1.6% at the workload's power | passes, 0.41% (power 49.97 mW on the workload); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times | run14 sign-off and `make pi-report` |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 26.5% on the worst Metal1 rail | run14, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run14 sign-off |
+| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS, in run14 and run15 | run14 and run15 sign-off |
 | TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run14, `scripts/check_floorplan.tcl` |
 | Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run14 sign-off and `scripts/check_floorplan.tcl` |
 | Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run14, `scripts/check_floorplan.tcl`, sign-off goals |
@@ -64,7 +64,7 @@ shift (run14; met on run15's routed chip), mutants and the top-layer tool row,
 and a whole run with nothing pulled that carries the ECO fixes.
 
 The commits behind the figures: run14 is `make signoff` in a fresh clone at
-0b94170 with nothing pulled (`runs/signoff_run14.rst`); the ECO changes since
+0b94170 with nothing pulled (`runs/signoff_run14.rst`); run15 is `make signoff NUM_CORES=6` in a fresh clone at 0c5f1f0 whose clone ended at ab473ea after the pulls before its ECO and sign-off (`runs/eco_run13.rst`); the ECO changes since
 (0c5f1f0, 0d20009) and the shift-mode clock balance (f8c60d2) are measured on a
 copy of run13's routed chip (`runs/eco_run13.rst`) or not yet run. run12 is
 c1f9dba with the commits it pulled, ending at a2d64c7 on the branch
