@@ -45,10 +45,13 @@ $(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
 # Clock leaves over sign-off's clock pin slew limit at the typical corner are split first
 # (flow/clock_eco.tcl), and clock subtrees that routing left early are delayed into the skew
 # window at the slow corner (flow/clock_balance.tcl). Timing is then repaired on the routed chip (flow/route_eco.tcl) in
-# two rounds. Each round first runs sign-off's parasitics check on the routed database, so
+# three rounds. Each round first runs sign-off's parasitics check on the routed database, so
 # that repair reads the same maximum and minimum RC as sign-off, and reroutes only the nets
-# it changed. The same check on the result fails the stage on a net left open (run11 had
-# one after a full reroute). The ECO rewrites 5_route.odb, so its log is touched last to
+# it changed. A round judges the nets it changes on estimates, and only the next round's
+# extraction shows what their new wires cost; the third round is there for that (run19 missed
+# setup by 0.28 ns after two). A round that changes nothing leaves the routing as it is.
+# The same check on the result fails the stage on a net left open (run11 had one after a
+# full reroute). The ECO rewrites 5_route.odb, so its log is touched last to
 # mark the database as repaired.
 .PHONY: eco
 eco: route
@@ -91,7 +94,7 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/clock_balance.tcl >> $@.tmp 2>&1
 	grep "FLW-096[123]" $@.tmp
-	for round in 1 2; do \
+	for round in 1 2 3; do \
 		signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
 			--out $(ECO_PARASITICS) -j $(NUM_CORES) > $(ECO_PARASITICS).log 2>&1; \
 		tail -1 $(ECO_PARASITICS).log; \

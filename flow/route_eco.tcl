@@ -13,6 +13,7 @@ read_db $::env(RESULTS_DIR)/5_route.odb
 read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] global_route_setup.tcl]
+source [file join [file dirname [info script]] route_wires.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
@@ -233,7 +234,187 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
     }
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Nets that routing took round the SRAMs, on paths short of the setup margin. The SRAMs
+# block Metal1 to Metal4 and Metal5 runs horizontally, so no wire runs vertically across
+# one, while a placement estimate draws its Steiner tree straight over it. On run19 three
+# nets of one path had 0.87 to 0.95 mm between their pins, were routed 2.4 to 2.8 mm and
+# carried 0.48 to 0.71 pF. Once repair touches such a net it reads its estimate, about
+# 0.21 pF: in run19's second round one pin swap read the path from -0.221 to +0.678 ns,
+# and sign-off's extraction then gave -0.281 ns. Such a net gets repeaters along its
+# routed path to its far loads, so that each new net is short and runs the way the old
+# wire ran, and its estimate holds. The repeaters are held through repair, which would
+# otherwise take them out on the strength of the same estimate.
+set detour_ratio 1.6
+set detour_length [expr {800 * $dbu}]
+set repeater_spacing [expr {900 * $dbu}]
+set detour_master [lindex [get_lib_cells */sg13g2_buf_8] 0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {10 * $dbu}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+proc in_macro {point} {
+    lassign $point x y
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+proc path_length {points} {
+    set length 0
+    set previous [lindex $points 0]
+    foreach point [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0])
+            + abs([lindex $point 1] - [lindex $previous 1])}]
+        set previous $point
+    }
+    return $length
+}
+# The point at a distance along the path, or the nearest one to it within 300 um that is
+# clear of the SRAMs and their halos
+proc clear_point {points distance length} {
+    set step [expr {20 * $::dbu}]
+    for {set offset 0} {$offset <= 300 * $::dbu} {incr offset $step} {
+        foreach d [list [expr {$distance + $offset}] [expr {$distance - $offset}]] {
+            if {$d > 0 && $d < $length} {
+                set point [along $points $d]
+                if {![in_macro $point]} {
+                    return $point
+                }
+            }
+        }
+    }
+    return {}
+}
+set detour_nets {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            dict set detour_nets [$net getName] $net
+        }
+    }
+}
+set detours 0
+set repeaters {}
+foreach net [dict values $detour_nets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set segments [wire_segments $net]
+    if {$driver eq "" || ![llength $loads] || ![llength $segments]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    # Loads that the wire reaches the long way round, and the farthest of them
+    set far {}
+    set farthest ""
+    foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        set points [wire_points $segments [list $driver_x $driver_y] [list $x $y]]
+        if {[llength $points] < 2} {
+            continue
+        }
+        set routed_length [path_length $points]
+        set span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$routed_length >= $detour_length && $routed_length >= $detour_ratio * $span} {
+            lappend far [list $load $x $y $routed_length]
+            if {$farthest eq "" || $routed_length > [lindex $farthest 3]} {
+                set farthest [list $load $x $y $routed_length $points]
+            }
+        }
+    }
+    if {$farthest eq ""} {
+        continue
+    }
+    lassign $farthest unused end_x end_y routed_length points
+    # The far loads within 300 um of the farthest move onto the repeaters
+    set moved {}
+    foreach entry $far {
+        lassign $entry load x y
+        if {abs($x - $end_x) + abs($y - $end_y) <= 300 * $dbu} {
+            lappend moved $load
+        }
+    }
+    set count [expr {min(3, max(1, int($routed_length / $repeater_spacing)))}]
+    set places {}
+    for {set i $count} {$i >= 1} {incr i -1} {
+        set place [clear_point $points [expr {$i * $routed_length / ($count + 1.0)}] $routed_length]
+        if {$place ne ""} {
+            lappend places $place
+        }
+    }
+    if {![llength $places]} {
+        utl::warn FLW 941 "ECO detour: [$net getName] routed [expr {$routed_length / $dbu}] um, no place clear of the SRAMs along it."
+        continue
+    }
+    incr detours
+    # From the far end back to the driver: each repeater drives the one after it
+    set name eco$::env(ECO_ROUND)_detour_$detours
+    set load_iterms $moved
+    set chain {}
+    set index [llength $places]
+    foreach place $places {
+        set buffer ${name}_$index
+        set load_pins {}
+        foreach iterm $load_iterms {
+            lappend load_pins [sta_pin $iterm]
+        }
+        if {[catch {insert_buffer -buffer_cell $detour_master -load_pins $load_pins \
+                -location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net} message]} {
+            utl::warn FLW 942 "ECO detour: repeater $buffer not put in on [$net getName]: $message"
+            break
+        }
+        # The repeater is the driver of the net its loads are now on
+        set inst ""
+        foreach iterm [[[lindex $load_iterms 0] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "" || [[$inst getMaster] getName] ne [get_name $detour_master]} {
+            utl::error FLW 945 "ECO detour: repeater $buffer was not found on [$net getName]."
+        }
+        lappend chain $inst
+        set load_iterms [list [$inst findITerm A]]
+        incr index -1
+    }
+    if {![llength $chain]} {
+        continue
+    }
+    # Held only once the chain is whole: no buffer goes in front of a held pin
+    foreach inst $chain {
+        $inst setDoNotTouch 1
+        lappend held $inst
+        lappend repeaters [$inst getName]
+    }
+    utl::info FLW 943 "ECO detour: [$net getName] routed [expr {$routed_length / $dbu}] um to [llength $moved] far loads, repeaters [lrange $repeaters end-[expr {[llength $chain] - 1}] end]."
+}
+utl::info FLW 944 "ECO detour: $detours nets, [llength $repeaters] repeaters."
+report_worst_slack -max -digits 3
+
+# No buffer is taken out: removal merges the two nets' global routes, and the routed nets
+# have none (a copy of run19's database stopped on GRT-0703 when removal was tried), and
+# the merged net would be judged on its estimate alone.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # Hold misses left by repair
@@ -260,6 +441,7 @@ check_placement -verbose
 # Nets of the cells that the ECO added, resized or moved
 set changed_cells 0
 set touched {}
+set touched_by {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name]} {
@@ -273,13 +455,14 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
+            dict lappend touched_by [$net getName] $name
         }
     }
 }
 foreach name [dict keys $touched] {
     set net [dict get $touched $name]
     if {[$net getSigType] eq "CLOCK" && $net ni $trim_nets} {
-        utl::error FLW 980 "ECO: clock net $name was changed."
+        utl::error FLW 980 "ECO: clock net $name was changed, by [join [dict get $touched_by $name] {, }]."
     }
 }
 utl::info FLW 981 "ECO: $changed_cells new, resized or moved cells on [dict size $touched] nets."
