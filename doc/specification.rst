@@ -350,7 +350,7 @@ sign-off's extraction, against 0.53 ns on placement estimates after the tree),
 so each subtree whose sinks all arrive more than 0.48 ns before the latest
 sink of either clock gets delay cells in front of its top buffer, one at a time, until
 its earliest sink is inside that window. Both trees are balanced to the same
-latest sink, because both carry scan_clk in shift mode. Then two signal rounds
+latest sink, because both carry scan_clk in shift mode. Then three signal rounds
 follow. Each round first gives a clock pin
 that arrives more than 0.55 ns ahead of its clock's latest sink a buffer of its
 own, then puts a buffer beside each macro pin that misses slew or capacitance on
@@ -360,13 +360,28 @@ come ahead of repair_design, which judges such nets on its own wire model: on
 run15 it found the five SRAM BIST inputs (up to 0.93 ns against 0.60 ns at the
 slow corner) and the eleven descriptor SRAM data outputs (up to 131 fF against
 64 fF) met, and left them as routed. The round then
-repairs slew, capacitance, setup (0.1 ns margin) and hold (0.05 ns)
-with the register and clock gate masters barred from resizing, so that no clock
-pin moves. Only new and resized cells are legalized, and only the nets of the
-cells that changed lose their wires and are routed again. Repair reads every net
-that it adds or changes on a placement estimate with the fitted layer RC,
-because such a net has no extracted wire until the next extraction. Every other
-net keeps sign-off's extraction. The ECO reads the standard cells from a
+repairs slew and capacitance. Next, each net on a path short of the 0.1 ns setup
+margin that routing took round the SRAMs (routed at least 800 um, and at least
+1.6 times the distance, to a load) gets one to three buf_8 repeaters along its
+routed path, about one per 900 um, clear of the SRAMs by 10 um, driving its far
+loads. No wire can run vertically across an SRAM, which blocks Metal1 to Metal4
+while Metal5 runs horizontally, so such nets run far longer than a placement
+estimate, which draws its tree straight over the macro. On run19 three nets of
+one path had 0.87 to 0.95 mm between their pins, were routed 2.4 to 2.8 mm and
+carried 0.48 to 0.71 pF; once repair touched them it read them at about
+0.21 pF, and its pin swap read the path at +0.678 ns where sign-off's
+extraction then gave -0.281 ns. The repeaters make each new net short and make
+it run the way the old wire ran, so that its estimate holds. They are held
+through the round's repair. Then the round repairs setup (0.1 ns margin,
+taking no buffer out) and hold (0.05 ns), with the register and clock gate
+masters barred from resizing, so that no clock pin moves. Only new and resized
+cells are legalized, and only the nets of the cells that changed lose their
+wires and are routed again. Repair reads every net that it adds or changes on a
+placement estimate with the fitted layer RC, because such a net has no
+extracted wire until the next extraction. A global-route estimate is not to be
+had here, since the global router skips every net that has a routed wire. Every
+other net keeps sign-off's extraction, and the next round starts from a new
+one. The third round mends what the second round's estimates missed. The ECO reads the standard cells from a
 run-time copy of the kit's Liberty in which the antenna diode carries no fanout
 load, because sign-off counts diodes as capacitance only, and the diodes that
 routing adds took 58 nets of run13 over the fanout limit of 8. The clock nets keep

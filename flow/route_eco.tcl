@@ -411,9 +411,9 @@ foreach net [dict values $detour_nets] {
 utl::info FLW 944 "ECO detour: $detours nets, [llength $repeaters] repeaters."
 report_worst_slack -max -digits 3
 
-# No buffer is taken out: removal merges the two nets' global routes, and the routed nets
-# have none (a copy of run19's database stopped on GRT-0703 when removal was tried), and
-# the merged net would be judged on its estimate alone.
+# No buffer is taken out. On a copy of run19's database the setup repair stopped in the
+# global router, which holds no route for routed nets (GRT-0703), and ran through with
+# removal off. A merged net would also be judged on its estimate alone.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
