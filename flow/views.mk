@@ -73,3 +73,27 @@ pinout:
 	PINOUT_ODB=$(VIEWS_ODB) PINOUT_SCAN_REPORT=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base/scan_chains.rpt \
 	PINOUT_RUN=$(PINOUT_RUN) PINOUT_RST=doc/pinout.rst \
 		openroad -exit -no_init -threads 2 scripts/pinout.tcl
+
+# Pin timing table of the integration notes, from the final database and sign-off's
+# parasitics, into $(FLOW_WORK)/pin_timing/table.rst. PIN_TIMING_RUN names the run in the table.
+# Each corner gets a session of its own, setup at the slow corner and hold at the fast one.
+PIN_TIMING_OUT = $(FLOW_WORK)/pin_timing
+
+.PHONY: pin-timing
+pin-timing:
+	[ -n "$(PIN_TIMING_RUN)" ] || { echo "pin-timing: give the run's name, for example PIN_TIMING_RUN=run18"; exit 1; }
+	rm -rf $(PIN_TIMING_OUT)
+	mkdir -p $(PIN_TIMING_OUT)
+	for entry in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+		corner=$${entry%%:*}; log=$(PIN_TIMING_OUT)/$$corner.log; \
+		PIN_TIMING_CORNER=$$corner PIN_TIMING_ODB=$(FLOW_RESULTS)/6_final.odb \
+		PIN_TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$${entry#*:}.spef PIN_TIMING_SDC=constraints/func.sdc \
+		FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+			openroad -exit -no_init -threads 2 scripts/pin_timing.tcl > $$log 2>&1; \
+		status=$$?; grep '^pin_timing:' $$log || tail -5 $$log; [ $$status -eq 0 ] || exit 1; \
+	done
+	PIN_TIMING_RUN=$(PIN_TIMING_RUN) PIN_TIMING_LOGS="$(PIN_TIMING_OUT)/slow.log $(PIN_TIMING_OUT)/fast.log" \
+	PIN_TIMING_RST=$(PIN_TIMING_OUT)/table.rst \
+		openroad -exit -no_init -threads 2 scripts/pin_timing.tcl > $(PIN_TIMING_OUT)/table.log 2>&1; \
+		status=$$?; grep '^pin_timing:' $(PIN_TIMING_OUT)/table.log || tail -5 $(PIN_TIMING_OUT)/table.log; exit $$status
+	cat $(PIN_TIMING_OUT)/table.rst
