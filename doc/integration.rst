@@ -9,15 +9,13 @@ and is set up through an SPI register port. These notes are for the board and
 package engineers. The pads themselves are listed in the pinout, and the
 protocols and registers in the interface specification.
 
-The design is not signed off yet (see Open items). Every measured figure below
-names the run it comes from, and the others are the specification's. Most
-measured figures are still run12's: they come from sign-off's groups that need
-no GDS, run on run12's final database, and from the project's own checks on
-its final layout and netlist. The best run since is run18, whose sign-off
-verdict is OPEN (only the mutation score and the routing tool row open); its
-figures stand in the repository's targets table and in the run records, and
-the pinout is regenerated from it. The pin timing tables below have not been
-regenerated from run18.
+The design is not signed off (see Open items). Every measured figure below
+names the run it comes from, and the others are the specification's. The
+measured figures are run21's: ``make signoff`` in a fresh clone with nothing
+pulled, whose sign-off verdict is OPEN with only the mutation score and the
+routing tool row open, and the project's own checks on its final layout and
+netlist. The pinout and the hand-off views are built from run21's final
+database.
 
 Hand-off views
 --------------
@@ -52,9 +50,10 @@ corner's Liberty and SPEF loaded, because with several corners loaded the fast
 model gets the slow delays. The check times the three models on a board of
 their own and fails unless the slow model's latest clock-to-out exceeds the
 typical one's, and the typical one's exceeds the fast one's. The models hold
-one delay per arc without the 5% OCV derates of sign-off. On run12 the slow
-model gives 8.79 ns as the latest clock-to-out into 8 pF (``cell_out_data[7]``),
-where sign-off's late path reads 9.26 ns. Timing the chip from the models
+one delay per arc without the 5% OCV derates of sign-off. On run21 the slow
+model gives 8.485 ns as the latest clock-to-out into 8 pF (``frame_out_data[1]``),
+where the late path on sign-off's extraction with the derates reads 8.91 ns at
+the same pin. Timing the chip from the models
 therefore needs a derate of its own.
 
 Supplies and power-up
@@ -68,7 +67,7 @@ two pairs on each of the north and south edges and one on each of the east and
 west edges, and the I/O pads in one IOVDD and IOVSS pair on each edge:
 
 =======  =====================  ==========================
-Net      Pad cell               Pads (run12 pinout)
+Net      Pad cell               Pads (run21 pinout)
 =======  =====================  ==========================
 VDD      sg13g2_IOPadVdd        9, 21, 42, 60, 66, 82
 VSS      sg13g2_IOPadVss        10, 22, 41, 59, 65, 83
@@ -76,11 +75,12 @@ IOVDD    sg13g2_IOPadIOVdd      19, 28, 62, 75
 IOVSS    sg13g2_IOPadIOVss      20, 27, 61, 76
 =======  =====================  ==========================
 
-run12's sign-off groups gave 48.3 mW on the testbench's sustained full-duplex
-workload, of which 2.5 mW is in the pad cells, and a static drop of 0.39% of the
-supply at that power against the specification's 1.6%. The worst current
-density at 1.25 times that power was 22.6% of the technology limit, on a Metal1
-rail of VDD (run12, own check).
+run21's sign-off gave 49.9 mW on the testbench's sustained full-duplex
+workload, of which 2.5 mW is in the pad cells, and a static drop of 0.42% of the
+supply at that power against the specification's 1.6%. Fed only at the supply
+pads, the drop at 1.25 times that power is 0.52% on VDD and 0.42% on VSS, and
+the worst current density is 34.3% of the technology limit, on a Metal1 rail of
+VDD (run21, own checks).
 
 No power-up order is specified, and the project has not studied one. What the
 design itself needs is that ``rst_n`` is held low while the supplies ramp and
@@ -106,9 +106,9 @@ Sign-off allows 340 ps of setup uncertainty on core_clk and 600 ps on if_clk,
 and 50 ps of hold uncertainty on both, so each source's jitter has to stay
 within that. The constraints assume a 1 ns edge at every input, clock pads
 included. Both trees start at their pads in the middle of the north edge. On
-run12 the insertion delay from the pad was at most 2.95 ns (if_clk in the
-functional mode and scan_clk in shift, slow corner, from the project's clock
-check), and the port timing below already contains it.
+run21 the insertion delay from the pad was at most 2.98 ns (scan_clk in shift,
+slow corner, from the project's clock check; 2.96 ns for if_clk in the
+functional mode), and the port timing below already contains it.
 
 Resets
 ------
@@ -152,41 +152,37 @@ neighbours see them. The neighbours' outputs reach the chip's inputs at most
 10 ns (frame ports) or 9 ns (cell ports) after the rising edge and can change
 as soon as the edge has passed, and the neighbours need the chip's outputs
 within 12 ns of the edge and held for 2 ns after it. The constraints put 8 pF on every output. The margins are
-sign-off's slack on run12's final layout in the functional mode, setup at the
-slow corner and hold at the fast one, with the specification's uncertainty and
-5% OCV included. Sign-off lists the worst path of each endpoint, and a row gives
-the worst of those that start or end at its pins. We checked each row with an
-OpenSTA session of our own on run12's final database, the corner's Liberty,
-sign-off's SPEF of that corner and the functional constraints, reporting the
-worst path from each input group and to each output group, and it gave the same
-slack and the same pins. The frame inputs are
+sign-off's extraction of run21's final layout in the functional mode, setup at
+the slow corner and hold at the fast one, with the specification's uncertainty
+and 5% OCV included. ``make pin-timing`` (``scripts/pin_timing.tcl``) writes the
+table from the final database: for each port it reports the worst constrained
+path in an OpenSTA session with one corner loaded (the corner's Liberty,
+sign-off's SPEF of that corner and the functional constraints), and a row gives
+the worst port of its group. On run18 the same script gave the same slack and
+pin in all eight cells as sign-off's own endpoint lists. The frame inputs are
 ``frame_in_data``, ``sop``, ``eop``, ``err``, ``val`` and ``frame_out_enb``, the cell
 inputs ``cell_in_data``, ``soc``, ``enb_n``, ``addr``, ``cell_out_enb_n`` and
 ``cell_out_addr``, the frame outputs ``frame_out_data``, ``sop``, ``eop``, ``err``,
 ``val`` and ``frame_in_enb``, and the cell outputs ``cell_out_data``, ``soc``,
 ``clav`` and ``cell_in_clav``.
 
-=============  ==========================  ============================  ===============================
-Pins           Budget at the pins          Setup slack, slow (run12)     Hold slack, fast (run12)
-=============  ==========================  ============================  ===============================
-frame inputs   valid 10 ns after the edge  +0.70 ns (``frame_in_sop``)   +0.04 ns (``frame_in_data[2]``)
-cell inputs    valid 9 ns after the edge   +0.35 ns (``cell_in_enb_n``)  +0.05 ns (``cell_in_data[7]``)
-frame outputs  from 2 ns to 12 ns          +3.27 ns                      +0.49 ns (``frame_out_err``)
-                                           (``frame_out_data[2]``)
-cell outputs   from 2 ns to 12 ns          +2.14 ns                      +0.20 ns (``cell_out_soc``)
-                                           (``cell_out_data[7]``)
-=============  ==========================  ============================  ===============================
+=============  ==========================  ================================  ==============================
+Pins           Budget at the pins          Setup slack, slow (run21)         Hold slack, fast (run21)
+=============  ==========================  ================================  ==============================
+frame inputs   valid 10 ns after the edge  +0.68 ns (``frame_in_sop``)       +0.05 ns (``frame_in_sop``)
+cell inputs    valid 9 ns after the edge   +0.84 ns (``cell_in_enb_n``)      +0.06 ns (``cell_in_addr[4]``)
+frame outputs  from 2 ns to 12 ns          +2.49 ns (``frame_out_data[1]``)  +0.61 ns (``frame_out_eop``)
+cell outputs   from 2 ns to 12 ns          +3.03 ns (``cell_out_data[0]``)   +0.09 ns (``cell_in_clav``)
+=============  ==========================  ================================  ==============================
 
-For the outputs this means a clock-to-out at the pins of 2.54 to 8.13 ns on the
-frame port and 2.25 to 9.26 ns on the cell port (run12), since the setup slack
-counts against 11.4 ns (20 ns less the 8 ns left to the neighbour and the
-0.6 ns uncertainty) and the hold slack against 2.05 ns. The worst cell port
-paths, late and early, are those of the output enable (``cell_out_oe``), which
-switches the tri-state pads when the device is selected or polled. The inputs
-have little setup margin at the slow corner (0.35 ns on the cell port), and the
-hold margin of both the inputs and the cell outputs is under 0.25 ns at the
-fast corner (0.04 ns on the frame port), so a board that adds skew between the
-chip's and the neighbours' clocks eats directly into it.
+For the outputs, the clock-to-out at the pins measured as arrival time is 2.66
+to 8.91 ns on the frame port and 2.13 to 8.37 ns on the cell port (run21). The
+setup slack counts against 11.4 ns (20 ns less the 8 ns left to the neighbour
+and the 0.6 ns uncertainty) and the hold slack against 2.05 ns, and both give
+the same ranges. The inputs have 0.68 ns of setup margin at the slow corner on
+the frame port, and the hold margin of the inputs and the cell outputs is under
+0.1 ns at the fast corner (0.05 ns on the frame port), so a board that adds
+skew between the chip's and the neighbours' clocks eats directly into it.
 
 The SPI pins, ``rst_n`` and ``irq_n`` have no clock relation to the board. The
 inputs are synchronized on entry, and the SPI timing the master must keep is given in
@@ -230,29 +226,29 @@ count and stitched by clock domain and place, so no chain needs a lockup
 latch:
 
 =====  ================  =======  ===========================  ===========================
-Chain  Functional clock  Flops    Scan in (pad, run12)         Scan out (pad, run12)
+Chain  Functional clock  Flops    Scan in (pad, run21)         Scan out (pad, run21)
 =====  ================  =======  ===========================  ===========================
 0      core_clk          1,102    ``frame_in_data[0]`` (1)     ``frame_out_data[0]`` (67)
 1      core_clk          1,103    ``frame_in_data[1]`` (2)     ``frame_out_data[1]`` (68)
-2      core_clk          1,102    ``frame_in_data[2]`` (3)     ``frame_out_data[2]`` (69)
-3      core_clk          1,102    ``frame_in_data[3]`` (4)     ``frame_out_data[3]`` (70)
+2      core_clk          1,104    ``frame_in_data[2]`` (3)     ``frame_out_data[2]`` (69)
+3      core_clk          1,100    ``frame_in_data[3]`` (4)     ``frame_out_data[3]`` (70)
 4      core_clk          1,103    ``frame_in_data[4]`` (5)     ``frame_out_data[4]`` (71)
 5      core_clk          1,102    ``frame_in_data[5]`` (6)     ``frame_out_data[5]`` (72)
-6      if_clk            852      ``frame_in_data[6]`` (7)     ``frame_out_data[6]`` (73)
-7      if_clk            850      ``frame_in_data[7]`` (8)     ``frame_out_data[7]`` (74)
+6      if_clk            851      ``frame_in_data[6]`` (7)     ``frame_out_data[6]`` (73)
+7      if_clk            851      ``frame_in_data[7]`` (8)     ``frame_out_data[7]`` (74)
 =====  ================  =======  ===========================  ===========================
 
-The chains hold 8,316 flops (run12's scan chain report). A full load of the
-longest chain takes 1,103 shift cycles, 44.1 us at 25 MHz. The scan shift
-simulation of run12's final netlist flushed 256 bits through each of the eight
+The chains hold 8,316 flops (run21's scan chain report). A full load of the
+longest chain takes 1,104 shift cycles, 44.2 us at 25 MHz. The scan shift
+simulation of run21's final netlist flushed 256 bits through each of the eight
 chains. In shift the
 tester's budgets match the frame ports' (inputs valid 10 ns after the edge,
 outputs at 8 ns before the next one, 1.2 ns of setup uncertainty at the 40 ns
-period). run12's sign-off groups gave scan in (``frame_in_data``) +24.46 ns setup
-at the slow corner and +0.04 ns hold at the fast one, scan out
-(``frame_out_data``) +22.43 ns and +0.58 ns, and ``scan_en`` +20.87 ns and
-+0.23 ns, each the worst of the paths that start or end at those pins in the
-shift mode.
+period). On run21 sign-off's endpoint lists in the shift mode give scan in
+(``frame_in_data``) +25.37 ns setup at the slow corner and +0.10 ns hold at the
+fast one, scan out (``frame_out_data``) +21.85 ns and +0.68 ns, and
+``scan_en`` +20.94 ns and +0.05 ns, each the worst of the endpoints whose worst
+path starts or ends at those pins.
 
 Memory BIST through SPI
 -----------------------
@@ -278,26 +274,21 @@ time, and is started and read back through SPI alone:
 5. Software loads every table again (the connection map and the DLCI index),
    because the sweep after BIST cleared them.
 
-The memory BIST simulation of run12's final netlist saw 102,205 core cycles
+The memory BIST simulation of run21's final netlist saw 102,205 core cycles
 from the ``CTRL`` write to a ``STATUS`` read that showed BIST done and the ports
 open, reading ``STATUS`` every 20 us, and all 11 SRAMs passed.
 
 Open items
 ----------
 
-- The chip is not signed off. run18 (a fresh clone with two commits pulled
-  before its ECO) ends SIGNOFF OPEN: setup +0.142 ns, hold +0.007 ns, clocks,
-  electrical limits, IR drop, DRC and LVS pass, and the mutation score (25 of
-  30 against 85%) and the routing tool row (bond pad terminals counted as
-  routing above Metal5) stay open. run19, the same flow in a clean checkout,
-  missed setup by 0.28 ns into the link SRAM's address and one capacitance
-  limit, so closure does not yet repeat from run to run. The targets table at
+- The chip is not signed off. run21 ends SIGNOFF OPEN: setup +0.423 ns, hold
+  +0.051 ns, clocks, electrical limits, IR drop, DRC and LVS pass, and the
+  mutation score (25 of 30 against 85%) and the routing tool row (bond pad
+  terminals counted as routing above Metal5) stay open. The targets table at
   the front of the repository and the sign-off pending list keep every miss
   with its figure.
-- No release is declared. run18's views and pinout are built from its final
-  database (``make views``, ``make pinout``); the pin timing tables and the
-  other run12 figures here are to be regenerated from the run that closes
-  sign-off.
+- Routing differs from run to run. run21 is one clean run of its flow; the same
+  flow has not been run twice.
 - No power-up order is defined.
 - No test patterns or fault coverage exist yet. Only the shift of every chain
   is simulated.

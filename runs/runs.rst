@@ -29,6 +29,8 @@ run16    2026-12-27  detailed route     .                .           .         .
 run17    2026-12-27  routed ECO         .                .           .         .         .      .            .
 run18    2026-12-27  GDS, sign-off      +0.142           0           +0.007    0         0      .            55,941
 run19    2026-12-27  GDS, sign-off      -0.281           -1.005      +0.032    0         .      53.9%        .
+run20    2026-12-27  GDS, sign-off      +0.243           0           +0.031    0         .      .            .
+run21    2026-12-27  GDS, sign-off      +0.423           0           +0.051    0         0      53.9%        55,943
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -80,7 +82,20 @@ score and the routing tool row open (``runs/signoff_run18.rst``). run19 is the
 same command in a fresh clone at 5f38b07 with nothing pulled; sign-off's slack
 and electrical groups failed (setup -0.281 ns into the link SRAM's ``B_ADDR``,
 one register output at 330 fF), and its sign-off command was killed for memory
-after 21 groups, so its DRC column is empty (``runs/eco_run17.rst``).
+after 21 groups, so its DRC column is empty (``runs/eco_run17.rst``,
+``runs/eco_run19.rst``). run20 is the same command in a fresh clone at 525bd21
+(the flow of run19) with nothing pulled. Its routing did not send the link
+SRAM's address logic round the bank field, and 23 sign-off groups passed (slack
++0.243 ns setup and +0.031 ns hold, electrical, clocks, power and IR among
+them), with only the routing tool row open. Its sign-off command was then ended
+after 45 minutes, when the machine's free memory fell under 4 GB with run21's
+metal fill beside it, so rtl, mutants, DRC, LVS and goals did not run on it. Its
+own checks passed (clocks, current density, power integrity, floorplan, scan
+shift, memory BIST and the four-state run).
+run21 is the same command in a fresh clone at 513f86e (the ECO's detour
+repeaters, buffer removal off and a third signal round) with nothing pulled. Its
+verdict is SIGNOFF OPEN, with only the mutation score and the routing tool row
+open, and every own check passed (``runs/signoff_run21.rst``).
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.
@@ -92,7 +107,7 @@ trials on run7's placement), ``signoff_run7.rst`` (run7), ``eco_run8.rst`` (run8
 ``signoff_run9.rst`` (run9 and run9b), ``signoff_run10.rst`` (run10 and run11),
 ``rc_correlation_run10.rst`` (the wire estimates against run10's extraction),
 ``power_integrity_run10.rst``, ``power_integrity_run12.rst`` and
-``bist_netlist_run10.rst``, ``signoff_run12.rst`` (run12), ``eco_run15.rst`` (trials on run15's ECO databases), ``eco_run17.rst`` (run17), ``signoff_run18.rst`` (run18), ``eco_run13.rst`` (run13 and the ECO trials on
+``bist_netlist_run10.rst``, ``signoff_run12.rst`` (run12), ``eco_run15.rst`` (trials on run15's ECO databases), ``eco_run17.rst`` (run17), ``signoff_run18.rst`` and ``power_integrity_run18.rst`` (run18), ``eco_run19.rst`` (run19's setup miss and the detour trial on its copy), ``signoff_run21.rst`` and ``power_integrity_run21.rst`` (run21), ``eco_run13.rst`` (run13 and the ECO trials on
 its routed copy) and ``signoff_run14.rst`` (run14). ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote on run9b, against which the sign-off's record
-check compares later runs.
+``signoff run --record`` wrote on run21, against which the sign-off's record
+check compares later runs. ``power_integrity_run18.rst`` is run18's.

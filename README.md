@@ -10,73 +10,66 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run18's final layout (`make layout-image`).
+The picture is run21's final layout (`make layout-image`).
 
-**Status: not signed off; sign-off verdict OPEN.** run18 (`make signoff
-NUM_CORES=7 SIGNOFF_FLAGS=--record` in a fresh clone at c7f7275, with d961310
-and 5f38b07 pulled before its ECO, `runs/signoff_run18.rst`) ended `SIGNOFF
-OPEN southerly_iwf (not signed off): 26 passed; open: mutants, routing`. Setup
-(+0.142 ns), hold (+0.007 ns), both clocks (skew, insertion and clock pin
+**Status: not signed off; sign-off verdict OPEN, from a clean checkout.** run21
+(`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a fresh clone at 513f86e,
+empty HOME, nothing pulled, `runs/signoff_run21.rst`) ended `SIGNOFF OPEN
+southerly_iwf (not signed off): 26 passed; open: mutants, routing`. Setup
+(+0.423 ns), hold (+0.051 ns), both clocks (skew, insertion and clock pin
 slew), the electrical limits, IR drop, DRC and LVS all pass. The two open items
 are the rows of `signoff/pending`: the mutation score, 25 of 30 against 85%
 after three rounds of aimed tests, and the routing tool row, where the check
-counts the signal ports' terminals on the bond pads as routing above Metal5. The
-project's own layout and netlist checks on run18 pass (clock insertion and skew
-in every mode and corner, scan_clk in shift included; current density; power
-integrity from the pads; floorplan; scan shift on all 8 chains; memory BIST;
-four-state run). run18 pulled two commits, so it is not the clean-checkout run
-that a release needs. run19, the same command in a fresh clone at 5f38b07 with
-nothing pulled, routed differently (the router does not repeat itself from run
-to run) and failed: setup -0.28 ns at the slow corner in func (7 endpoints,
-from the buffer manager's `free_count[9]` to the link SRAM's `B_ADDR[3]`, a
-path of 2.7 ns of logic behind four nets of 0.5 to 0.7 pF) and one register
-output at 330 fF against 300 fF. Its sign-off command was then killed for
-memory after 21 groups, with two other jobs beside it, so it has no verdict
-line; DRC, LVS and mutants did not run on it. Its own checks pass. A third ECO
-round on a copy of run19's routed chip mended the capacitance pin, but its
-setup repair judged the path on placement estimates and left -0.278 ns on
-sign-off's extraction (`runs/eco_run17.rst`). Repeatable closure from a clean
-checkout is therefore open.
+counts the signal ports' terminals on the bond pads as routing above Metal5.
+The project's own layout and netlist checks on run21 pass (clock insertion and
+skew in every mode and corner, scan_clk in shift included; current density;
+power integrity from the pads; floorplan; scan shift on all 8 chains; memory
+BIST; four-state run). The flow of run21 adds repeaters along the routed path
+of nets that routing took round the SRAMs, which had cost run19 0.28 ns of
+setup (`runs/eco_run19.rst`). Routing still differs from run to run, so one
+clean run is what stands behind these figures.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run18 sign-off (goals) |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run21 sign-off (goals) |
 | Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance on back-to-back records, half of them on 16 hot connections, each verdict against the bucket model | `tests/unit/policer` (CI at 4b7e4fd); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.142 ns (func and mbist, slow) | run18 sign-off (`runs/signoff_run18.rst`) |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run18 sign-off |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.0066 ns at the fast corner (+0.091 typical, +0.178 slow); output hold met | run18 sign-off |
-| Recovery | met in every mode and corner | run18 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.860 to 3.354 ns (skew 0.494 ns), if_clk 2.919 to 3.372 ns (0.453 ns), scan_clk in shift 2.919 to 3.415 ns (0.496 ns); inside the limits at every corner in func, shift and mbist | run18, `scripts/check_clocks.tcl`; sign-off clocks group |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 94.9 ps; port register skew met | run18 sign-off |
-| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run18 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.416% (power 49.96 mW on the workload); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times (0.42% and 0.34% at the workload) | run18 sign-off and `make pi-report` (`runs/power_integrity_run18.rst`) |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 29.0% on the worst Metal1 rail | run18, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run18 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run18, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run18 sign-off and `scripts/check_floorplan.tcl` |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run18, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run18, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
-| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 55,941 placed; the planned size is corrected, see the specification | run18 sign-off |
-| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned; shift simulation passes on the final netlist. The chain ends were measured on run12 only (heads 224 to 676 um, tails 241 to 1,060 um from their pads) | run18, `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run18, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples on the RTL; the final netlist run of run18 is recorded in `runs/signoff_run18.rst` | run18, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run18 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run18 sign-off (the same draw and survivors as the mutants-only run at e8e194c) |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.423 ns (func, slow; +0.543 ns mbist) | run21 sign-off (`runs/signoff_run21.rst`) |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run21 sign-off |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.051 ns at the fast corner (+0.100 typical, +0.096 slow); output hold met | run21 sign-off |
+| Recovery | met in every mode and corner | run21 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.416 to 2.921 ns (skew 0.504 ns), if_clk 2.412 to 2.957 ns (0.544 ns), scan_clk in shift 2.412 to 2.982 ns (0.570 ns); inside the limits at every corner in func, shift and mbist | run21, `scripts/check_clocks.tcl`; sign-off clocks group |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 107.0 ps; port register skew met | run21 sign-off |
+| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run21 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.415% (power 49.91 mW on the workload); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times (0.41% and 0.34% at the workload) | run21 sign-off and `make pi-report` (`runs/power_integrity_run21.rst`) |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 34.3% on the worst Metal1 rail | run21, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run21 sign-off |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run21, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run21 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run21, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run21, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
+| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 55,943 placed; the planned size is corrected, see the specification | run21 sign-off |
+| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned; shift simulation passes on the final netlist. The chain ends were measured on run12 only (heads 224 to 676 um, tails 241 to 1,060 um from their pads) | run21, `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run21, `scripts/bist_netlist_sim.sh` (`runs/signoff_run21.rst`) |
+| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run21, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run21 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run21 sign-off (the same draw and survivors as run18 and the mutants-only run at e8e194c) |
 
-Figures in bold miss their target; the other rows are met on run18. Still
+Figures in bold miss their target; the other rows are met on run21. Still
 open: the mutation score (three rounds of aimed tests, listed as a missed
-target in `signoff/pending`) and the top-layer tool row. run18 is a pulled run;
-run19, the clean-checkout run of the same flow, misses setup by 0.28 ns and one
-capacitance limit (see the status above).
+target in `signoff/pending`) and the top-layer tool row.
 
-The commits behind the figures: run18 is `make signoff NUM_CORES=7
-SIGNOFF_FLAGS=--record` in a fresh clone at c7f7275 with an empty HOME; d961310
-and 5f38b07 were pulled into it before its ECO, so its flow is that of 5f38b07
-(`runs/signoff_run18.rst`). run19 is the same command in a fresh clone at
-5f38b07 with nothing pulled, which failed as the status above says. The earlier runs are in `runs/runs.rst`. CI
-figures are from ci12 at 1eb6965.
+The commits behind the figures: run21 is `make signoff NUM_CORES=7
+SIGNOFF_FLAGS=--record` in a fresh clone at 513f86e with an empty HOME and
+nothing pulled (`runs/signoff_run21.rst`). The commits after 513f86e change
+documents and records, a comment in the ECO script and the reasons in
+`signoff/pending`, and add the pin timing script and its make target; none
+changes a flow step. The earlier runs are in `runs/runs.rst`: run18
+(OPEN, with two commits pulled), run19 (the flow of 5f38b07 in a clean
+checkout, setup -0.28 ns) and run20 (the same flow, which routed without the
+detour; 23 sign-off groups passed before its sign-off command was ended for
+memory). CI figures are from ci12 at 1eb6965.
 
 ## RTL freeze
 
@@ -106,7 +99,8 @@ freeze's changes move a few hundred cells).
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
 | `make units` | Unit benches and proofs under `tests/unit` |
 | `make bench` | The top-level testbench on the RTL, through the sign-off tool |
-| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It needs about 30 GB of memory. run18 took 57 minutes from synthesis to the routed chip on 7 threads, 80 for the ECO, 39 for the finishing steps and the GDS, 81 for the sign-off command and about 20 for the own checks, with another run beside it; `SIGNOFF_FLAGS=--record` records the run's figures. |
+| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It needs about 30 GB of memory, so two of them do not fit side by side on a 47 GB machine. run21 took 58 minutes from synthesis to the routed chip on 7 threads, 93 for the ECO, 35 for the finishing steps and the GDS, 78 for the sign-off command and 6 for the own checks, 4 hours 34 minutes in all; `SIGNOFF_FLAGS=--record` records the run's figures. |
+| `make pin-timing PIN_TIMING_RUN=NAME` | The pin timing table of the integration notes, from the final database and sign-off's SPEF, one corner a session |
 | `make eco`, `make gds` | The flow through the routed ECO, or through the seal ring and fill |
 | `make views` | The hand-off views from the final database and sign-off's parasitics, without running the flow again (see below) |
 | `make views-check` | Reads each view back once with the tool that uses it; `make views` ends with it |
@@ -129,17 +123,16 @@ pins, and a Liberty timing model at the slow, typical and fast corners
 `build/views` (`VIEWS_OUT` moves it). It needs the database of a finished
 `make signoff` and fails when an input is missing. Each timing model is written
 in a session with only its own corner loaded, and the models hold nominal
-delays without the OCV derates. The views are built, never committed. On run18's
-final database and its sign-off groups' SPEF, `make views` and `make
-views-check` read them all back. The GDS has one top cell, `southerly_iwf`,
-3400 x 3400 um, with 24 seal ring shapes and 2,464,517 fill shapes on 9 layers.
-The abstract's 72 pins equal the netlist's ports, with obstructions on Metal1
-to TopMetal2; both netlists link (56,040 logical and 275,653 physical
-instances); and each SPEF leaves no driver partly annotated (698 have no
-parasitics at all). The three models come in the order slow, typical, fast,
-with the latest clock-to-out into 8 pF 8.940, 5.522 and 3.734 ns
-(`frame_out_data[1]`) and the earliest 7.284, 4.356 and 2.941 ns
-(`frame_out_eop`).
+delays without the OCV derates. The views are built, never committed. On run21's
+final database and its sign-off SPEF, `make views` and `make views-check` read
+them all back. The GDS has one top cell, `southerly_iwf`, 3400 x 3400 um, with
+24 seal ring shapes and 2,466,792 fill shapes on 9 layers. The abstract's 72
+pins equal the netlist's ports, with obstructions on Metal1 to TopMetal2; both
+netlists link (56,042 logical and 275,658 physical instances); and each SPEF
+leaves no driver partly annotated (698 have no parasitics at all). The three
+models come in the order slow, typical, fast, with the latest clock-to-out into
+8 pF 8.485, 5.265 and 3.583 ns (`frame_out_data[1]`) and the earliest 6.898,
+4.140 and 2.813 ns (`frame_out_eop`).
 
 ## Release
 
