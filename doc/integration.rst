@@ -287,6 +287,8 @@ Open items
   terminals counted as routing above Metal5) stay open. The targets table at
   the front of the repository and the sign-off pending list keep every miss
   with its figure.
+- Release 1.0 is declared from run21 and is not signed off: ``signoff run
+  --release`` fails on the same two rows and passes every other group.
 - Routing differs from run to run. run21 is one clean run of its flow; the same
   flow has not been run twice.
 - No power-up order is defined.

@@ -168,3 +168,15 @@ typical and fast models give the latest clock-to-out into 8 pF as 8.485,
 5.265 and 3.583 ns (``frame_out_data[1]``). ``make pinout PINOUT_RUN=run21``
 wrote ``doc/pinout.rst`` and ``make pin-timing PIN_TIMING_RUN=run21`` the pin
 timing table of the integration notes.
+
+Release bars
+------------
+
+``signoff run signoff/southerly_iwf.toml --release`` on run21's database, in
+its clone with 7 threads (66 minutes, beside CI's ci13), ended::
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars no item may be open, so the two pending rows fail it.
+Every other group passed, and the record group compared run21's row in
+``runs/signoff.csv`` with the run's figures and passed 16 of 16.

@@ -69,7 +69,7 @@ changes a flow step. The earlier runs are in `runs/runs.rst`: run18
 (OPEN, with two commits pulled), run19 (the flow of 5f38b07 in a clean
 checkout, setup -0.28 ns) and run20 (the same flow, which routed without the
 detour; 23 sign-off groups passed before its sign-off command was ended for
-memory). CI figures are from ci12 at 1eb6965.
+memory). CI figures are from ci13 at 3864ebb.
 
 ## RTL freeze
 
@@ -93,7 +93,7 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 593 s (10 minutes) in a fresh clone at 1eb6965 with an empty HOME (ci12), 6 passed, while a sign-off run on 4 threads ran beside it. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 610 s (10 minutes) in a fresh clone at 3864ebb with an empty HOME on 7 cores (ci13), 6 passed, while a sign-off run on 7 threads ran beside it. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
 | `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
@@ -136,16 +136,35 @@ models come in the order slow, typical, fast, with the latest clock-to-out into
 
 ## Release
 
-Release 1.0 is not declared. The best routed database is run18's, whose
-sign-off verdict is OPEN with only the mutation score and the routing tool row
-open; it is not signed off, because `SIGNOFF OPEN` is not `SIGNOFF PASS`. A
-release also needs a `make signoff` in a clean checkout whose verdict and
-figures match, and run19, that run of the same flow, missed setup by 0.28 ns
-(see the status above). `signoff run --release` on run18's database ended
-`SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: mutants,
-routing`: under the release bars nothing may be open, so the two pending rows
-fail it, and nothing else did (its record group compared run18's row in
-`runs/signoff.csv` and passed 16 of 16; `runs/signoff_run18.rst`).
+**Release 1.0 is declared from run21, and it is not signed off.** The design
+and the flow are those of commit 513f86e, which run21 built from a clean
+checkout with nothing pulled; the documents and records are those of the commit
+that adds this section. Every figure in this README names its run, and the
+release's are run21's. The hand-off views (`make views`), the pinout, the pin
+timing table, the power integrity report and the BIST record all come from
+run21's final database and netlist.
+
+It is not signed off because run21's verdict is `SIGNOFF OPEN`, not `SIGNOFF
+PASS`. `signoff run --release` on run21's database, in its clone with 7
+threads (66 minutes), ended:
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Under the release bars no item may be open, so the two pending rows fail it,
+and nothing else did. Its record group compared run21's row in
+`runs/signoff.csv` with the run's figures and passed 16 of 16. The open items
+of the release:
+
+- the mutation score, 25 of 30 against 85%, a target missed after three rounds
+  of aimed tests (`signoff/pending` gives each survivor and what limits it);
+- the routing tool row, where the check counts the signal ports' terminals on
+  the bond pads as routing above Metal5 (`scripts/check_floorplan.tcl` stands
+  in and finds no signal wire above Metal5);
+- one clean run of the release flow, not two, while routing differs from run to
+  run;
+- the chain-end distances, measured on run12 only; no test patterns or fault
+  coverage; the IOVDD current into the board load; timing models for the
+  functional mode only (`doc/integration.rst`, Open items).
 
 ## Documents
 
