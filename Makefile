@@ -36,6 +36,7 @@ FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 
 signoff: gds
 	status=0; \
+	bash scripts/stage_fingerprints.sh $(FLOW_RESULTS) $(BUILD)/fingerprints.txt || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-clocks BUILD=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory check-current-density BUILD=$(BUILD) || status=1; \
@@ -45,6 +46,11 @@ signoff: gds
 	BUILD=$(BUILD) bash scripts/bist_netlist_sim.sh $(FINAL_NETLIST) || status=1; \
 	BUILD=$(BUILD) bash scripts/xcheck_sim.sh --netlist $(FINAL_NETLIST) || status=1; \
 	exit $$status
+
+# Stage fingerprints, to compare two runs stage by stage
+.PHONY: fingerprints
+fingerprints:
+	bash scripts/stage_fingerprints.sh $(FLOW_RESULTS) $(BUILD)/fingerprints.txt
 
 # Hand-off views and the pinout, from the final database
 include flow/views.mk

@@ -75,8 +75,16 @@ foreach macro [$block getInsts] {
     }
 
     # The capture leaf with the fewest sinks that has room, else a new leaf on the parent
-    # of the first capture leaf whose parent has room
-    set leaves [lsort -unique [lmap flop $flops {[$flop findITerm CLK] getNet}]]
+    # of the first capture leaf whose parent has room. Leaves are put in name order before
+    # the stable sort by sink count, so that ties fall the same way in every run: sorted as
+    # object handles, which hold memory addresses, they fell differently from run to run
+    # (run18 and run19 put the policer SRAM's new leaf beside different leaves).
+    set leaf_by_name [dict create]
+    foreach flop $flops {
+        set leaf [[$flop findITerm CLK] getNet]
+        dict set leaf_by_name [$leaf getName] $leaf
+    }
+    set leaves [lmap name [lsort [dict keys $leaf_by_name]] {dict get $leaf_by_name $name}]
     set leaves [lsort -command {apply {{a b} {expr {[sram_sink_count $a] - [sram_sink_count $b]}}}} $leaves]
     set target ""
     foreach leaf $leaves {
