@@ -134,9 +134,11 @@ gds: finish
 		-rd output_file=$(FLOW_WORK)/metal_fill.gds $(FLOW_WORK)/sealed.gds
 	$(KLAYOUT_KIT) -r flow/activ_fill.py -rd input=$(FLOW_WORK)/metal_fill.gds -rd output=$(FINAL_GDS)
 
-# Floorplan and scan plan of the placed database
+# Floorplan and scan plan of the placed database, with the chain lengths that scan
+# stitching reported
 check-floorplan:
 	CHECK_ODB=$(or $(CHECK_ODB),$(FLOW_RESULTS)/3_place.odb) CHECK_CONFIG=$(abspath flow/config.mk) \
+	CHECK_SCAN_REPORT=$(or $(CHECK_SCAN_REPORT),$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base/scan_chains.rpt) \
 		openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
 
 # Asynchronous reset on every flop and latch of the synthesized netlist

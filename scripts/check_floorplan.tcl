@@ -255,11 +255,13 @@ report [expr {[lindex [slots_of $south south_west] end] < $pads_per_edge / 2}] o
 set flops 0
 set scan_flops 0
 set plain {}
+set scan_flop [dict create]
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
         incr flops
         incr scan_flops
+        dict set scan_flop [$inst getName] $inst
     } elseif {[regexp {^sg13g2_df} $master]} {
         incr flops
         lappend plain [$inst getName]
@@ -267,6 +269,222 @@ foreach inst $cells {
 }
 report [expr {$flops > 0 && $scan_flops == $flops}] scan_flops \
     "$scan_flops of $flops flops are scan flops [lrange $plain 0 2]"
+
+# Scan nets and pads
+proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc unbuffered {net} {
+    set driver [net_driver $net]
+    while {$driver ne "" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [net_driver $net]
+    }
+    return $net
+}
+
+# Input pins on a net and on the nets of every buffer below it
+proc buffered_loads {net} {
+    set loads {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_buffer [$iterm getInst]]} {
+                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+# Pad on a port, with its core-side net
+proc port_pad {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return {}
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach pin {p2c c2p} {
+            set core_iterm [$inst findITerm $pin]
+            if {$core_iterm ne "NULL" && [$core_iterm getNet] ne "NULL"} {
+                return [list $inst [$core_iterm getNet]]
+            }
+        }
+    }
+    return {}
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    lassign [center $a] ax ay
+    lassign [center $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Chain lengths from the scan chain report, where one is given
+set report_given [expr {[info exists ::env(CHECK_SCAN_REPORT)] && $::env(CHECK_SCAN_REPORT) ne ""}]
+set report_lengths [dict create]
+if {$report_given} {
+    set report_path $::env(CHECK_SCAN_REPORT)
+    set detail "$report_path cannot be read"
+    if {[file readable $report_path]} {
+        set channel [open $report_path]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^(\d+)\s+\S+\s+(\d+)\s} $line -> index length]} {
+                dict set report_lengths $index $length
+            }
+        }
+        close $channel
+        set detail "[dict size $report_lengths] chains listed in $report_path"
+    }
+    report [expr {[dict size $report_lengths] == 8}] scan_report $detail
+}
+
+# Scan chains: from each frame_in_data pad through the flops' SCD pins to the test_mode
+# mux in front of the frame_out_data pad of the same bit
+set test_mode_net [lindex [port_pad test_mode] 1]
+set on_chain [dict create]
+set traced 0
+set head_distances {}
+set tail_distances {}
+for {set index 0} {[$block findBTerm "frame_in_data\[$index\]"] ne "NULL"} {incr index} {
+    set item scan_chain/$index
+    set in_pad [port_pad "frame_in_data\[$index\]"]
+    set out_pad [port_pad "frame_out_data\[$index\]"]
+    if {[llength $in_pad] == 0 || [llength $out_pad] == 0} {
+        report 0 $item "no pad found on frame_in_data\[$index\] or frame_out_data\[$index\]"
+        continue
+    }
+
+    set mux ""
+    set driver [net_driver [unbuffered [lindex $out_pad 1]]]
+    if {$driver ne ""} {
+        set select [[$driver getInst] findITerm S]
+        if {$select ne "NULL" && $test_mode_net ne "" && [unbuffered [$select getNet]] eq $test_mode_net} {
+            set mux [$driver getInst]
+        }
+    }
+    if {$mux eq ""} {
+        report 0 $item "frame_out_data\[$index\] is not driven by a test_mode mux"
+        continue
+    }
+
+    # Follow Q to the one SCD pin or scan-out mux input below it
+    set net [lindex $in_pad 1]
+    set chain {}
+    set problem ""
+    while {$problem eq ""} {
+        set next {}
+        set ends 0
+        foreach load [buffered_loads $net] {
+            set inst [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {$pin eq "SCD" && [dict exists $scan_flop [$inst getName]]} {
+                lappend next $inst
+            } elseif {$pin eq "A1" && $inst eq $mux} {
+                incr ends
+            }
+        }
+        set from [expr {[llength $chain] > 0 ? [[lindex $chain end] getName] : "the scan-in pad"}]
+        if {[llength $next] + $ends == 0} {
+            set problem "nothing is scanned from $from"
+        } elseif {[llength $next] + $ends > 1} {
+            set problem "$from feeds [llength $next] SCD pins and $ends scan-out mux inputs"
+        } elseif {$ends == 1} {
+            break
+        } elseif {[dict exists $on_chain [[lindex $next 0] getName]]} {
+            set problem "[[lindex $next 0] getName] is reached a second time"
+        } else {
+            set flop [lindex $next 0]
+            dict set on_chain [$flop getName] $index
+            lappend chain $flop
+            set net [[$flop findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                set problem "Q of [$flop getName] is not connected"
+            }
+        }
+    }
+    if {$problem eq "" && [llength $chain] == 0} {
+        set problem "the scan-in pad feeds the scan-out mux directly"
+    }
+    if {$problem ne ""} {
+        report 0 $item "not traced from pad to pad: [llength $chain] flops, then $problem"
+        continue
+    }
+    incr traced
+
+    set length [llength $chain]
+    set ok 1
+    set listed ""
+    if {$report_given} {
+        if {[dict exists $report_lengths $index]} {
+            set ok [expr {$length == [dict get $report_lengths $index]}]
+            set listed " (report [dict get $report_lengths $index])"
+        } else {
+            set ok 0
+            set listed " (not in the report)"
+        }
+    }
+    set head [lindex $chain 0]
+    set tail [lindex $chain end]
+    set head_distance [distance $head [lindex $in_pad 0]]
+    set mux_distance [distance $tail $mux]
+    set tail_distance [distance $tail [lindex $out_pad 0]]
+    lappend head_distances $head_distance
+    lappend tail_distances $tail_distance
+    report $ok $item [format "%d flops%s, head %s %.0f um from its scan-in pad, tail %s %.0f um from its scan-out mux and %.0f um from its pad" \
+        $length $listed [$head getName] $head_distance [$tail getName] $mux_distance $tail_distance]
+}
+
+# Chain heads in the whole database: scan flops not scanned from another scan flop's Q
+set heads 0
+dict for {name inst} $scan_flop {
+    set source [net_driver [unbuffered [[$inst findITerm SCD] getNet]]]
+    if {$source eq "" || [[$source getMTerm] getName] ne "Q" || ![dict exists $scan_flop [[$source getInst] getName]]} {
+        incr heads
+    }
+}
+set ranges ""
+if {$traced > 0} {
+    set ranges [format ", heads %.0f to %.0f um from their scan-in pads, tails %.0f to %.0f um from their scan-out pads" \
+        [tcl::mathfunc::min {*}$head_distances] [tcl::mathfunc::max {*}$head_distances] \
+        [tcl::mathfunc::min {*}$tail_distances] [tcl::mathfunc::max {*}$tail_distances]]
+}
+report [expr {$heads == 8 && $traced == 8 && [dict size $on_chain] == [dict size $scan_flop]}] scan_chains \
+    "$heads chains in the database, $traced traced from pad to pad, [dict size $on_chain] of [dict size $scan_flop] scan flops on them$ranges[expr {$report_given ? "" : ", no chain report given"}]"
 
 # TopMetal2 supply lines: 5 um apart where one is wider than 5 um and they run side by
 # side for over 50 um (the kit's TM2.bR)
