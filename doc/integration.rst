@@ -82,11 +82,91 @@ pads, the drop at 1.25 times that power is 0.52% on VDD and 0.42% on VSS, and
 the worst current density is 34.3% of the technology limit, on a Metal1 rail of
 VDD (run21, own checks).
 
-No power-up order is specified, and the project has not studied one. What the
-design itself needs is that ``rst_n`` is held low while the supplies ramp and
-until both clocks run, since every domain leaves reset through a synchronizer
-on its own clock, and the 100 ns minimum below counts with both clocks
-running.
+IOVDD current
+~~~~~~~~~~~~~
+
+Almost all of the pad ring's current is the charge that the output pads put
+into the board load. We estimate it from the activity that run21's sign-off
+computed its power with, which is the testbench's sustained full-duplex
+workload on the final netlist over 6.42 ms of simulated time (561,907 core
+clock cycles), given as toggles per second at every port. Each output draws an
+average of ``I = C * V * f`` from IOVDD. C is the 8 pF board load plus the
+pad's own capacitance in the kit's typical Liberty (0.24 pF for
+``sg13g2_IOPadTriOut16mA``, while ``sg13g2_IOPadOut16mA`` gives none, so the
+library default of 0 is taken), V is 3.3 V, and f is half the toggle rate
+because IOVDD supplies one charge per rising edge. The pads' internal energy on
+IOVDD for each transition at that load, from the same Liberty, is added. The
+load of ``irq_n`` is charged by the board's pull-up because the pad is used as
+open drain, and it did not toggle in the workload anyway. The figures come from
+``make iovdd-current`` (``scripts/iovdd_current.py``) on run21's build,
+which takes the pad cells from the chip top and the load from the functional
+constraints, and stops with a message when a file, a port or a Liberty figure
+is missing or a line cannot be parsed. All figures in this table are estimates:
+
+========================  ====  ===============  =============  =============  ==========
+Outputs                   Pads  Toggles/s (sum)  Average IOVDD  Peak, typical  Peak, fast
+========================  ====  ===============  =============  =============  ==========
+frame outputs             13    21.3 million     331 uA         137 mA         210 mA
+cell outputs              11    25.8 million     409 uA         116 mA         178 mA
+``spi_miso``, ``irq_n``   2     7,475            0.1 uA         11 mA          16 mA
+all outputs               26    47.1 million     740 uA         263 mA         405 mA
+========================  ====  ===============  =============  =============  ==========
+
+Of the 740 uA, 632 uA charges the load and 108 uA is the pads' internal
+current. At 3.3 V this is 2.44 mW, which agrees with the output pads' part of
+the 2.5 mW that sign-off gives for the pad cells. Note that these are averages
+over the whole run, which includes the bring-up and the table load over SPI.
+The traffic itself (512 frames and 512 PDUs at 185.5 core cycles each) takes
+1.09 ms of the 6.42 ms, which is also the time the cell port's output enable is
+on in the same activity file. While both directions run at line rate, the
+IOVDD current is therefore about six times the average, or 4.4 mA.
+
+The peak columns assume that every driven output of a group rises at the same
+edge into 8 pF, and give ``I = N * C * 0.8 * V / t``, where t is the pad's 10
+to 90% rise time into that load in the Liberty (2.0 ns typical at 3.3 V, and
+1.4 ns at the fast corner at 3.6 V and -40 C). That is the mean current over
+the edge. The instantaneous peak within the edge and the pads' own
+shoot-through current are not estimated, and ``irq_n`` is left out as an open
+drain. Falling edges pull 7 to 8% more out through IOVSS (284 mA typical and
+434 mA fast for all outputs together). The frame and cell outputs both switch
+on ``if_clk``, so the all-outputs case can happen on one edge, and its charge
+has to come from the decoupling at the four IOVDD and IOVSS pairs.
+
+Power-up order
+~~~~~~~~~~~~~~
+
+The kit states no power-up or power-down order for its I/O cells. We read the
+I/O library's README, its six Liberty datasheets (all sections, from Cell
+Groups to Power Information), the two simulation notebooks SimOutDriveStrength
+and SimInputPerformance, the Liberty files of every corner, the CDL and SPICE
+netlists, and the kit's SG13G2 Layout Rules (Rev. 0.4, including section 7.2,
+Latch-up Guidelines), SG13G2 Process Specification (Rev. 1.2) and EM
+Simulation Overview. None of them gives an order, a ramp rate or a state with
+one supply off, and no Liberty pin has a power-down function. The notebooks
+apply both supplies from the start of each simulation.
+
+The next two paragraphs are read from the kit's netlists, not stated by the
+kit, and have not been simulated. In every output pad the core signal reaches
+the output transistors through two level shifters, each with an input stage on
+VDD and a latch on IOVDD. While IOVDD is up and VDD is not, neither pull-down
+of the latches is driven, so the gates of the output transistors are
+undefined, and in the tri-state pads the enable cannot hold them off. An output
+can then drive high or low, or both of its transistors can conduct at once.
+The pads have no pull devices. Every signal pad has a diode from the pad to
+IOVDD and one from IOVSS to the pad, so an input driven high by a neighbour
+while IOVDD is off feeds IOVDD through that diode.
+
+From this we would bring VDD up no later than IOVDD and take IOVDD down first,
+and keep the neighbours from driving the chip's inputs high before IOVDD is
+up. Where IOVDD has to come first, the outputs may drive for as long as VDD is
+down. This matters most for the UTOPIA outputs that are shared with other PHYs
+(``cell_out_data``, ``cell_out_soc``, ``cell_out_clav`` and ``cell_in_clav``)
+and for the open-drain ``irq_n``.
+
+What the design itself needs is that ``rst_n`` is held low while the supplies
+ramp and until both clocks run, since every domain leaves reset through a
+synchronizer on its own clock, and the 100 ns minimum below counts with both
+clocks running.
 
 Clocks
 ------
@@ -291,10 +371,14 @@ Open items
   --release`` fails on the same two rows and passes every other group.
 - Routing differs from run to run. run21 is one clean run of its flow; the same
   flow has not been run twice.
-- No power-up order is defined.
+- The kit states no power-up order for its I/O cells. The order under
+  Supplies and power-up is read from the pad netlists and has not been
+  simulated.
 - No test patterns or fault coverage exist yet. Only the shift of every chain
   is simulated.
-- The IOVDD current into the board load has not been estimated.
+- The IOVDD current into the board load is an estimate from run21's activity
+  and the kit's Liberty. The instantaneous peak within an edge is not
+  estimated.
 - The timing models cover the functional mode only, with nominal delays (see
   Hand-off views). Shift and BIST are given as SDC alone.
 - The package and its bonding are not defined in this project.

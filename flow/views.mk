@@ -97,3 +97,31 @@ pin-timing:
 		openroad -exit -no_init -threads 2 scripts/pin_timing.tcl > $(PIN_TIMING_OUT)/table.log 2>&1; \
 		status=$$?; grep '^pin_timing:' $(PIN_TIMING_OUT)/table.log || tail -5 $(PIN_TIMING_OUT)/table.log; exit $$status
 	cat $(PIN_TIMING_OUT)/table.rst
+
+# Clock network power by clock and tree level, from the final database and sign-off's
+# instance power table, into $(CLOCK_POWER_OUT)/table.rst. CLOCK_POWER_RUN names the run in
+# the table.
+CLOCK_POWER_OUT ?= $(FLOW_WORK)/clock_power
+CLOCK_POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: clock-power
+clock-power:
+	[ -n "$(CLOCK_POWER_RUN)" ] || { echo "clock-power: give the run's name, for example CLOCK_POWER_RUN=run21"; exit 1; }
+	mkdir -p $(CLOCK_POWER_OUT)
+	rm -f $(CLOCK_POWER_OUT)/table.rst
+	CLOCK_POWER_ODB=$(CLOCK_POWER_ODB) CLOCK_POWER_TABLE=$(CLOCK_POWER_TABLE) CLOCK_POWER_RUN=$(CLOCK_POWER_RUN) \
+	CLOCK_POWER_RST=$(CLOCK_POWER_OUT)/table.rst \
+		openroad -exit -no_init -threads 1 scripts/clock_power.tcl > $(CLOCK_POWER_OUT)/clock_power.log 2>&1; \
+		status=$$?; grep '^clock_power:' $(CLOCK_POWER_OUT)/clock_power.log || tail -5 $(CLOCK_POWER_OUT)/clock_power.log; \
+		[ $$status -eq 0 ] || exit 1
+	cat $(CLOCK_POWER_OUT)/table.rst
+
+# Estimated IOVDD current of the output pads into the board load, from the activity that
+# sign-off's power group used, at the typical and fast I/O corners
+IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+.PHONY: iovdd-current
+iovdd-current:
+	python3 scripts/iovdd_current.py $(SIGNOFF_OUT)/activity/activity.tcl \
+		$(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
