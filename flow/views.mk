@@ -48,7 +48,7 @@ views-check:
 		openroad -exit -no_init -threads 2 scripts/views_check_layout.tcl > $(VIEWS_OUT)/work/check_layout.log 2>&1; \
 		status=$$?; grep -E '^(netlist|lef|FAIL)' $(VIEWS_OUT)/work/check_layout.log; exit $$status
 
-	VIEWS_OUT=$(abspath $(VIEWS_OUT)) CHECK_LEFS="$(IMAGE_LEFS)" CHECK_LIBS="$(TYP_TIMING_LIBS)" \
+	VIEWS_OUT=$(abspath $(VIEWS_OUT)) VIEWS_ODB=$(VIEWS_ODB) CHECK_LEFS="$(IMAGE_LEFS)" CHECK_LIBS="$(TYP_TIMING_LIBS)" \
 		openroad -exit -no_init -threads 2 scripts/views_check_parasitics.tcl > $(VIEWS_OUT)/work/check_parasitics.log 2>&1; \
 		status=$$?; grep -E '^(netlist|spef|FAIL)' $(VIEWS_OUT)/work/check_parasitics.log; exit $$status
 
