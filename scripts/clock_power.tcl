@@ -144,7 +144,7 @@ dict for {clock pad_name} $clock_pads {
                         fail "clock reaches $load, not a register clock pin"
                     }
                     dict set cells $name [list $clock flop $gated $inst]
-                } elseif {[regexp {^sg13g2_(buf|inv|dlygate|mux2)_} $master_name]
+                } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*|mux2)_} $master_name]
                         && $pin in {A A0 A1}} {
                     dict set cells $name [list $clock tree $gated $inst]
                     foreach output [output_nets $inst] {
