@@ -2,6 +2,8 @@
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# The netlist simulations of make signoff read the kit's models from PDK_ROOT
+export PDK_ROOT FLOW_HOME
 NUM_CORES ?= 8
 
 FLOW_WORK := $(abspath $(BUILD))/flow
