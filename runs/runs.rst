@@ -31,6 +31,8 @@ run18    2026-12-27  GDS, sign-off      +0.142           0           +0.007    0
 run19    2026-12-27  GDS, sign-off      -0.281           -1.005      +0.032    0         .      53.9%        .
 run20    2026-12-27  GDS, sign-off      +0.243           0           +0.031    0         .      .            .
 run21    2026-12-27  GDS, sign-off      +0.423           0           +0.051    0         0      53.9%        55,943
+run22    2026-12-27  GDS, sign-off      +0.181           0           +0.050    0         0      53.9%        55,909
+run23    2026-12-27  GDS, sign-off      (as run22)       .           .         0         .      53.9%        55,909
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -96,6 +98,14 @@ run21 is the same command in a fresh clone at 513f86e (the ECO's detour
 repeaters, buffer removal off and a third signal round) with nothing pulled. Its
 verdict is SIGNOFF OPEN, with only the mutation score and the routing tool row
 open, and every own check passed (``runs/signoff_run21.rst``).
+run22 and run23 are fresh clones of 60e0970 (the clock tree's SRAM leaves in
+name order), built side by side with ``env -i`` and nothing pulled. They gave
+the same database at every stage (``runs/repeat_run22.rst``). run22's
+``make signoff SIGNOFF_FLAGS=--record`` ended SIGNOFF OPEN with only the two
+pending rows open, and its own checks passed, three of them run by hand after
+an unset ``PDK_ROOT`` stopped them (``runs/signoff_run22.rst``). run23 took the
+record commit before its sign-off step, so that its record check compares it
+with run22's row.
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.
@@ -107,7 +117,7 @@ trials on run7's placement), ``signoff_run7.rst`` (run7), ``eco_run8.rst`` (run8
 ``signoff_run9.rst`` (run9 and run9b), ``signoff_run10.rst`` (run10 and run11),
 ``rc_correlation_run10.rst`` (the wire estimates against run10's extraction),
 ``power_integrity_run10.rst``, ``power_integrity_run12.rst`` and
-``bist_netlist_run10.rst``, ``signoff_run12.rst`` (run12), ``eco_run15.rst`` (trials on run15's ECO databases), ``eco_run17.rst`` (run17), ``signoff_run18.rst`` and ``power_integrity_run18.rst`` (run18), ``eco_run19.rst`` (run19's setup miss and the detour trial on its copy), ``signoff_run21.rst`` and ``power_integrity_run21.rst`` (run21), ``eco_run13.rst`` (run13 and the ECO trials on
+``bist_netlist_run10.rst``, ``signoff_run12.rst`` (run12), ``eco_run15.rst`` (trials on run15's ECO databases), ``eco_run17.rst`` (run17), ``signoff_run18.rst`` and ``power_integrity_run18.rst`` (run18), ``eco_run19.rst`` (run19's setup miss and the detour trial on its copy), ``signoff_run21.rst`` and ``power_integrity_run21.rst`` (run21), ``repeat_run22.rst``, ``signoff_run22.rst``, ``power_integrity_run22.rst`` and ``clock_power_run22.rst`` (run22 and run23), ``handoff_checks_run21.rst`` (run21's unannotated drivers and worst current density), ``eco_run13.rst`` (run13 and the ECO trials on
 its routed copy) and ``signoff_run14.rst`` (run14). ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote on run21, against which the sign-off's record
+``signoff run --record`` wrote on run22, against which the sign-off's record
 check compares later runs. ``power_integrity_run18.rst`` is run18's.

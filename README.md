@@ -10,66 +10,66 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run21's final layout (`make layout-image`).
+The picture is run22's final layout (`make layout-image`).
 
-**Status: not signed off; sign-off verdict OPEN, from a clean checkout.** run21
-(`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a fresh clone at 513f86e,
-empty HOME, nothing pulled, `runs/signoff_run21.rst`) ended `SIGNOFF OPEN
-southerly_iwf (not signed off): 26 passed; open: mutants, routing`. Setup
-(+0.423 ns), hold (+0.051 ns), both clocks (skew, insertion and clock pin
-slew), the electrical limits, IR drop, DRC and LVS all pass. The two open items
-are the rows of `signoff/pending`: the mutation score, 25 of 30 against 85%
-after three rounds of aimed tests, and the routing tool row, where the check
-counts the signal ports' terminals on the bond pads as routing above Metal5.
-The project's own layout and netlist checks on run21 pass (clock insertion and
-skew in every mode and corner, scan_clk in shift included; current density;
-power integrity from the pads; floorplan; scan shift on all 8 chains; memory
-BIST; four-state run). The flow of run21 adds repeaters along the routed path
-of nets that routing took round the SRAMs, which had cost run19 0.28 ns of
-setup (`runs/eco_run19.rst`). Routing still differs from run to run, so one
-clean run is what stands behind these figures.
+**Status: not signed off; sign-off verdict OPEN, from a clean checkout that
+repeats.** run22 (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a fresh
+clone at 60e0970, empty environment, nothing pulled, `runs/signoff_run22.rst`)
+ended `SIGNOFF OPEN southerly_iwf (not signed off): 27 passed; open: mutants,
+routing`. Setup (+0.181 ns), hold (+0.050 ns), both clocks (skew, insertion and
+clock pin slew), the electrical limits, IR drop, DRC, LVS and the lock all
+pass. The two open items are the rows of `signoff/pending`: the mutation score,
+25 of 30 against 85% after three rounds of aimed tests, and the routing tool
+row, where the check counts the signal ports' terminals on the bond pads as
+routing above Metal5. The project's own layout and netlist checks on run22 pass
+(clock insertion and skew in every mode and corner, scan_clk in shift included;
+current density; power integrity from the pads; floorplan and scan chains;
+scan shift on all 8 chains; memory BIST; four-state run). run23, a second fresh
+clone of the same commit built beside it, gave the same database at every
+stage, from the netlist to the final layout and the GDS
+(`runs/repeat_run22.rst`). Runs of one commit now repeat, since the clock tree
+step no longer orders SRAM leaves by memory address.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run21 sign-off (goals) |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run22 sign-off (goals) |
 | Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance on back-to-back records, half of them on 16 hot connections, each verdict against the bucket model | `tests/unit/policer` (CI at 4b7e4fd); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.423 ns (func, slow; +0.543 ns mbist) | run21 sign-off (`runs/signoff_run21.rst`) |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run21 sign-off |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.051 ns at the fast corner (+0.100 typical, +0.096 slow); output hold met | run21 sign-off |
-| Recovery | met in every mode and corner | run21 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.416 to 2.921 ns (skew 0.504 ns), if_clk 2.412 to 2.957 ns (0.544 ns), scan_clk in shift 2.412 to 2.982 ns (0.570 ns); inside the limits at every corner in func, shift and mbist | run21, `scripts/check_clocks.tcl`; sign-off clocks group |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 107.0 ps; port register skew met | run21 sign-off |
-| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run21 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.415% (power 49.91 mW on the workload); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times (0.41% and 0.34% at the workload) | run21 sign-off and `make pi-report` (`runs/power_integrity_run21.rst`) |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 34.3% on the worst Metal1 rail | run21, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run21 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run21, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run21 sign-off and `scripts/check_floorplan.tcl` |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run21, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run21, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
-| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 55,943 placed; the planned size is corrected, see the specification | run21 sign-off |
-| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned; shift simulation passes on the final netlist. The chain ends were measured on run12 only (heads 224 to 676 um, tails 241 to 1,060 um from their pads) | run21, `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run21, `scripts/bist_netlist_sim.sh` (`runs/signoff_run21.rst`) |
-| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run21, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run21 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run21 sign-off (the same draw and survivors as run18 and the mutants-only run at e8e194c) |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.181 ns (func and mbist, slow, on the board input `cell_in_enb_n`; +2.487 ns shift) | run22 sign-off (`runs/signoff_run22.rst`) |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run22 sign-off |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.050 ns at the fast corner (+0.118 typical, +0.212 slow); output hold met | run22 sign-off |
+| Recovery | met in every mode and corner | run22 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.493 to 3.006 ns (skew 0.514 ns), if_clk 2.520 to 2.956 ns (0.436 ns), scan_clk in shift 2.520 to 3.068 ns (0.548 ns); inside the limits at every corner in func, shift and mbist | run22, `scripts/check_clocks.tcl`; sign-off clocks group |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 105.9 ps; port register skew met | run22 sign-off |
+| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run22 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.417% (power 49.90 mW on the workload, 24.29 mW of it in the clock network); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times (0.42% and 0.34% at the workload) | run22 sign-off and `make pi-report` (`runs/power_integrity_run22.rst`) |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 30.8% on the worst Metal1 rail (run21 34.3%, run18 29.0%, on the same span; `runs/handoff_checks_run21.rst`) | run22, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run22 sign-off |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run22, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run22 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run22, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run22, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
+| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 55,909 placed; the planned size is corrected, see the specification | run22 sign-off |
+| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned and traced from pad to pad; heads 251 to 837 um from their scan-in pads, tails 264 to 1,041 um from their scan-out pads; shift simulation passes on the final netlist | run22, `scripts/check_floorplan.tcl` (at 58e91d9) and `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run22, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run22, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run22 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run22 sign-off (the same draw and survivors as run18, run21 and the mutants-only run at e8e194c) |
 
-Figures in bold miss their target; the other rows are met on run21. Still
+Figures in bold miss their target; the other rows are met on run22. Still
 open: the mutation score (three rounds of aimed tests, listed as a missed
 target in `signoff/pending`) and the top-layer tool row.
 
-The commits behind the figures: run21 is `make signoff NUM_CORES=7
-SIGNOFF_FLAGS=--record` in a fresh clone at 513f86e with an empty HOME and
-nothing pulled (`runs/signoff_run21.rst`). The commits after 513f86e change
-documents and records, a comment in the ECO script and the reasons in
-`signoff/pending`, and add the pin timing script and its make target; none
-changes a flow step. The earlier runs are in `runs/runs.rst`: run18
-(OPEN, with two commits pulled), run19 (the flow of 5f38b07 in a clean
-checkout, setup -0.28 ns) and run20 (the same flow, which routed without the
-detour; 23 sign-off groups passed before its sign-off command was ended for
-memory). CI figures are from ci13 at 3864ebb.
+The commits behind the figures: run22 is `make signoff NUM_CORES=7
+SIGNOFF_FLAGS=--record` in a fresh clone at 60e0970 with `env -i` (an empty
+environment and HOME) and nothing pulled (`runs/signoff_run22.rst`). In that
+environment its scan shift, BIST and four-state scripts stopped on an unset
+`PDK_ROOT`; they were run by hand on run22's netlist and passed, and the
+Makefile exports the variable since 6cad405. The chain-end figures come from
+the floorplan check of 58e91d9 on run22's final database. The commits after
+60e0970 add checks, scripts and records and do not change a flow step. The
+earlier runs are in `runs/runs.rst`. CI figures are from ci14 at 35103a2.
 
 ## RTL freeze
 
@@ -93,13 +93,16 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 610 s (10 minutes) in a fresh clone at 3864ebb with an empty HOME on 7 cores (ci13), 6 passed, while a sign-off run on 7 threads ran beside it. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 553 s (9 minutes) in a fresh clone at 35103a2 with an empty environment on 7 cores (ci14), 6 passed, while a sign-off run on 7 threads ran beside it. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
 | `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
 | `make units` | Unit benches and proofs under `tests/unit` |
 | `make bench` | The top-level testbench on the RTL, through the sign-off tool |
-| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It needs about 30 GB of memory, so two of them do not fit side by side on a 47 GB machine. run21 took 58 minutes from synthesis to the routed chip on 7 threads, 93 for the ECO, 35 for the finishing steps and the GDS, 78 for the sign-off command and 6 for the own checks, 4 hours 34 minutes in all; `SIGNOFF_FLAGS=--record` records the run's figures. |
+| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It needs about 30 GB of memory (the sign-off command alone reached 23 GB on run22), so two of them do not fit side by side on a 47 GB machine. run22 took 45 minutes from synthesis to the routed chip on 7 threads, 78 for the ECO, 33 for the finishing steps and the GDS, 71 for the sign-off command and 7 for the own checks, 3 hours 53 minutes in all, with a second flow beside it; `SIGNOFF_FLAGS=--record` records the run's figures. |
+| `make fingerprints` | The md5 of each stage database written as DEF, without its header lines, into `build/fingerprints.txt`, to compare two runs stage by stage (`make signoff` writes it first) |
+| `make clock-power CLOCK_POWER_RUN=NAME` | The clock network's power by clock and tree level, summed from sign-off's instance power table |
+| `make iovdd-current` | The estimated IOVDD current of the output pads into the board load, from the activity of sign-off's power group |
 | `make pin-timing PIN_TIMING_RUN=NAME` | The pin timing table of the integration notes, from the final database and sign-off's SPEF, one corner a session |
 | `make eco`, `make gds` | The flow through the routed ECO, or through the seal ring and fill |
 | `make views` | The hand-off views from the final database and sign-off's parasitics, without running the flow again (see below) |
@@ -136,35 +139,45 @@ models come in the order slow, typical, fast, with the latest clock-to-out into
 
 ## Release
 
-**Release 1.0 is declared from run21, and it is not signed off.** The design
-and the flow are those of commit 513f86e, which run21 built from a clean
-checkout with nothing pulled; the documents and records are those of the commit
-that adds this section. Every figure in this README names its run, and the
-release's are run21's. The hand-off views (`make views`), the pinout, the pin
-timing table, the power integrity report and the BIST record all come from
-run21's final database and netlist.
+**Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
+is 7b1579c, on the branch `release-1.0.1`: the design and flow of 60e0970,
+run22's record row in `runs/signoff.csv`, and the export of `PDK_ROOT` from
+the Makefile. Every stage input is that of 60e0970. Every figure in this README
+names its run, and the release's are run22's. The pinout, the pin timing table,
+the power integrity report, the clock power record and the views all come from
+run22's final database.
 
-It is not signed off because run21's verdict is `SIGNOFF OPEN`, not `SIGNOFF
-PASS`. `signoff run --release` on run21's database, in its clone with 7
-threads (66 minutes), ended:
+1.0.1 mends what 1.0 left open on repeatability. A clean-checkout rebuild of
+1.0 parted from run21 at the clock tree stage and failed sign-off's record
+check (`runs/repeat_run22.rst`). The tree step ordered SRAM capture leaves by
+object handle, that is by memory address. It now orders them by name, and two
+fresh clones of 60e0970 built side by side, run22 and run23, gave the same
+fingerprint at every stage from the synthesized netlist to the final database,
+and GDS files that KLayout's `strmcmp` finds equal. run23 took the record commit
+369cc0d, which changes only `runs/signoff.csv`, and 7b1579c before its
+sign-off step, so that its record check compares it with run22's row. Both
+runs ran on one machine, so another machine was not tried.
 
-    SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults
-
-Under the release bars no item may be open, so the two pending rows fail it,
-and nothing else did. Its record group compared run21's row in
-`runs/signoff.csv` with the run's figures and passed 16 of 16. The open items
-of the release:
+It is not signed off because run22's verdict is `SIGNOFF OPEN`, not `SIGNOFF
+PASS`. Under the release bars no item may be open, so the two pending rows
+would fail `signoff run --release`. On run21's database for 1.0 it ended
+`SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: mutants,
+routing`; on run22's database it has not been run. The open items of the
+release:
 
 - the mutation score, 25 of 30 against 85%, a target missed after three rounds
   of aimed tests (`signoff/pending` gives each survivor and what limits it);
 - the routing tool row, where the check counts the signal ports' terminals on
   the bond pads as routing above Metal5 (`scripts/check_floorplan.tcl` stands
   in and finds no signal wire above Metal5);
-- one clean run of the release flow, not two, while routing differs from run to
-  run;
-- the chain-end distances, measured on run12 only; no test patterns or fault
-  coverage; the IOVDD current into the board load; timing models for the
-  functional mode only (`doc/integration.rst`, Open items).
+- thin margins: setup +0.181 ns on a board input, hold +0.050 ns at the fast
+  corner;
+- no test patterns or fault coverage; timing models for the functional mode
+  only; the power-up order rests on the pad netlists, since the kit states
+  none, and the IOVDD current is an estimate (`doc/integration.rst`, Open
+  items).
+
+Release 1.0 stays at 513f86e with run21's figures (`runs/signoff_run21.rst`).
 
 ## Documents
 
