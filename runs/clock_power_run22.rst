@@ -78,17 +78,17 @@ arrivals at the slow corner. Its power is the tree builder's cells only, before
 the routed ECO, and its activity is the timer's default, so it compares trials
 with each other and not with sign-off.
 
-=====  ===================================================  ==============================  ============  =====================  ======================  ============
-Trial  Tree builder's buffers                               Tree cells                      Clock power   Clock pin slew, typ    Insertion, slow core   Hold buffers
-=====  ===================================================  ==============================  ============  =====================  ======================  ============
-base   buf_16 only (60e0970)                                1,777 buf_16, 31 buf_4          23.8 mW       worst 179 ps, 2 over   2.388 to 2.926 ns      1
-A      list 2/4/8/16, root buf_16, leaves buf_4             993 buf_16, 812 buf_4           16.4 mW       worst 199 ps, 129 over 2.343 to 2.870 ns      679
-B      as A, tree buffer buf_8                              805 buf_16, 188 buf_8, 816 buf_4 15.3 mW      worst 199 ps, 131 over 2.420 to 3.014 ns      561
-C      list 4/8, root and tree buf_8, leaves buf_4          21 buf_16, 972 buf_8, 815 buf_4 13.3 mW       worst 188 ps, 128 over 2.317 to 3.185 ns      577
-D      list 4/8, root and tree buf_8, leaves buf_8          21 buf_16, 1,756 buf_8          15.8 mW       worst 196 ps, 5 over   2.331 to 3.144 ns      345
-=====  ===================================================  ==============================  ============  =====================  ======================  ============
+=====  ===========================================  ================================  ===========  ===================  ====================  ============
+Trial  Tree builder's buffers                       Tree cells                        Clock power  Clock pin slew, typ  Insertion, slow core  Hold buffers
+=====  ===========================================  ================================  ===========  ===================  ====================  ============
+base   buf_16 only (60e0970)                        1,777 buf_16, 31 buf_4            23.8 mW      179 ps, 2 over       2.388 to 2.926 ns     1
+A      list 2/4/8/16, root buf_16, leaves buf_4     993 buf_16, 812 buf_4             16.4 mW      199 ps, 129 over     2.343 to 2.870 ns     679
+B      as A, tree buffer buf_8                      805 buf_16, 188 buf_8, 816 buf_4  15.3 mW      199 ps, 131 over     2.420 to 3.014 ns     561
+C      list 4/8, root and tree buf_8, leaves buf_4  21 buf_16, 972 buf_8, 815 buf_4   13.3 mW      188 ps, 128 over     2.317 to 3.185 ns     577
+D      list 4/8, root and tree buf_8, leaves buf_8  21 buf_16, 1,756 buf_8            15.8 mW      196 ps, 5 over       2.331 to 3.144 ns     345
+=====  ===========================================  ================================  ===========  ===================  ====================  ============
 
-The hold buffers are those that repair inserted after the tree (RSZ-0032). What
+The slew column gives the worst pin and the pins over 150 ps. The hold buffers are those that repair inserted after the tree (RSZ-0032). What
 the trials show:
 
 - The leaves carry most of the saving. buf_4 leaves took the internal power of

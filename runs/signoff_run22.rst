@@ -107,3 +107,19 @@ The floorplan check of 60e0970 does not trace the scan chains. The check of
 8,316 of 8,316 scan flops, with the heads 251 to 837 um from their scan-in pads
 and the tails 264 to 1,041 um from their scan-out pads (15 to 46 um from their
 scan-out muxes).
+
+Views, pinout and pin timing
+----------------------------
+
+``make views`` and ``make views-check`` on run22's final database passed. The
+GDS has one top cell, 3400 x 3400 um, with 24 seal ring shapes and 2,463,381
+fill shapes on 9 layers; the abstract's 72 pins equal the netlist's ports;
+both netlists link (56,008 logical and 275,638 physical instances); each SPEF
+leaves no driver partly annotated, and the 698 drivers without parasitics are
+grouped as on run21, none on routed wire. The slow, typical and fast models
+give the latest clock-to-out into 8 pF as 8.422, 5.206 and 3.530 ns
+(``frame_out_data[1]``). ``make pinout PINOUT_RUN=run22`` wrote
+``doc/pinout.rst``, ``make pin-timing PIN_TIMING_RUN=run22`` the pin timing
+table of the integration notes, ``make clock-power CLOCK_POWER_RUN=run22``
+``runs/clock_power_run22.rst`` and ``make layout-image`` the picture in the
+README.

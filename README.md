@@ -126,16 +126,20 @@ pins, and a Liberty timing model at the slow, typical and fast corners
 `build/views` (`VIEWS_OUT` moves it). It needs the database of a finished
 `make signoff` and fails when an input is missing. Each timing model is written
 in a session with only its own corner loaded, and the models hold nominal
-delays without the OCV derates. The views are built, never committed. On run21's
+delays without the OCV derates. The views are built, never committed. On run22's
 final database and its sign-off SPEF, `make views` and `make views-check` read
 them all back. The GDS has one top cell, `southerly_iwf`, 3400 x 3400 um, with
-24 seal ring shapes and 2,466,792 fill shapes on 9 layers. The abstract's 72
+24 seal ring shapes and 2,463,381 fill shapes on 9 layers. The abstract's 72
 pins equal the netlist's ports, with obstructions on Metal1 to TopMetal2; both
-netlists link (56,042 logical and 275,658 physical instances); and each SPEF
-leaves no driver partly annotated (698 have no parasitics at all). The three
-models come in the order slow, typical, fast, with the latest clock-to-out into
-8 pF 8.485, 5.265 and 3.583 ns (`frame_out_data[1]`) and the earliest 6.898,
-4.140 and 2.813 ns (`frame_out_eop`).
+netlists link (56,008 logical and 275,638 physical instances); and each SPEF
+leaves no driver partly annotated. The 698 drivers without parasitics are 623
+dummy loads of the clock trees with open outputs, 68 port and pad nets joined
+by overlap on the bond pads, and 7 clock buffers without loads, and none has
+routed wire; the check fails on an unannotated driver with routed wire
+(`runs/handoff_checks_run21.rst`). The three models come in the order slow,
+typical, fast, with the latest clock-to-out into 8 pF 8.422, 5.206 and 3.530 ns
+(`frame_out_data[1]`) and the earliest 6.836, 4.080 and 2.759 ns
+(`frame_out_eop`).
 
 ## Release
 
