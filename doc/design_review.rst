@@ -12,15 +12,15 @@ top-level bench in tb/southerly_iwf_tb.sv, whose cases and expected outputs
 model/gen_cases.py writes from the model. At commit c1f9dba the 19 unit
 benches, the ``stage_fifo`` proof at depths 8 to 12, both Murphi models and
 the 11 bench runs pass (bench ``workload`` 185.51 core cycles a frame). The
-sign-off and layout figures are from run21 (``make signoff`` in a fresh clone
-at 513f86e), whose sign-off also passed its bench and gate-level groups on the
+sign-off and layout figures are from run22 (``make signoff`` in a fresh clone
+at 60e0970), whose sign-off also passed its bench and gate-level groups on the
 RTL, the synthesized netlist and the final netlist.
 
 =====  ==========================================  ========  ====================================  ==============================================
 Row    Failing case                                Severity  Fix                                   Covered by
 =====  ==========================================  ========  ====================================  ==============================================
 R1     At 6 or 7 staging words the cell FIFOs      high      ``STAGE_DEPTH`` stays in 8 to 12.     Bench run ``workload`` measures 185.51 core
-       cannot hold a whole cell, so a cell takes                                                   cycles a frame against 186 (run21's sign-off,
+       cannot hold a whole cell, so a cell takes                                                   cycles a frame against 186 (run22's sign-off,
        58 to 60 interface cycles and a frame 203                                                   ``goals``). Bench run ``utopia`` fails on any
        to 210 core cycles against the goal of                                                      gap between back-to-back cells in either
        186.                                                                                        direction. The ``cell_rx_port`` and
@@ -66,7 +66,7 @@ R6     BIST could start during traffic, access     high      BIST starts only wi
                                                              after it.                             checks the select and enable rules every
                                                                                                    cycle, and the ``reset_ctrl`` unit bench that
                                                                                                    ``bist_run`` comes only with the datapath in
-                                                                                                   reset. BIST on run21's final netlist
+                                                                                                   reset. BIST on run22's final netlist
                                                                                                    (scripts/bist_netlist_sim.sh) passes on all 11
                                                                                                    SRAMs.
 R7     The bucket stamp wraps: an idle DLCI is     high      A background refresh visits every     Bench run ``police`` sets the prescaler to 0
@@ -76,34 +76,34 @@ R7     The bucket stamp wraps: an idle DLCI is     high      A background refres
                                                                                                    unit bench idles a connection past a wrap
                                                                                                    while records arrive every seven cycles, and
                                                                                                    checks each verdict within six cycles.
-R8     In shift, the reset synchronizers are       high      In ``test_mode`` each reset comes     Scan shift on run21's final netlist
+R8     In shift, the reset synchronizers are       high      In ``test_mode`` each reset comes     Scan shift on run22's final netlist
        scan flops whose output resets the                    from ``rst_n`` through a mux after    (scripts/scan_shift_sim.sh) passes 256 bits
        domain, so shifting a 0 clears the                    its synchronizer; software resets     through each of the 8 chains. The
        chains.                                               held off.                             ``reset_ctrl`` unit bench checks that in test
                                                                                                    mode the resets follow ``rst_n`` and requests
                                                                                                    are ignored. Sign-off ``crossings`` passed in
-                                                                                                   run21 with the ``rst_n`` bypass listed for
+                                                                                                   run22 with the ``rst_n`` bypass listed for
                                                                                                    ``shift``.
 R9     The tri-state pads' tables end at 10 pF,    high      8 pF board load on every output.      The 8 pF load is set in constraints/func.sdc
        so a 10 pF board load fails the                                                             and constraints/shift.sdc, and sign-off
-       electrical check on 13 pins.                                                                ``sdc`` passed in run21. Sign-off
-                                                                                                   ``electrical`` passed 28 of 28 in run21, with
+       electrical check on 13 pins.                                                                ``sdc`` passed in run22. Sign-off
+                                                                                                   ``electrical`` passed 28 of 28 in run22, with
                                                                                                    the 26 board-facing pad pins' load held to
                                                                                                    their tables' range, as the check notes.
 R10    Band macros faced only halos and core       high      Cell strips of 170 and 270 um along   The floorplan check
        edges: ``A_DOUT`` bits overloaded, no                 the core edges face the band macros;  (scripts/check_floorplan.tcl) passed on
-       cells near the mid-north pads, and the                halos of 40 um on pin edges and 20    run21's routed chip, with the halos clear,
+       cells near the mid-north pads, and the                halos of 40 um on pin edges and 20    run22's routed chip, with the halos clear,
        F2A descriptor RAM missed its band.                   um elsewhere.                         every pin edge facing 100 um of rows, and
                                                                                                    strips of 354 and 170 um. In run10, 28
                                                                                                    descriptor RAM ``A_DOUT`` pins were over
                                                                                                    64 fF (up to 142 fF). The routed ECO now
                                                                                                    buffers such pins beside the macro, and
-                                                                                                   sign-off ``electrical`` passed in run21.
+                                                                                                   sign-off ``electrical`` passed in run22.
 R11    The size was tuned on synthesized cells,    medium    Every flop has a reset;               The sizing is not covered by a test. The
        but placement adds about 6,000, so                    ``STAGE_DEPTH`` is chosen on placed   placed cell counts stand in the run records,
        ``STAGE_DEPTH`` cannot reach 32,000                   cells, and the planned size is        50,042 at depth 8 in run3's placement,
-       placed cells.                                         corrected rather than padded.         55,521 in run10's sign-off and 55,943 in
-                                                                                                   run21's. The reset check
+       placed cells.                                         corrected rather than padded.         55,521 in run10's sign-off and 55,909 in
+                                                                                                   run22's. The reset check
                                                                                                    ``make check-resets`` runs in ``make check``.
                                                                                                    On the synthesized netlist of commit c070850
                                                                                                    it finds the reset pin of all 8,316 flops
@@ -155,8 +155,8 @@ S5     An interface reset flushes the frame-out    high      The writers abort t
                                                                                                    4b7e4fd.
 S6     Scan capture between the two clock trees    medium    ``scan_en`` is left free in the       The shift constraints (constraints/shift.sdc)
        is timed in no mode, so a pointer flop on             ``shift`` constraints, so capture     leave ``scan_en`` free. Every ``shift`` item
-       one tree can race the synchronizer on the             paths between the trees are checked   of sign-off ``slack`` passed in run21 at all
-       other.                                                for setup and hold.                   three corners, with setup +2.18 ns and hold
+       one tree can race the synchronizer on the             paths between the trees are checked   of sign-off ``slack`` passed in run22 at all
+       other.                                                for setup and hold.                   three corners, with setup +2.49 ns and hold
                                                                                                    +0.05 ns at worst, and the whole group
                                                                                                    passed.
 =====  ==========================================  ========  ====================================  ==============================================
@@ -192,7 +192,7 @@ V3     A cell cut short by a new ``soc`` reached   low       The reassembler giv
 V4     The policer's refresh read connection-map   low       The table arbiter grants nothing      The ``table_arbiter`` unit bench fails on any
        entry 0 before the first sweep cleared it,            until the first sweep has ended.      grant before the first sweep. The four-state
        refreshing bucket 0 from random                                                             check (scripts/xcheck_sim.sh) on the RTL and
-       parameters.                                                                                 run21's final netlist found no unknown control
+       parameters.                                                                                 run22's final netlist found no unknown control
                                                                                                    output in 9,030 samples.
 V5     Routed frames with no payload after the     low       Specified: such frames are dropped    Bench run ``translate`` sends six routed
        header left a first-buffer count of 0.                and counted in ``HDR_UNKNOWN``.       frames of their header alone and checks
