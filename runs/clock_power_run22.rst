@@ -4,7 +4,7 @@ Clock network power on run22, and first tree-stage trials
 Half of the chip's power on the sustained workload is its clock network. This
 record gives the power of each clock tree by level on the release database,
 summed by ``make clock-power`` from sign-off's own instance power table
-(typical corner, the workload's activity), and the first trials of smaller tree
+(typical corner, the workload's activity), and five trials of smaller tree
 buffers at the tree stage.
 
 By clock and level
@@ -86,6 +86,7 @@ A      list 2/4/8/16, root buf_16, leaves buf_4     993 buf_16, 812 buf_4       
 B      as A, tree buffer buf_8                      805 buf_16, 188 buf_8, 816 buf_4  15.3 mW      199 ps, 131 over     2.420 to 3.014 ns     561
 C      list 4/8, root and tree buf_8, leaves buf_4  21 buf_16, 972 buf_8, 815 buf_4   13.3 mW      188 ps, 128 over     2.317 to 3.185 ns     577
 D      list 4/8, root and tree buf_8, leaves buf_8  21 buf_16, 1,756 buf_8            15.8 mW      196 ps, 5 over       2.331 to 3.144 ns     345
+E      as A, leaves buf_8                           992 buf_16, 785 buf_8             18.9 mW      152 ps, 1 over       2.349 to 2.774 ns     407
 =====  ===========================================  ================================  ===========  ===================  ====================  ============
 
 The slew column gives the worst pin and the pins over 150 ps. The hold buffers are those that repair inserted after the tree (RSZ-0032). What
@@ -95,12 +96,17 @@ the trials show:
   the tree from 14.1 to 7.8 mW, while the switching power stayed near 8.5 mW,
   since the flop clock pins and the wires do not change.
 - buf_4 leaves break the 150 ps clock pin limit on about 130 pins at the tree
-  stage. The worst are the SRAM clock pins that the SRAM leaf step hangs on a
-  register leaf (``u_core.u_bufmgr.u_link.u_macro/B_CLK``, 199 ps), so that step
-  needs a driver sized for the macro's pins.
+  stage. The worst is an SRAM clock pin that the SRAM leaf step hangs on a
+  register leaf (``u_core.u_bufmgr.u_link.u_macro/B_CLK``, 199 ps), but most are
+  flop clock pins spread over the units (47 of trial A's 129 in the
+  reassembler), so the leaves need a size chosen for their own load and wire,
+  and the SRAM leaf step a driver sized for the macro's pins.
 - buf_8 branches (C, D) open the skew at the slow corner to 0.81 to 0.87 ns,
   against the 0.45 ns aim, with the segmenter's output registers latest in both.
   The branch levels need sizing by wire length, not one size.
+- buf_8 leaves under buf_16 branches (E) keep the slew and the skew (0.43 ns)
+  and save 4.9 mW, a fifth of the way to the 12 mW that the clock trees are
+  allowed.
 - Smaller leaves ask for several hundred hold buffers after the tree, where the
   buf_16 tree asked for one.
 
