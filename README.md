@@ -144,7 +144,7 @@ typical, fast, with the latest clock-to-out into 8 pF 8.422, 5.206 and 3.530 ns
 ## Release
 
 **Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
-is 7b1579c, on the branch `release-1.0.1`: the design and flow of 60e0970,
+is 7b1579c (merged into main at 9032986): the design and flow of 60e0970,
 run22's record row in `runs/signoff.csv`, and the export of `PDK_ROOT` from
 the Makefile. Every stage input is that of 60e0970. Every figure in this README
 names its run, and the release's are run22's. The pinout, the pin timing table,
