@@ -81,7 +81,15 @@ Stage               run22 and run23
 ==================  ================================
 
 The routed ECO's logs (clock leaf step, clock balance, three signal rounds)
-agree line for line apart from paths and times. Both runs ran on one machine, so
+agree line for line apart from paths and times. The sealed and filled GDS files
+differ only in their header's date, and KLayout's ``strmcmp`` finds the layouts
+equal, both for run23's first GDS and for the one that its ``make signoff``
+wrote again later (``strmcmp`` of run21's GDS against run22's reports
+``Layouts differ``, as it should). Both runs ran on one machine, so
 whether another machine repeats them was not tested. The netlist, the
 floorplan and the placement are those of run18 to run21 and of the a70a0b8 run
 too.
+
+run23 then took run22's record row and ran its sign-off under the release bars.
+Its record group passed 16 of 16, and all 95 figures of its report equal
+run22's (``runs/signoff_run22.rst``).

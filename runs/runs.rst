@@ -32,7 +32,7 @@ run19    2026-12-27  GDS, sign-off      -0.281           -1.005      +0.032    0
 run20    2026-12-27  GDS, sign-off      +0.243           0           +0.031    0         .      .            .
 run21    2026-12-27  GDS, sign-off      +0.423           0           +0.051    0         0      53.9%        55,943
 run22    2026-12-27  GDS, sign-off      +0.181           0           +0.050    0         0      53.9%        55,909
-run23    2026-12-27  GDS, sign-off      (as run22)       .           .         0         .      53.9%        55,909
+run23    2026-12-28  GDS, sign-off      +0.181           0           +0.050    0         0      53.9%        55,909
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -105,7 +105,9 @@ the same database at every stage (``runs/repeat_run22.rst``). run22's
 pending rows open, and its own checks passed, three of them run by hand after
 an unset ``PDK_ROOT`` stopped them (``runs/signoff_run22.rst``). run23 took the
 record commit before its sign-off step, so that its record check compares it
-with run22's row.
+with run22's row, and ran it under the release bars: SIGNOFF FAIL on the two
+pending rows only, with the record group passed and all 95 figures equal to
+run22's.
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.

@@ -123,3 +123,26 @@ give the latest clock-to-out into 8 pF as 8.422, 5.206 and 3.530 ns
 table of the integration notes, ``make clock-power CLOCK_POWER_RUN=run22``
 ``runs/clock_power_run22.rst`` and ``make layout-image`` the picture in the
 README.
+
+run23, the second clean run
+---------------------------
+
+run23 is a fresh clone of 60e0970 with ``env -i`` and nothing pulled, whose
+``make gds NUM_CORES=7`` ran beside run22 and gave the same database at every
+stage (``runs/repeat_run22.rst``). Before its sign-off step the clone took
+369cc0d (run22's record row, ``runs/signoff.csv`` only) and 7b1579c (the
+export of ``PDK_ROOT``), so that its record check compares it with run22's
+row, and then ran ``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--release``. That
+``make`` repeated the finishing and GDS steps, which are not file targets, and
+``strmcmp`` found the new GDS equal to run22's. Two earlier starts of the
+sign-off step in this clone were stopped before they ended: one by a
+``make -n signoff``, which runs a recipe line that calls ``make``, and one to
+add ``--release``. The run that counts ended::
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 28 passed; failed: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the two pending rows fail rather than stay open, and
+every other group passed, the lock and the record among them
+(``PASS  record       16 of 16 items passed``). All 95 figures of its report
+(timing, power, area, wire, endpoints, coverage, mutants, IR, DRC; the
+check times left out) equal run22's. The sign-off command took 60 minutes.

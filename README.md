@@ -27,8 +27,10 @@ current density; power integrity from the pads; floorplan and scan chains;
 scan shift on all 8 chains; memory BIST; four-state run). run23, a second fresh
 clone of the same commit built beside it, gave the same database at every
 stage, from the netlist to the final layout and the GDS
-(`runs/repeat_run22.rst`). Runs of one commit now repeat, since the clock tree
-step no longer orders SRAM leaves by memory address.
+(`runs/repeat_run22.rst`). Its sign-off under the release bars, against
+run22's record, passed the record group 16 of 16 with all 95 figures equal to
+run22's. Runs of one commit now repeat, since the clock tree step no longer
+orders SRAM leaves by memory address.
 
 ## Targets and results
 
@@ -159,15 +161,20 @@ fresh clones of 60e0970 built side by side, run22 and run23, gave the same
 fingerprint at every stage from the synthesized netlist to the final database,
 and GDS files that KLayout's `strmcmp` finds equal. run23 took the record commit
 369cc0d, which changes only `runs/signoff.csv`, and 7b1579c before its
-sign-off step, so that its record check compares it with run22's row. Both
-runs ran on one machine, so another machine was not tried.
+sign-off step, so that its record check compares it with run22's row, and ran
+`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--release`. Its record group passed 16
+of 16, and every one of the 95 figures in its report equals run22's. Both runs
+ran on one machine, so another machine was not tried.
 
 It is not signed off because run22's verdict is `SIGNOFF OPEN`, not `SIGNOFF
 PASS`. Under the release bars no item may be open, so the two pending rows
-would fail `signoff run --release`. On run21's database for 1.0 it ended
-`SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: mutants,
-routing`; on run22's database it has not been run. The open items of the
-release:
+fail them. run23's sign-off under those bars, on a database equal to run22's,
+ended:
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 28 passed; failed: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed, the lock and the record among them. The open items
+of the release:
 
 - the mutation score, 25 of 30 against 85%, a target missed after three rounds
   of aimed tests (`signoff/pending` gives each survivor and what limits it);
