@@ -145,4 +145,9 @@ Under the release bars the two pending rows fail rather than stay open, and
 every other group passed, the lock and the record among them
 (``PASS  record       16 of 16 items passed``). All 95 figures of its report
 (timing, power, area, wire, endpoints, coverage, mutants, IR, DRC; the
-check times left out) equal run22's. The sign-off command took 60 minutes.
+check times left out) equal run22's. The sign-off command took 60 minutes. Every own check in
+``make signoff`` then passed inside the run, the scan shift, BIST and
+four-state simulations included, with the same figures as run22 (clock
+insertion and skew in 15 cases, current density 30.8%, power integrity,
+floorplan, 8 chains, 11 SRAMs, 0 unknowns in 9,030 samples). ``make`` exits
+with 2, because the sign-off verdict under the release bars is FAIL.

@@ -71,7 +71,7 @@ environment its scan shift, BIST and four-state scripts stopped on an unset
 Makefile exports the variable since 6cad405. The chain-end figures come from
 the floorplan check of 58e91d9 on run22's final database. The commits after
 60e0970 add checks, scripts and records and do not change a flow step. The
-earlier runs are in `runs/runs.rst`. CI figures are from ci14 at 35103a2.
+earlier runs are in `runs/runs.rst`. CI figures are from ci15 at 578ca36.
 
 ## RTL freeze
 
@@ -95,7 +95,7 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 553 s (9 minutes) in a fresh clone at 35103a2 with an empty environment on 7 cores (ci14), 6 passed, while a sign-off run on 7 threads ran beside it. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 537 s (9 minutes) in a fresh clone at 578ca36 with an empty environment on 7 cores (ci15), 6 passed, while a sign-off run on 7 threads ran beside it. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
 | `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
