@@ -183,6 +183,13 @@ of the release:
   in and finds no signal wire above Metal5);
 - thin margins: setup +0.181 ns on a board input, hold +0.050 ns at the fast
   corner;
+- in run22 and run23 the routed ECO's second round read an extraction with one
+  net open (`u_core.u_reassembler.u_state.expect_pipe[1]`, left by the first
+  round's reroute); only the final check stops the flow on an open net, and it
+  passed (`runs/signoff_run22.rst`);
+- the clock network draws 24.3 of the 49.9 mW; its power by tree level and the
+  first tree-stage trials of smaller buffers are in `runs/clock_power_run22.rst`,
+  and none is in the flow;
 - no test patterns or fault coverage; timing models for the functional mode
   only; the power-up order rests on the pad netlists, since the kit states
   none, and the IOVDD current is an estimate (`doc/integration.rst`, Open
