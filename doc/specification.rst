@@ -305,6 +305,50 @@ which gives the bank read path its launch and capture clocks from one buffer.
 The board and tester ports are timed from the clock pads, as the specification
 times them at the pins.
 
+Clock buffer sizes
+^^^^^^^^^^^^^^^^^^
+
+From release 1.1 each buffer below the region taps is sized for its own load
+(``flow/clock_sizing.tcl``), from the leaves up, once the tree, the SRAM leaves
+and the fanout twins are built and before the regions are balanced. A buffer
+gets the smallest of ``sg13g2_buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` whose
+output slew, at its loads and at the loads of the buffers it drives, is within
+its aim on placement estimates:
+
+==========================  ==============================  =============================================
+Level                       Aim at its loads                Why
+==========================  ==============================  =============================================
+Trunk and region taps       ``buf_16``, not sized           wires up to a millimetre from the pads
+Branches                    80 ps typical (0.12 ns slow)    each stage within about 0.2 ns at the slow
+                                                            corner, so that the latest sink stays under
+                                                            the 3.2 ns aim
+Leaves and SRAM leaves      110 ps typical (0.17 ns slow)   the leaf slew the routed clock ECO aims at,
+                                                            inside the 150 ps limit
+==========================  ==============================  =============================================
+
+The derivation, from the kit's typical tables: a leaf of 8 flops presents
+8 x 2.9 fF of clock pins and 10 to 30 fF of wire. ``buf_2`` reaches 104 ps at
+47 fF, ``buf_4`` 107 ps at 94 fF, ``buf_8`` 105 ps at 187 fF and ``buf_16``
+106 ps at 374 fF, so a leaf of 8 flops takes ``buf_2`` or ``buf_4`` and only a
+long or heavy net more. Each input above a leaf then loads its branch with
+2.6 fF (``buf_2``) to 8.6 fF (``buf_8``) where a ``buf_16`` input took 17.0 fF.
+The slow corner's transitions are 1.53 to 1.55 times the typical ones at these
+loads, which scales the aims for the tree stage, whose sessions hold the slow
+and fast corners. ``buf_1`` is not used: its delay at 40 fF is 0.04 ns above
+``buf_2``'s and grows twice as fast with the load, which would spread the
+leaves' arrivals. With every level at the leaves' aim, each stage took about
+0.3 ns at the slow corner and the latest sink reached 3.43 ns in a trial; with
+the branches at 80 ps it was 2.93 ns (runs/clock_power_release11.rst).
+
+The tree builder's dummy loads are not used. They were sized for a tree of
+``buf_16`` leaves, and in a trial with the sized tree they added 1.3 mW and held
+the core_clk skew at 0.72 ns against 0.51 ns without them. The region balance
+removes any leaf buffer that its gate moves leave without a load. In the routed
+clock ECO a leaf over 110 ps is first sized up, to the smallest size that meets
+the aim on the extraction, and only a leaf that misses at ``buf_16`` gets a
+twin. The balance delay cells are ``sg13g2_buf_4`` at the tree stage and the
+delay gates and ``buf_2`` on the routed chip, chosen for their delay.
+
 Hold
 ----
 
@@ -330,6 +374,13 @@ detour of 1.20 on top. Their worst endpoints still read 1.3 ns optimistic on
 average, so repair after the tree aims 0.3 ns inside the period, and repair at
 global route, whose estimate reads slightly pessimistic, 0.1 ns. The record is
 ``runs/rc_correlation_run10.rst``.
+
+Before that repair, every driver whose output slew on the global route is over
+the Liberty limit of 2.5 ns gets a ``buf_8`` beside it that takes all its loads
+(``flow/global_route_isolate.tcl``). Placement leaves a few small gates driving a
+millimetre or more, such as a ``nand4_1`` on the reset table path with 1.65 mm
+and 10 ns of slew, and setup repair mends such a net only when it happens to
+buffer it (runs/clock_power_release11.rst).
 
 Routed ECO
 ----------

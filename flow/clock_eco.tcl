@@ -46,6 +46,55 @@ foreach pin $clock_pins {
 }
 utl::info FLW 991 "Clock ECO: [llength [concat {*}[dict values $slow_sinks]]] clock pins over $slew_limit ns on [dict size $slow_sinks] leaf nets."
 
+source [file join [file dirname [info script]] route_wires.tcl]
+set touched {}
+
+# A slow leaf whose driver is below the largest size is first sized up, to the smallest
+# size that brings its sinks within the aim on this extraction (the tree stage sizes each
+# buffer for its load, flow/clock_sizing.tcl). Only a leaf that misses at buf_16 is split
+# below. The sizes are chosen here, with the driver put back, and set once the incremental
+# global route has started.
+source [file join [file dirname [info script]] clock_sizing.tcl]
+set upsized {}
+dict for {net_name sinks} $slow_sinks {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+        continue
+    }
+    set current [[$driver getMaster] getName]
+    set index [lsearch -exact $::clock_sizes $current]
+    if {$index < 0 || $index == [llength $::clock_sizes] - 1} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [sta_pin $iterm]
+        }
+    }
+    set sta_driver [get_cells [$driver getName]]
+    set chosen ""
+    foreach size [lrange $::clock_sizes [expr {$index + 1}] end] {
+        replace_cell $sta_driver [lindex [get_lib_cells */$size] 0]
+        if {[clock_sizing_worst_slew $pins] <= $slew_limit} {
+            set chosen $size
+            break
+        }
+    }
+    replace_cell $sta_driver [lindex [get_lib_cells */$current] 0]
+    if {$chosen ne ""} {
+        dict set upsized [$driver getName] $chosen
+        dict unset slow_sinks $net_name
+    }
+}
+utl::info FLW 1002 "Clock ECO: [dict size $upsized] leaf drivers to be sized up, [dict size $slow_sinks] slow leaves left to split."
+
 # Leaves whose driver stands far from its sinks
 set dbu [$block getDbUnitsPerMicron]
 set leaf_sinks {}
@@ -119,13 +168,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+dict for {name size} $upsized {
+    set inst [$block findInst $name]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+    foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+        set net [$iterm getNet]
+        dict set touched [$net getName] $net
+    }
+}
+
 # Each leaf gets a twin of its driver on the same input net, placed at the middle of the
 # slow sinks, which move onto the twin. A leaf whose sinks are all slow keeps one driver,
 # moved to the middle of its sinks.
 set max_fanout 8
-set touched {}
-
-source [file join [file dirname [info script]] route_wires.tcl]
 
 # Clock nets that routing took the long way round. The south register tree's first net
 # runs 1 mm down the slot between the banks when routing finds room there (run15, 0.21 pF),
@@ -272,7 +327,7 @@ set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name] && [dict get $routed $name] eq [$inst getLocation]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized $name]} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }

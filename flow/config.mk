@@ -78,12 +78,14 @@ export SKIP_REPORT_METRICS = 1
 # the trunk is buffered every 300 um. The tree builder sizes the leaf clusters itself, which
 # gave 0.5 ns less insertion than a fixed 60 um diameter. CTS_ARGS replaces the separate
 # variables, so they are repeated there. cts_trunk.tcl appends -clk_nets with the net of
-# each region's tap and each gated net.
+# each region's tap and each gated net. The builder's dummy loads are left out: once
+# clock_sizing.tcl sizes each buffer for its load, they only add power and skew (a trial
+# on run22's placement gave 0.72 ns of core_clk skew with them and 0.51 ns without).
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-	-apply_ndr none
+	-apply_ndr none -dont_use_dummy_load
 
 # Repair after the tree reads the SDC again, so that port budgets follow the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1

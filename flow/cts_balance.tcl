@@ -140,6 +140,32 @@ foreach gate [$block getInsts] {
         utl::info FLW 986 [format "%s: %.3f ns late, clock moved from %s to %s." [$gate getName] $lateness [$leaf getName] [$best getName]]
     }
 }
+
+# A leaf whose only load was a moved gate is left driving nothing, and its buffer would
+# still toggle (seven such buffers in run22). Remove it, and any buffer above it that the
+# removal leaves idle.
+set idle 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        if {[net_loads $net] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr idle
+            set found 1
+        }
+    }
+}
+utl::info FLW 1003 "$idle clock buffers left without loads by the gate moves removed."
 estimate_parasitics -placement
 
 # The interface tree is aligned to the core tree too, because in shift scan_clk drives

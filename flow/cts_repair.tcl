@@ -14,6 +14,8 @@ foreach net $::clock_slot_nets {
 
 source [file join [file dirname [info script]] cts_sram_leaves.tcl]
 source [file join [file dirname [info script]] cts_fanout.tcl]
+source [file join [file dirname [info script]] clock_sizing.tcl]
+size_clock_buffers
 source [file join [file dirname [info script]] cts_balance.tcl]
 
 # Port budgets count from the mean clock arrival, which the SDC can only find once the

@@ -35,11 +35,16 @@ route: cts
 .PHONY: grt-repair
 grt-repair: $(FLOW_WORK)/grt_repair.log
 
-$(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
-	RESULTS_DIR=$(FLOW_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+GRT_REPAIR_ENV = RESULTS_DIR=$(FLOW_RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	REPAIR_LIBS="$(TIMING_LIBS)" REPAIR_FAST_LIBS="$(FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
-	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" SETUP_SLACK_MARGIN=0.1 \
-		openroad -exit -no_init -threads $(NUM_CORES) flow/global_route_repair.tcl > $@.tmp 2>&1
+	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" SETUP_SLACK_MARGIN=0.1
+
+# Drivers far over the slew limit get a buffer first (flow/global_route_isolate.tcl), in a
+# session of its own.
+$(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
+	$(GRT_REPAIR_ENV) openroad -exit -no_init -threads $(NUM_CORES) flow/global_route_isolate.tcl > $(FLOW_WORK)/grt_isolate.log 2>&1
+	grep 'FLW-1005' $(FLOW_WORK)/grt_isolate.log
+	$(GRT_REPAIR_ENV) openroad -exit -no_init -threads $(NUM_CORES) flow/global_route_repair.tcl > $@.tmp 2>&1
 	mv $@.tmp $@
 	touch $@
 	tail -3 $@
@@ -129,12 +134,20 @@ KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT_KIT := PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 FINAL_GDS := $(FLOW_RESULTS)/southerly_iwf.gds
 
+# The sealed and filled GDS is made again only when the routed GDS or the fill script is
+# newer, so that make signoff after make gds does not repeat the half hour of seal and fill.
+# It is written under another name and moved into place, so that a stopped fill leaves no
+# file that looks finished.
 gds: finish
+	$(MAKE) --no-print-directory $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds flow/activ_fill.py
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=3400 -rd height=3400 \
 		-rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_WORK)/sealed.gds
 	$(KLAYOUT_KIT) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd no_activ \
 		-rd output_file=$(FLOW_WORK)/metal_fill.gds $(FLOW_WORK)/sealed.gds
-	$(KLAYOUT_KIT) -r flow/activ_fill.py -rd input=$(FLOW_WORK)/metal_fill.gds -rd output=$(FINAL_GDS)
+	$(KLAYOUT_KIT) -r flow/activ_fill.py -rd input=$(FLOW_WORK)/metal_fill.gds -rd output=$(FLOW_WORK)/filled.gds
+	mv $(FLOW_WORK)/filled.gds $@
 
 # Floorplan and scan plan of the placed database, with the chain lengths that scan
 # stitching reported

@@ -145,3 +145,9 @@ extra_rules = false
 # Power and drop at the testbench's sustained full-duplex run
 [power]
 workload = "test=workload"
+
+# Release 1.1 bound on the chip's power on the same workload at the typical corner
+# (release 1.0 measured 49.88 to 49.91 mW)
+[[goal]]
+figure = "power_mw"
+max = 40.0
