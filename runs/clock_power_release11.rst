@@ -79,3 +79,35 @@ Insertion at the slow corner (probe)           not probed              2.477 to 
 
 The overflow and usage are run22's ``5_1_grt.log`` and the trial's own; the
 setup figures are the last line of each ``grt_repair.log``.
+
+Whole runs
+----------
+
+run24 (``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record``) and run25
+(``make gds NUM_CORES=7``, then ``make signoff``) are fresh clones of 83d1610
+with ``env -i``, built side by side on 7 threads each. Every stage fingerprint
+(``make fingerprints``), from the synthesized netlist to the final database,
+is the same in both; synthesis, floorplan and placement are also run22's.
+
+=====================================================  =====================  =====================
+Figure                                                 run22 (release 1.0.1)  run24
+=====================================================  =====================  =====================
+Tree stage: hold buffers from repair                   1                      639
+Global route: drivers buffered before repair           (no such step)         62
+Global route: setup after repair                       +0.113 ns              +0.090 ns
+Clock ECO: leaf pins over 110 ps on the extraction     344 on 48 leaves       395 on 55 leaves
+Clock ECO: leaf drivers sized up / twins / moved       (no such step) / 13 /  9 / 3 / 135
+                                                       68
+Clock balance, core_clk at slow, before                2.208 to 3.041 ns      2.273 to 3.181 ns
+Clock balance, core_clk at slow, after                 2.531 to 3.056 ns      2.651 to 3.193 ns
+ECO round 1 before repair, setup / hold                +0.435 / -0.278 ns     +0.058 / -0.553 ns
+ECO round 2 before repair, setup / hold                +0.569 / -0.051 ns     +0.512 / -0.159 ns
+ECO round 3 before repair, setup / hold                +0.179 / +0.050 ns     +0.304 / +0.050 ns
+Routed ECO time                                        78 min                 about 170 min
+=====================================================  =====================  =====================
+
+The ECO figures are sign-off's own extraction with the flow SDC, from each
+run's ``route_eco.log``; round 3 of run24 changed no cell. Of run24's 135 moved
+leaf drivers, 92 stood more than 150 um from their sinks. The moves and the
+reroutes they bring took the clock steps of the ECO from 03:59 to 05:14, and
+each signal round about 40 minutes, against 78 minutes for run22's whole ECO.

@@ -145,6 +145,20 @@ typical, fast, with the latest clock-to-out into 8 pF 8.422, 5.206 and 3.530 ns
 
 ## Release
 
+**Release 1.1 (clock trees sized for their load) is in progress at 83d1610.**
+Each clock buffer below the region taps now takes the smallest size that keeps
+its loads within 110 ps (leaves) or 80 ps (branches) at the typical corner, the
+tree builder's dummy loads are gone, the region balance removes the leaf
+buffers that its gate moves leave idle, and the routed clock ECO sizes a slow
+leaf up before it splits one (`flow/clock_sizing.tcl`; the specification's
+clock tree section gives the plan and its derivation). A driver over the
+Liberty slew limit on the global route gets a buffer before the global-route
+repair (`flow/global_route_isolate.tcl`). The signoff configuration carries the
+release's 40 mW bound as a goal on `power_mw`. The trials behind each step and
+the two runs are in `runs/clock_power_release11.rst`. run24 and run25, fresh
+clones of 83d1610 built side by side, have the same fingerprint at every stage;
+their sign-off figures are added below when the sign-off runs end.
+
 **Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
 is 7b1579c (merged into main at 9032986): the design and flow of 60e0970,
 run22's record row in `runs/signoff.csv`, and the export of `PDK_ROOT` from
