@@ -200,3 +200,48 @@ V5     Routed frames with no payload after the     low       Specified: such fra
                                                                                                    ``translator`` unit bench drops and counts
                                                                                                    such frames.
 =====  ==========================================  ========  ====================================  ==============================================
+
+Release 1.1 clock buffer plan
+-----------------------------
+
+The sized clock trees of release 1.1 (the specification's clock tree section)
+change the clock plan, so the plan was worked through again with concrete
+cases: trials at the tree stage and at global route on run22's placement, and
+the whole run run24 (runs/clock_power_release11.rst). C6 and C7 are open.
+
+=====  ==========================================  ========  ====================================  ==============================================
+Row    Failing case                                Severity  Fix                                   Covered by
+=====  ==========================================  ========  ====================================  ==============================================
+C1     In the tree stage's session a resized       high      The sizing step estimates the nets    Trial F against the first version of the step
+       buffer's nets lose their wire estimate: a             of a resized buffer again at once.    (runs/clock_power_release11.rst): the 800 um
+       branch of 800 um read 0.13 ns at buf_2                                                      branch now reads 0.87 ns at buf_2 and takes
+       where its slew was 0.87 ns, and the step                                                    buf_16.
+       chose buf_2.
+C2     With every level sized for the leaves'      medium    Branches are sized for 80 ps, the     Trials F and G; run24's check_clocks.
+       110 ps, each stage takes about 0.3 ns at              leaves for 110 ps.
+       the slow corner and the latest sink
+       reaches 3.43 ns against the 3.5 ns limit.
+C3     The tree builder's dummy loads, sized for   medium    No dummy loads.                       Trials G and H (skew 0.72 against 0.51 ns).
+       a buf_16 tree, hold the core_clk skew at
+       0.72 ns after sizing.
+C4     Placement leaves a nand4_1 driving 1.65 mm  high      Each driver over 2.5 ns on the        Trial I's global route (+0.090 ns after
+       (10 ns of slew on the global route); the              global route gets a buf_8 beside it   repair); run24 and run25 (62 drivers).
+       global-route repair stopped at -3.73 ns               before repair.
+       on it.
+C5     Smaller leaves need about 640 hold          medium    None beyond the flow's hold repair.   run24: hold -0.553 ns before the first routed
+       buffers after the tree where the buf_16                                                     round, +0.050 ns before the third.
+       tree needed one, and the first routed
+       round starts 0.55 ns short of hold.
+C6     The routed clock ECO moves leaf drivers to  high      Open. The branches are sized on       run24's sign-off: one flop clock pin on a
+       their sinks (135 in run24) and sizes slow             placement estimates only; the next    south branch at 181 ps against 150 ps, and
+       leaves up, which lengthens and loads the              step is to size the branch drivers    south branch nets up to 359 ps at their leaf
+       branch nets above them, and nothing sizes             again on the extraction that the      buffers' inputs (runs/clock_power_release11.rst).
+       those again. A flop that the tree builder             clock balance reads.
+       hung on a branch net then misses the
+       clock pin slew limit.
+C7     One net (u_core.sweep_index[6]) keeps a     high      Open. The next step is to route the   run24's sign-off antenna group (ratio 813
+       Metal2 antenna ratio of 813 against 200               net again without its wire, or to     against 200); the flow's own check_antennas
+       at a nand2_1 input from detailed routing              put a diode beside the gate on its    reports the same net after detailed routing
+       on; the diodes that repair_antennas adds              own Metal1 connection.                and after each ECO step.
+       (14 in the ECO's rounds) do not mend it.
+=====  ==========================================  ========  ====================================  ==============================================

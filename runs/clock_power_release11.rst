@@ -111,3 +111,111 @@ run's ``route_eco.log``; round 3 of run24 changed no cell. Of run24's 135 moved
 leaf drivers, 92 stood more than 150 um from their sinks. The moves and the
 reroutes they bring took the clock steps of the ECO from 03:59 to 05:14, and
 each signal round about 40 minutes, against 78 minutes for run22's whole ECO.
+
+Power before and after
+----------------------
+
+run24's sign-off (``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record``, the
+power group at the typical corner on the locked workload) gives the chip
+36.059 mW, of which the clock network draws 10.806 mW, against run22's 49.899
+and 24.294 mW. Both bounds of release 1.1 are met: at most 40.0 mW for the chip
+(sign-off's goals group passed, with the new goal on ``power_mw``) and at most
+12 mW for the clock trees. By level, from ``make clock-power`` on each run
+(sign-off's instance table; the full run24 table follows):
+
+=========================================  =============  =============
+Level                                      run22 (mW)     run24 (mW)
+=========================================  =============  =============
+core_clk trunk and region taps             0.294          0.272
+core_clk branch buffers                    7.743          3.754
+core_clk leaf drivers                      13.131         5.864
+core_clk SRAM leaves                       0.100          0.025
+core_clk gates, gated subtrees             0.038          0.033
+core_clk balance delay cells               0.067          0.052
+core_clk clock ECO twins and repeaters     0.217          0.041
+core_clk dummy loads                       0.999          none
+core_clk idle buffers                      0.038          none
+core_clk clock network                     22.632         10.045
+if_clk clock network                       1.672          0.771
+both clock networks                        24.304         10.816
+flops and SRAMs                            22.797         22.445
+other cells                                2.797          2.797
+chip                                       49.899         36.059
+=========================================  =============  =============
+
+(sign-off's own ``clock_power_mw`` figure is 24.294 and 10.806 mW; the table
+above sums the cells that the script classes as clock network.)
+
+``make clock-power BUILD=... CLOCK_POWER_RUN=run24`` wrote the table below
+(generated, not edited). Its check line found the levels and the other cells
+to add up to the table's total within 0.0001 mW.
+
+
+========  =============================  ======  ==========================================================================================================================================================================================  =============  ==============  ============  ==========
+Clock     Level                           Cells  Cell masters                                                                                                                                                                                Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+========  =============================  ======  ==========================================================================================================================================================================================  =============  ==============  ============  ==========
+core_clk  clock pad                           1  sg13g2_IOPadIn (1)                                                                                                                                                                                  0.004           0.001         0.000       0.005
+core_clk  trunk                               3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.040           0.077         0.000       0.117
+core_clk  region taps                         5  sg13g2_buf_16 (5)                                                                                                                                                                                   0.065           0.090         0.000       0.155
+core_clk  branch buffers                    285  sg13g2_buf_4 (123), sg13g2_buf_8 (119), sg13g2_buf_16 (23), sg13g2_buf_2 (20)                                                                                                                       1.512           2.242         0.000       3.754
+core_clk  leaf drivers                      716  sg13g2_buf_2 (402), sg13g2_buf_4 (238), sg13g2_buf_8 (70), sg13g2_buf_16 (6)                                                                                                                        2.036           3.828         0.000       5.864
+core_clk  SRAM leaves                         7  sg13g2_buf_2 (7)                                                                                                                                                                                    0.012           0.013         0.000       0.025
+core_clk  clock gates and muxes              20  sg13g2_slgcp_1 (19), sg13g2_mux2_2 (1)                                                                                                                                                              0.027           0.002         0.000       0.030
+core_clk  under clock gates                 339  sg13g2_buf_2 (265), sg13g2_buf_16 (28), sg13g2_buf_4 (27), sg13g2_buf_8 (19)                                                                                                                        0.001           0.002         0.000       0.003
+core_clk  balance delay cells                17  sg13g2_buf_2 (7), sg13g2_buf_4 (5), sg13g2_buf_1 (3), sg13g2_dlygate4sd1_1 (1), sg13g2_dlygate4sd2_1 (1)                                                                                            0.035           0.017         0.000       0.052
+core_clk  clock ECO twins and repeaters       3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.039           0.002         0.000       0.041
+core_clk  antenna diodes                     11  sg13g2_antennanp (11)                                                                                                                                                                               0.000           0.000         0.000       0.000
+core_clk  clock network                    1407  .                                                                                                                                                                                                   3.772           6.273         0.001      10.045
+core_clk  flops                            6614  sg13g2_sdfrbpq_1 (6542), sg13g2_sdfrbpq_2 (72)                                                                                                                                                     18.724           0.029         0.004      18.758
+core_clk  macros                             11  RM_IHPSG13_1P_2048x64_c2_bm_bist (4), RM_IHPSG13_1P_512x64_c2_bm_bist (3), RM_IHPSG13_1P_256x32_c2_bm_bist (2), RM_IHPSG13_1P_1024x16_c2_bm_bist (1), RM_IHPSG13_2P_1024x32_c2_bm_bist (1)          2.386           0.003         0.009       2.397
+if_clk    clock pad                           1  sg13g2_IOPadIn (1)                                                                                                                                                                                  0.002           0.003         0.000       0.005
+if_clk    trunk                               3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.023           0.050         0.000       0.072
+if_clk    region taps                         3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.022           0.023         0.000       0.046
+if_clk    branch buffers                     27  sg13g2_buf_8 (9), sg13g2_buf_16 (6), sg13g2_buf_2 (6), sg13g2_buf_4 (6)                                                                                                                             0.095           0.110         0.000       0.205
+if_clk    leaf drivers                       94  sg13g2_buf_2 (77), sg13g2_buf_4 (13), sg13g2_buf_8 (3), sg13g2_buf_16 (1)                                                                                                                           0.121           0.248         0.000       0.369
+if_clk    clock gates and muxes              16  sg13g2_slgcp_1 (16)                                                                                                                                                                                 0.012           0.000         0.000       0.012
+if_clk    under clock gates                 288  sg13g2_buf_2 (162), sg13g2_buf_4 (83), sg13g2_buf_8 (25), sg13g2_buf_16 (18)                                                                                                                        0.001           0.002         0.000       0.003
+if_clk    balance delay cells                28  sg13g2_buf_4 (21), sg13g2_buf_2 (5), sg13g2_dlygate4sd1_1 (2)                                                                                                                                       0.045           0.014         0.000       0.059
+if_clk    antenna diodes                      5  sg13g2_antennanp (5)                                                                                                                                                                                0.000           0.000         0.000       0.000
+if_clk    clock network                     465  .                                                                                                                                                                                                   0.321           0.449         0.000       0.771
+if_clk    flops                            1702  sg13g2_sdfrbpq_1 (1697), sg13g2_sdfrbpq_2 (5)                                                                                                                                                       1.282           0.007         0.001       1.291
+both      clock network                    1872  .                                                                                                                                                                                                   4.093           6.722         0.001      10.816
+both      clock sinks                      8327  .                                                                                                                                                                                                  22.392           0.039         0.014      22.445
+chip      other cells                    269870  .                                                                                                                                                                                                   0.448           2.344         0.006       2.797
+chip      table total                    280069  .                                                                                                                                                                                                  26.933           9.105         0.021      36.059
+========  =============================  ======  ==========================================================================================================================================================================================  =============  ==============  ============  ==========
+
+Sign-off of run24
+-----------------
+
+::
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 25 passed; failed: antenna, clocks; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults, record
+
+- Power 36.06 mW (goal at most 40.0 mW met), clock network 10.81 mW, IR drop
+  0.295%. DRC and LVS (26 of 26) pass. Setup +0.304 ns and hold +0.050 ns
+  (run22 +0.181 and +0.050 ns; release 1.0's run21 +0.423 and +0.051 ns).
+- Clocks fail on one clock pin: ``u_core.u_translator.hdr_buf[9]`` at 181 ps
+  at the typical corner against 150 ps, a flop that the tree builder hung on
+  the south branch net ``clknet_5_6_0_clkbuf_tap_core_south_net_regs`` with
+  three leaf buffers. Its ``buf_4`` driver was sized for placement estimates;
+  the clock ECO's leaf moves lengthened that net, and on the extraction the
+  south branch nets reach 178 to 359 ps at their leaf buffers' inputs. Insertion
+  and skew pass (core_clk 0.595 ns of skew in sign-off's figure).
+- Antenna fails on one net, ``u_core.sweep_index[6]``, Metal2 ratio 813 at
+  ``_50375_/B`` against 200. The flow's own check reports it from detailed
+  routing on, and none of the diodes that ``repair_antennas`` added mended it.
+- Mutants (25 of 30) and the routing tool row stay open as in run22; the
+  routing row was tried again and fails on the same 68 bond-pad terminals.
+
+A trial on a copy of run24's routed database (``flow/final_eco.tcl``, not yet a
+step of ``make eco``) sized the 181 ps pin's driver from ``buf_4`` to ``buf_8``
+and one other leaf driver from ``buf_8`` to ``buf_16`` on the extraction; the
+antenna net still broke its ratio after its reroute and after each of four
+rounds of ``repair_antennas`` (the fifth was still running when this was written).
+The trial's result was not extracted or signed off again.
+
+run25, built from the same commit beside run24 with every stage fingerprint
+equal and a GDS that ``strmcmp`` finds equal to run24's, did not run its
+sign-off: with run24's sign-off failing on two new items, release 1.1 could
+not be declared from the pair, and the machine time went to the trial above.

@@ -33,6 +33,8 @@ run20    2026-12-27  GDS, sign-off      +0.243           0           +0.031    0
 run21    2026-12-27  GDS, sign-off      +0.423           0           +0.051    0         0      53.9%        55,943
 run22    2026-12-27  GDS, sign-off      +0.181           0           +0.050    0         0      53.9%        55,909
 run23    2026-12-28  GDS, sign-off      +0.181           0           +0.050    0         0      53.9%        55,909
+run24    2026-12-28  GDS, sign-off      +0.304           0           +0.050    0         0      .            55,099
+run25    2026-12-28  GDS                .                .           .         0         .      .            55,099
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -108,6 +110,13 @@ record commit before its sign-off step, so that its record check compares it
 with run22's row, and ran it under the release bars: SIGNOFF FAIL on the two
 pending rows only, with the record group passed and all 95 figures equal to
 run22's.
+run24 and run25 are fresh clones of 83d1610 (the clock trees sized for their
+load), built side by side with ``env -i``; every stage fingerprint and the GDS
+are the same in both. run24's ``make signoff SIGNOFF_FLAGS=--record`` ended
+SIGNOFF FAIL on a clock pin at 181 ps and one antenna net besides the two
+pending rows, with 36.06 mW of power (``runs/clock_power_release11.rst``).
+run25's sign-off was not run. Their utilization was not read; run25's figures
+other than its fingerprints and overflow are run24's by the fingerprints.
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.

@@ -32,6 +32,10 @@ run22's record, passed the record group 16 of 16 with all 95 figures equal to
 run22's. Runs of one commit now repeat, since the clock tree step no longer
 orders SRAM leaves by memory address.
 
+Release 1.1, clock trees sized for their load, is not declared yet: run24 at
+83d1610 brought the chip from 49.90 to 36.06 mW (clock trees 24.29 to 10.81 mW)
+but failed sign-off on one clock pin's slew and one antenna net (see Release).
+
 ## Targets and results
 
 | Target (specification) | Measured | Run |
@@ -46,6 +50,8 @@ orders SRAM leaves by memory address.
 | Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 105.9 ps; port register skew met | run22 sign-off |
 | Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run22 sign-off |
 | Static IR drop 1.6% at the workload's power | passes, 0.417% (power 49.90 mW on the workload, 24.29 mW of it in the clock network); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times (0.42% and 0.34% at the workload) | run22 sign-off and `make pi-report` (`runs/power_integrity_run22.rst`) |
+| Release 1.1: chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`) | 36.06 mW on run24 (1.0.1: 49.90 mW on run22); goal met | run24 sign-off (power, goals) |
+| Release 1.1: clock trees at most 12 mW | 10.81 mW on run24 (1.0.1: 24.29 mW on run22) | run24 sign-off (power), `make clock-power` (`runs/clock_power_release11.rst`) |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 30.8% on the worst Metal1 rail (run21 34.3%, run18 29.0%, on the same span; `runs/handoff_checks_run21.rst`) | run22, `scripts/check_current_density.py` |
 | DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run22 sign-off |
 | TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run22, `scripts/check_floorplan.tcl` |
@@ -106,7 +112,7 @@ freeze's changes move a few hundred cells).
 | `make clock-power CLOCK_POWER_RUN=NAME` | The clock network's power by clock and tree level, summed from sign-off's instance power table |
 | `make iovdd-current` | The estimated IOVDD current of the output pads into the board load, from the activity of sign-off's power group |
 | `make pin-timing PIN_TIMING_RUN=NAME` | The pin timing table of the integration notes, from the final database and sign-off's SPEF, one corner a session |
-| `make eco`, `make gds` | The flow through the routed ECO, or through the seal ring and fill |
+| `make eco`, `make gds` | The flow through the routed ECO, or through the seal ring and fill; the sealed and filled GDS is made again only when the routed GDS or the fill script is newer |
 | `make views` | The hand-off views from the final database and sign-off's parasitics, without running the flow again (see below) |
 | `make views-check` | Reads each view back once with the tool that uses it; `make views` ends with it |
 | `make pinout PINOUT_RUN=NAME` | Writes `doc/pinout.rst` from the final database and the scan chain report |
@@ -145,19 +151,44 @@ typical, fast, with the latest clock-to-out into 8 pF 8.422, 5.206 and 3.530 ns
 
 ## Release
 
-**Release 1.1 (clock trees sized for their load) is in progress at 83d1610.**
-Each clock buffer below the region taps now takes the smallest size that keeps
-its loads within 110 ps (leaves) or 80 ps (branches) at the typical corner, the
-tree builder's dummy loads are gone, the region balance removes the leaf
-buffers that its gate moves leave idle, and the routed clock ECO sizes a slow
-leaf up before it splits one (`flow/clock_sizing.tcl`; the specification's
+**Release 1.1 (clock trees sized for their load) is not declared.** Its flow is
+83d1610. Each clock buffer below the region taps now takes the smallest size
+that keeps its loads within 110 ps (leaves) or 80 ps (branches) at the typical
+corner, the tree builder's dummy loads are gone, the region balance removes the
+leaf buffers that its gate moves leave idle, and the routed clock ECO sizes a
+slow leaf up before it splits one (`flow/clock_sizing.tcl`; the specification's
 clock tree section gives the plan and its derivation). A driver over the
 Liberty slew limit on the global route gets a buffer before the global-route
 repair (`flow/global_route_isolate.tcl`). The signoff configuration carries the
-release's 40 mW bound as a goal on `power_mw`. The trials behind each step and
-the two runs are in `runs/clock_power_release11.rst`. run24 and run25, fresh
-clones of 83d1610 built side by side, have the same fingerprint at every stage;
-their sign-off figures are added below when the sign-off runs end.
+release's 40 mW bound as a goal on `power_mw`. The trials behind each step, the
+two runs and the power before and after are in `runs/clock_power_release11.rst`.
+
+run24 and run25, fresh clones of 83d1610 built side by side with `env -i`, have
+the same fingerprint at every stage and GDS files that `strmcmp` finds equal.
+run24's sign-off (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, whose row is
+now `runs/signoff.csv`) met the power goal, 36.06 mW with 10.81 mW in the clock
+trees, against 49.90 and 24.29 mW on run22, with setup +0.304 ns and hold
++0.050 ns, DRC and LVS clean, and ended:
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 25 passed; failed: antenna, clocks; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults, record
+
+What keeps release 1.1 from being declared:
+
+- one flop clock pin at 181 ps against 150 ps at the typical corner, on a south
+  branch net that the clock ECO's leaf moves lengthened after the tree stage had
+  sized its driver (design review row C6);
+- one net, `u_core.sweep_index[6]`, over the Metal2 antenna ratio (813 against
+  200) from detailed routing on, which the router's diodes do not mend (C7);
+- the project's clock check fails scan_clk in shift at the slow corner, skew
+  0.627 ns against 0.6 ns (core_clk and if_clk pass in every mode and corner);
+- setup +0.304 ns is below release 1.0's +0.33 ns that the release asks to keep;
+- run25's sign-off was not run, so there is one signed-off run of the pair, not
+  two.
+
+`flow/final_eco.tcl`, not yet a step of `make eco`, sized the slow pin's driver
+up on a copy of run24's routed database and left the antenna net as it was. The
+next runs need the branch drivers sized again on the routed extraction, an
+antenna fix that works, and the shift skew back inside 0.6 ns.
 
 **Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
 is 7b1579c (merged into main at 9032986): the design and flow of 60e0970,
@@ -201,9 +232,9 @@ of the release:
   net open (`u_core.u_reassembler.u_state.expect_pipe[1]`, left by the first
   round's reroute); only the final check stops the flow on an open net, and it
   passed (`runs/signoff_run22.rst`);
-- the clock network draws 24.3 of the 49.9 mW; its power by tree level and the
-  first tree-stage trials of smaller buffers are in `runs/clock_power_run22.rst`,
-  and none is in the flow;
+- the clock network draws 24.3 of the 49.9 mW; its power by tree level is in
+  `runs/clock_power_run22.rst`, and release 1.1's sized trees take it to
+  10.8 mW (above);
 - no test patterns or fault coverage; timing models for the functional mode
   only; the power-up order rests on the pad netlists, since the kit states
   none, and the IOVDD current is an estimate (`doc/integration.rst`, Open
