@@ -207,6 +207,15 @@ Sign-off of run24
   routing on, and none of the diodes that ``repair_antennas`` added mended it.
 - Mutants (25 of 30) and the routing tool row stay open as in run22; the
   routing row was tried again and fails on the same 68 bond-pad terminals.
+- Own checks inside the same ``make signoff``: ``scripts/check_clocks.tcl``
+  fails scan_clk in shift at the slow corner, 2.643 to 3.270 ns, skew 0.627 ns
+  against 0.6 ns; core_clk and if_clk pass in every mode and corner (func slow:
+  core_clk skew from sign-off's figure 0.595 ns). Current density passes at
+  20.4% of the limit on the worst Metal1 rail (run22 30.8%). Power integrity
+  from the pads at 1.25 times the workload's power: VDD 0.37%, VSS 0.31% (run22
+  0.52% and 0.42%). The floorplan check (53.0% utilization, 8 chains traced from
+  pad to pad), scan shift on all 8 chains, memory BIST on all 11 SRAMs and the
+  four-state run (0 errors in 9,030 samples) pass on run24's final netlist.
 
 A trial on a copy of run24's routed database (``flow/final_eco.tcl``, not yet a
 step of ``make eco``) sized the 181 ps pin's driver from ``buf_4`` to ``buf_8``

@@ -35,6 +35,9 @@ orders SRAM leaves by memory address.
 Release 1.1, clock trees sized for their load, is not declared yet: run24 at
 83d1610 brought the chip from 49.90 to 36.06 mW (clock trees 24.29 to 10.81 mW)
 but failed sign-off on one clock pin's slew and one antenna net (see Release).
+Its own checks pass except the clock check's scan_clk shift skew (0.627 ns);
+current density fell to 20.4% and the supply drop from the pads to 0.37% (VDD)
+and 0.31% (VSS).
 
 ## Targets and results
 
