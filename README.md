@@ -80,7 +80,7 @@ environment its scan shift, BIST and four-state scripts stopped on an unset
 Makefile exports the variable since 6cad405. The chain-end figures come from
 the floorplan check of 58e91d9 on run22's final database. The commits after
 60e0970 add checks, scripts and records and do not change a flow step. The
-earlier runs are in `runs/runs.rst`. CI figures are from ci15 at 578ca36.
+earlier runs are in `runs/runs.rst`. CI figures are from ci15 at 578ca36; ci17 (`.ci/run` in a fresh clone of 4f1ed47, empty environment, 7 cores) passed 6 of 6 in 1,137 s.
 
 ## RTL freeze
 
