@@ -68,7 +68,7 @@ and 0.31% (VSS).
 | RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run22 sign-off |
 | Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run22 sign-off (the same draw and survivors as run18, run21 and the mutants-only run at e8e194c) |
 
-Figures in bold miss their target; the other rows are met on run22. Still
+Figures in bold miss their target; the other rows are met on run22, except the two release 1.1 power rows, which are run24's (83d1610; run24 itself failed sign-off on one clock pin and one antenna net, see Release). Still
 open: the mutation score (three rounds of aimed tests, listed as a missed
 target in `signoff/pending`) and the top-layer tool row.
 
