@@ -207,7 +207,9 @@ Release 1.1 clock buffer plan
 The sized clock trees of release 1.1 (the specification's clock tree section)
 change the clock plan, so the plan was worked through again with concrete
 cases: trials at the tree stage and at global route on run22's placement, and
-the whole run run24 (runs/clock_power_release11.rst). C6 and C7 are open.
+the whole run run24 (runs/clock_power_release11.rst). The fixes of C6 and C7
+were tried on copies of run24's routed database and have not yet been through a
+whole run.
 
 =====  ==========================================  ========  ====================================  ==============================================
 Row    Failing case                                Severity  Fix                                   Covered by
@@ -232,16 +234,18 @@ C5     Smaller leaves need about 640 hold          medium    None beyond the flo
        buffers after the tree where the buf_16                                                     round, +0.050 ns before the third.
        tree needed one, and the first routed
        round starts 0.55 ns short of hold.
-C6     The routed clock ECO moves leaf drivers to  high      Open. The branches are sized on       run24's sign-off: one flop clock pin on a
-       their sinks (135 in run24) and sizes slow             placement estimates only; the next    south branch at 181 ps against 150 ps, and
-       leaves up, which lengthens and loads the              step is to size the branch drivers    south branch nets up to 359 ps at their leaf
-       branch nets above them, and nothing sizes             again on the extraction that the      buffers' inputs (runs/clock_power_release11.rst).
-       those again. A flop that the tree builder             clock balance reads.
-       hung on a branch net then misses the
+C6     The routed clock ECO moves leaf drivers to  high      The routed clock balance sizes the    A trial of the step on a copy of run24's
+       their sinks (135 in run24) and sizes slow             tree again on the extraction of the   routed database: 36 buffers sized up, then
+       leaves up, which lengthens and loads the              clock ECO's result, leaves first,     sign-off's clock group passed 15 of 15, worst
+       branch nets above them, and nothing sizes             sizing up only (specification,        clock pin 113 ps, skew 0.486 ns
+       those again. A flop that the tree builder             "Clock buffer sizes").                (runs/clock_power_release11.rst). Not yet in a
+       hung on a branch net then misses the                                                        whole run.
        clock pin slew limit.
-C7     One net (u_core.sweep_index[6]) keeps a     high      Open. The next step is to route the   run24's sign-off antenna group (ratio 813
-       Metal2 antenna ratio of 813 against 200               net again without its wire, or to     against 200); the flow's own check_antennas
-       at a nand2_1 input from detailed routing              put a diode beside the gate on its    reports the same net after detailed routing
-       on; the diodes that repair_antennas adds              own Metal1 connection.                and after each ECO step.
-       (14 in the ECO's rounds) do not mend it.
+C7     One net (u_core.sweep_index[6]) keeps a     high      Each signal round gives a gate still  A trial round on a copy of run24's routed
+       Metal2 antenna ratio of 813 against 200               over a ratio a buffer beside it for   database: one buffer, then check_antennas
+       at a nand2_1 input from detailed routing              its net's far loads, so the long      found 0 nets after the reroute
+       on; the diodes that repair_antennas adds              wire hangs on the buffer's output;    (runs/clock_power_release11.rst). Not yet in a
+       (29 over the ECO's steps) do not mend it,             antenna rounds stop when a round      whole run.
+       and each futile round costs a detailed                mends nothing (specification,
+       route.                                                "Routed ECO").
 =====  ==========================================  ========  ====================================  ==============================================

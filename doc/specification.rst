@@ -349,6 +349,20 @@ the aim on the extraction, and only a leaf that misses at ``buf_16`` gets a
 twin. The balance delay cells are ``sg13g2_buf_4`` at the tree stage and the
 delay gates and ``buf_2`` on the routed chip, chosen for their delay.
 
+The clock ECO's leaf moves lengthen the branch nets above the moved leaves, and
+its upsized leaves load them more. So the routed clock balance first sizes the
+tree again on sign-off's extraction of the clock ECO's result: each buffer below
+the region taps, leaves first, gets the smallest size at or above its own at
+which a register or SRAM clock pin on its net is within 0.17 ns and a clock
+buffer's input within 0.12 ns at the slow corner (the same 110 ps and 80 ps
+aims). No buffer is made smaller there. A branch whose wire is too long for the
+aim at ``buf_16`` keeps ``buf_16``; a slow leaf input only adds delay, which the
+balance then evens out, while a clock pin is held to the sign-off limit. On
+run24 one flop hung on a south branch net ended at 181 ps against 150 ps when
+only the tree stage sized the branches; a trial of this step on a copy of
+run24's routed database sized 36 buffers up and sign-off's clock group then read
+113 ps at worst and 0.486 ns of skew (runs/clock_power_release11.rst).
+
 Hold
 ----
 
@@ -439,6 +453,22 @@ routing adds took 58 nets of run13 over the fanout limit of 8. The clock nets ke
 the routing that the tree was balanced on, apart from the leaves the clock step
 changed. A step fails on any violation the router leaves, and the ECO ends with
 sign-off's parasitics check on its result, which fails it on an open net.
+
+Antennas. After each ECO step's detailed route, ``repair_antennas`` adds diodes a
+round at a time while each round lowers the count of nets over a ratio; a round
+that leaves the count as it was ends the loop. A gate that diodes do not mend
+sits where a long wire to far loads leaves the part of the net near the driver:
+on run24, nand2 ``_50375_`` stood 0.28 mm from the register that drives
+``u_core.sweep_index[6]``, and the net's one far load, 0.97 mm further south, was
+reached by a Metal2 run that began at that gate's pin and went up to Metal3 only
+at the far end (ratio 813 against 200). Every diode found room only 30 um or
+more from the gate and was wired to another part of the net; 29 of them were
+added over the ECO's steps, each round costing a detailed route. Each signal
+round therefore first gives every gate still over a ratio an ``sg13g2_buf_4``
+beside it for its net's far loads (more than 200 um from the gate, and further
+from the driver than the gate is): the long wire then hangs on the buffer's
+output, whose diffusion protects it, and the gate keeps a short wire. Clock nets
+are left to the clock steps.
 
 Seal ring and fill
 ------------------

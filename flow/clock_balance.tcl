@@ -22,7 +22,6 @@ foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST
     }
     read_spef -corner $corner $file
 }
-est::set_parasitics_src placement
 
 # Sign-off allows 0.6 ns of skew. We aim at 0.48 ns on the slow corner, which leaves
 # room for the fast corner and for the rerouted nets.
@@ -45,6 +44,17 @@ foreach pin [get_pins -hierarchical */*_CLK] {
         lappend sink_pins $pin
     }
 }
+
+# Clock buffers that the clock ECO left slow are sized up on this extraction first
+# (flow/clock_sizing.tcl), before any cell gets a placement estimate.
+source [file join [file dirname [info script]] route_wires.tcl]
+source [file join [file dirname [info script]] clock_sizing.tcl]
+set sink_ids {}
+foreach pin $sink_pins {
+    dict set sink_ids [[sta::sta_to_db_pin $pin] getId] 1
+}
+set upsized [upsize_clock_buffers $sink_ids]
+est::set_parasitics_src placement
 
 # Latest arrival of each sink, by its database pin, and the sinks of each clock. Both
 # corners are loaded, so the latest arrival is the slow corner's.
@@ -169,6 +179,13 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set added 0
+dict for {name size} $upsized {
+    set inst [$block findInst $name]
+    foreach terminal {A X} {
+        set net [[$inst findITerm $terminal] getNet]
+        dict set touched [$net getName] $net
+    }
+}
 # Both trees carry scan_clk in shift mode, so each is balanced to the latest sink of
 # either clock (run14: core_clk 2.878 to 3.387 ns and if_clk 2.347 to 2.852 ns left
 # scan_clk 1.101 ns of skew).
@@ -253,12 +270,12 @@ foreach clock_name {core_clk if_clk} {
 utl::info FLW 963 "Clock balance: $added delay cells on [dict size $touched] nets."
 skew_report after
 
-# Legalize only the new cells
+# Legalize only the new and resized cells
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $routed $name] && [dict get $routed $name] eq [$inst getLocation]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized $name]} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }
@@ -279,13 +296,7 @@ global_route -end_incremental
 if {[dict size $touched] > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_clock_balance_drc.rpt -verbose 1
 
-    set antenna_round 0
-    while {[check_antennas] && $antenna_round < 5} {
-        repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_clock_balance_drc.rpt -verbose 1
-        incr antenna_round
-    }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_clock_balance_antennas.log
+    repair_routed_antennas $::env(REPORTS_DIR)/5_clock_balance_drc.rpt $::env(REPORTS_DIR)/5_clock_balance_antennas.log
 
     set drc_report [open $::env(REPORTS_DIR)/5_clock_balance_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $drc_report]]

@@ -349,13 +349,7 @@ global_route -end_incremental
 if {[dict size $touched] > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_clock_eco_drc.rpt -verbose 1
 
-    set antenna_round 0
-    while {[check_antennas] && $antenna_round < 5} {
-        repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_clock_eco_drc.rpt -verbose 1
-        incr antenna_round
-    }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_clock_eco_antennas.log
+    repair_routed_antennas $::env(REPORTS_DIR)/5_clock_eco_drc.rpt $::env(REPORTS_DIR)/5_clock_eco_antennas.log
 
     # The router's own check: the stage fails on any violation it leaves
     set drc_report [open $::env(REPORTS_DIR)/5_clock_eco_drc.rpt]

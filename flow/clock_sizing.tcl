@@ -93,16 +93,9 @@ proc clock_sizing_worst_slew {pins} {
     return $worst
 }
 
-# Sizes every sizable clock buffer for its load; returns the count by size
-proc size_clock_buffers {} {
-    set block [ord::get_db_block]
-    set buffers {}
-    foreach inst [$block getInsts] {
-        if {[clock_sizable $inst]} {
-            dict set buffers [$inst getName] $inst
-        }
-    }
-    # Height above the sinks: 1 for a leaf, one more than the highest sizable buffer below
+# Height above the sinks of each buffer, by name: 1 for a leaf, one more than the highest
+# sizable buffer below
+proc clock_buffer_heights {buffers} {
     set height {}
     set pending [dict keys $buffers]
     set level 1
@@ -129,6 +122,20 @@ proc size_clock_buffers {} {
         set pending $next
         incr level
     }
+    return $height
+}
+
+# Sizes every sizable clock buffer for its load; returns the count by size
+proc size_clock_buffers {} {
+    set block [ord::get_db_block]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[clock_sizable $inst]} {
+            dict set buffers [$inst getName] $inst
+        }
+    }
+    set height [clock_buffer_heights $buffers]
+    set level [expr {[tcl::mathfunc::max 0 {*}[dict values $height]] + 1}]
 
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -181,4 +188,67 @@ proc clock_sizing_order {height a b} {
         return $difference
     }
     return [string compare $a $b]
+}
+
+# Clock buffers sized up on the routed chip's extraction, where the clock ECO has moved
+# leaf drivers and sized slow leaves up, which lengthens and loads the branch nets above
+# them. In run24 the south region's branch nets reached 178 to 359 ps at the typical corner
+# at their leaf drivers' inputs, and one flop that the tree builder had hung on a branch
+# net ended at 181 ps of clock pin slew against 150. Each buffer, leaves first, gets the
+# smallest size at or above its own whose loads are within the aims at the slow corner: a
+# register or SRAM clock pin the leaf aim, a clock buffer's input the branch aim. No
+# buffer is made smaller here. Reads the session's parasitics as they stand, so it runs
+# before a placement estimate replaces a resized cell's nets. Returns the new size of each
+# resized buffer, by name.
+proc upsize_clock_buffers {sink_ids} {
+    set block [ord::get_db_block]
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[clock_sizable $inst]} {
+            dict set buffers [$inst getName] $inst
+        }
+    }
+    set height [clock_buffer_heights $buffers]
+    set upsized {}
+    set over 0
+    foreach name [lsort -command [list clock_sizing_order $height] [dict keys $buffers]] {
+        set inst [dict get $buffers $name]
+        set checks {}
+        foreach iterm [clock_sizing_loads $inst] {
+            if {[dict exists $sink_ids [$iterm getId]]} {
+                set target $::clock_slew_target_slow
+            } elseif {[dict exists $buffers [[$iterm getInst] getName]]} {
+                set target $::clock_branch_slew_target_slow
+            } else {
+                continue
+            }
+            lappend checks [list [sta_pin $iterm] $target]
+        }
+        if {![llength $checks] || [clock_sizing_met $checks]} {
+            continue
+        }
+        set sta_inst [get_cells $name]
+        set current [get_property $sta_inst ref_name]
+        set index [lsearch -exact $::clock_sizes $current]
+        set chosen $current
+        foreach size [lrange $::clock_sizes [expr {$index + 1}] end] {
+            replace_cell $sta_inst [lindex [get_lib_cells */$size] 0]
+            set chosen $size
+            if {[clock_sizing_met $checks]} {
+                break
+            }
+        }
+        if {$chosen eq $current} {
+            incr over
+            continue
+        }
+        if {![clock_sizing_met $checks]} {
+            incr over
+        }
+        dict set upsized $name $chosen
+        utl::info FLW 1025 [format "Clock sizing on the routed chip: %s from %s to %s, loads up to %.3f ns at slow." \
+            $name $current $chosen [clock_sizing_worst_slew [lmap check $checks {lindex $check 0}]]]
+    }
+    utl::info FLW 1026 "Clock sizing on the routed chip: [dict size $upsized] buffers sized up, $over still over their aim."
+    return $upsized
 }

@@ -186,6 +186,14 @@ foreach entry [electrical_nets $::env(ECO_DIR)/electrical_$::env(ECO_ROUND)_0.rp
 }
 utl::info FLW 979 "ECO electrical: $macro_split macro pins buffered ahead of repair_design."
 
+# Gates that the routed wires leave over an antenna ratio, which diodes did not mend in
+# the routing stage or the clock steps, get a buffer for their net's far loads
+# (flow/route_wires.tcl). Judged on the wires as this round reads them.
+check_antennas -report_file $::env(ECO_DIR)/antennas_$::env(ECO_ROUND).rpt
+set antenna_buffers [antenna_split $::env(ECO_DIR)/antennas_$::env(ECO_ROUND).rpt \
+    eco$::env(ECO_ROUND)_antenna [lindex [get_lib_cells */sg13g2_buf_4] 0] 200]
+utl::info FLW 1024 "ECO antennas: $antenna_buffers nets split."
+
 repair_design -slew_margin 20 -cap_margin 20
 
 set dbu [$block getDbUnitsPerMicron]
@@ -481,13 +489,7 @@ if {[dict size $touched] > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 
     # Antennas, as in the routing stage
-    set antenna_round 0
-    while {[check_antennas] && $antenna_round < 5} {
-        repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
-        incr antenna_round
-    }
-    check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+    repair_routed_antennas $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(REPORTS_DIR)/5_eco_antennas.log
 
     # The router's own check: the stage fails on any violation it leaves
     set drc_report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]

@@ -137,3 +137,122 @@ proc sta_pin {iterm} {
     }
     return $pin
 }
+
+# Antenna repair after an ECO's detailed route, shared by every ECO step: diodes from
+# repair_antennas, a round at a time, while each round lowers the count of nets over a
+# ratio. A round that leaves the count as it was stops the loop. In run24 one net kept a
+# Metal2 ratio of 813 against 200 at one gate through every round of every ECO step (29
+# diodes, none with room beside the gate, each wired to another part of the net), and
+# each round cost a detailed route of several minutes. Such a net is split in the signal
+# rounds (antenna_split below). Returns the count left.
+proc repair_routed_antennas {drc_report antenna_report} {
+    set count [check_antennas]
+    set antenna_round 0
+    while {$count > 0 && $antenna_round < 5} {
+        repair_antennas
+        detailed_route -output_drc $drc_report -verbose 1
+        incr antenna_round
+        set previous $count
+        set count [check_antennas]
+        if {$count >= $previous} {
+            utl::warn FLW 1020 "Antennas: $count nets over a ratio after round $antenna_round, as many as before it; no further rounds."
+            break
+        }
+    }
+    check_antennas -report_file $antenna_report
+    return $count
+}
+
+# Gate pins over an antenna ratio in check_antennas' report, as {pin net} pairs of
+# database objects
+proc antenna_violations {report_file} {
+    set block [ord::get_db_block]
+    set stream [open $report_file]
+    set found {}
+    set pin_name ""
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin_name]} {
+            continue
+        }
+        if {![string match *VIOLATED* $line] || $pin_name eq ""} {
+            continue
+        }
+        set slash [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            close $stream
+            utl::error FLW 1021 "Antennas: the report names pin $pin_name, whose cell is not in the design."
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            close $stream
+            utl::error FLW 1021 "Antennas: the report names pin $pin_name, which is not connected."
+        }
+        dict set found [$iterm getId] [list $iterm [$iterm getNet]]
+        set pin_name ""
+    }
+    close $stream
+    return [dict values $found]
+}
+
+# A gate left over a ratio sits where a long wire to far loads leaves the part of the net
+# near the driver: in run24, nand2 _50375_ stood 0.28 mm from the register driving
+# sweep_index[6], and the net's one far load, a buffer 0.97 mm further south, was reached
+# by a Metal2 run that started at that gate's pin and went up to Metal3 only at the far
+# end. A buffer beside the gate takes over the far loads, so the long wire hangs on the
+# buffer's output, whose diffusion protects it, and the gate keeps a short wire. Far
+# loads are those more than split_distance um from the gate and further from the driver
+# than the gate is. Clock nets are left to the clock steps. Returns the count of buffers.
+proc antenna_split {report_file prefix master split_distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$split_distance * $dbu}]
+    set split 0
+    set done {}
+    foreach violation [antenna_violations $report_file] {
+        lassign $violation gate net
+        if {[dict exists $done [$net getName]] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            utl::warn FLW 1022 "Antenna split: [$net getName] has no cell driving it; left to diodes."
+            continue
+        }
+        lassign [$gate getAvgXY] found gx gy
+        lassign [$driver getAvgXY] found dx dy
+        set gate_reach [expr {abs($gx - $dx) + abs($gy - $dy)}]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $gate || ![$iterm isInputSignal]
+                || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $gx) + abs($y - $gy) > $limit && abs($x - $dx) + abs($y - $dy) > $gate_reach} {
+                lappend far [sta_pin $iterm]
+            }
+        }
+        if {![llength $far]} {
+            utl::warn FLW 1022 "Antenna split: [$net getName] has no load beyond $split_distance um of [[$gate getInst] getName]; left to diodes."
+            continue
+        }
+        dict set done [$net getName] 1
+        incr split
+        set buffer ${prefix}_$split
+        insert_buffer -buffer_cell $master -load_pins $far \
+            -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        utl::info FLW 1023 "Antenna split: $buffer beside [[$gate getInst] getName]/[[$gate getMTerm] getName] takes [llength $far] far loads of [$net getName]."
+    }
+    return $split
+}

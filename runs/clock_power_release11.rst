@@ -217,14 +217,46 @@ Sign-off of run24
   pad to pad), scan shift on all 8 chains, memory BIST on all 11 SRAMs and the
   four-state run (0 errors in 9,030 samples) pass on run24's final netlist.
 
-A trial on a copy of run24's routed database (``flow/final_eco.tcl``, not yet a
-step of ``make eco``) sized the 181 ps pin's driver from ``buf_4`` to ``buf_8``
+A trial on a copy of run24's routed database (a script run after the ECO's
+rounds, since removed) sized the 181 ps pin's driver from ``buf_4`` to ``buf_8``
 and one other leaf driver from ``buf_8`` to ``buf_16`` on the extraction; the
-antenna net still broke its ratio after its reroute and after each of four
-rounds of ``repair_antennas`` (the fifth was still running when this was written).
-The trial's result was not extracted or signed off again.
+antenna net still broke its ratio after its reroute and after each of five
+rounds of ``repair_antennas``. The trial's result was not extracted or signed
+off again.
 
 run25, built from the same commit beside run24 with every stage fingerprint
 equal and a GDS that ``strmcmp`` finds equal to run24's, did not run its
 sign-off: with run24's sign-off failing on two new items, release 1.1 could
 not be declared from the pair, and the machine time went to the trial above.
+
+Fixes for the clock pin and the antenna net, tried on run24's routed database
+-----------------------------------------------------------------------------
+
+Both fixes are steps of ``make eco`` (specification, "Clock buffer sizes" and
+"Routed ECO"). Each was run by hand, with 4 or 8 threads, on a copy of run24's
+final routed database (``5_route.odb`` after its three rounds) with the
+extraction of run24's final parasitics check, with the environment that
+``make eco`` gives the step. They show what the steps do on run24's layout; the
+state they start from is not the one a whole run gives them (the clock balance
+runs there before the signal rounds, not after), so they are not a run of the
+flow.
+
+- Antenna net. Read as a wire, ``u_core.sweep_index[6]`` runs from its register
+  past three near loads to ``_50375_/B``, and from that pin a single Metal2 run of
+  965 um goes south to the net's one far load, ``place22730``, where it goes up to
+  Metal3. 29 antenna diodes hung on the net, the nearest 30 um from the gate.
+  One signal round (``flow/route_eco.tcl`` as round 4) put ``eco4_antenna_1``
+  (``sg13g2_buf_4``) beside ``_50375_`` for that far load; after its reroute
+  ``check_antennas`` found 0 nets over a ratio. Setup and hold read +0.304 and
+  +0.050 ns before the round on run24's extraction; the rest of the round
+  changed nothing.
+- Clock sizing on the routed chip (``flow/clock_balance.tcl``). The step sized
+  36 buffers up on run24's slow extraction, most of them south branch drivers
+  (``buf_4`` or ``buf_8`` to ``buf_16``); 25 branch nets stay over the 0.12 ns
+  branch aim at some leaf buffer input even at ``buf_16`` (up to 0.36 ns at the
+  slow corner), which only delays those leaves. The balance then read core_clk
+  2.433 to 3.059 ns and if_clk 2.643 to 3.070 ns at the slow corner, added one
+  delay cell, and left core_clk 2.554 to 3.059 ns and if_clk 2.643 to 3.070 ns.
+  ``signoff run ... -D stage=5_route --only parasitics,clocks -j 8`` on the
+  result: clocks 15 of 15, worst clock pin slew 113.0 ps at the typical corner
+  (run24 181.36 ps), skew 0.486 ns, port skew 0.293 ns.

@@ -188,10 +188,14 @@ What keeps release 1.1 from being declared:
 - run25's sign-off was not run, so there is one signed-off run of the pair, not
   two.
 
-`flow/final_eco.tcl`, not yet a step of `make eco`, sized the slow pin's driver
-up on a copy of run24's routed database and left the antenna net as it was. The
-next runs need the branch drivers sized again on the routed extraction, an
-antenna fix that works, and the shift skew back inside 0.6 ns.
+`make eco` now sizes the clock tree again on the extraction of the clock ECO's
+result, before the routed clock balance, and each signal round gives a gate
+still over an antenna ratio a buffer for its net's far loads; antenna rounds
+stop once a round mends nothing. Tried on copies of run24's routed database
+(runs/clock_power_release11.rst), the first left the worst clock pin at 113 ps
+and 0.486 ns of skew in sign-off's clock group, and the second left no net
+over a ratio. Neither has been through a whole run yet, and the setup margin
+has not been worked on.
 
 **Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
 is 7b1579c (merged into main at 9032986): the design and flow of 60e0970,
