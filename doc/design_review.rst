@@ -209,7 +209,7 @@ change the clock plan, so the plan was worked through again with concrete
 cases: trials at the tree stage and at global route on run22's placement, and
 the whole run run24 (runs/clock_power_release11.rst). The fixes of C6 and C7
 were tried on copies of run24's routed database and have not yet been through a
-whole run.
+whole run; C8 is open.
 
 =====  ==========================================  ========  ====================================  ==============================================
 Row    Failing case                                Severity  Fix                                   Covered by
@@ -234,18 +234,23 @@ C5     Smaller leaves need about 640 hold          medium    None beyond the flo
        buffers after the tree where the buf_16                                                     round, +0.050 ns before the third.
        tree needed one, and the first routed
        round starts 0.55 ns short of hold.
-C6     The routed clock ECO moves leaf drivers to  high      The routed clock balance sizes the    A trial of the step on a copy of run24's
-       their sinks (135 in run24) and sizes slow             tree again on the extraction of the   routed database: 36 buffers sized up, then
-       leaves up, which lengthens and loads the              clock ECO's result, leaves first,     sign-off's clock group passed 15 of 15, worst
-       branch nets above them, and nothing sizes             sizing up only (specification,        clock pin 113 ps, skew 0.486 ns
+C6     The routed clock ECO moves leaf drivers to  high      The routed clock balance sizes the    Trial e26, the whole ECO of 813f51e on run24's
+       their sinks (135 in run24) and sizes slow             tree again on the extraction of the   routed database: 36 buffers sized up; sign-off's
+       leaves up, which lengthens and loads the              clock ECO's result, leaves first,     clock group passed 15 of 15, worst clock pin
+       branch nets above them, and nothing sizes             sizing up only (specification,        110.8 ps, skew 0.487 ns
        those again. A flop that the tree builder             "Clock buffer sizes").                (runs/clock_power_release11.rst). Not yet in a
        hung on a branch net then misses the                                                        whole run.
        clock pin slew limit.
-C7     One net (u_core.sweep_index[6]) keeps a     high      Each signal round gives a gate still  A trial round on a copy of run24's routed
-       Metal2 antenna ratio of 813 against 200               over a ratio a buffer beside it for   database: one buffer, then check_antennas
-       at a nand2_1 input from detailed routing              its net's far loads, so the long      found 0 nets after the reroute
-       on; the diodes that repair_antennas adds              wire hangs on the buffer's output;    (runs/clock_power_release11.rst). Not yet in a
-       (29 over the ECO's steps) do not mend it,             antenna rounds stop when a round      whole run.
+C7     One net (u_core.sweep_index[6]) keeps a     high      Each signal round gives a gate still  Trial e26: round 1 split the net; every later
+       Metal2 antenna ratio of 813 against 200               over a ratio a buffer beside it for   antenna check found 0 nets, and sign-off's
+       at a nand2_1 input from detailed routing              its net's far loads, so the long      antenna group passed. The ECO took 61 min
+       on; the diodes that repair_antennas adds              wire hangs on the buffer's output;    against run24's 168. Not yet in a whole run.
+       (29 over the ECO's steps) do not mend it,             antenna rounds stop when a round
        and each futile round costs a detailed                mends nothing (specification,
        route.                                                "Routed ECO").
+C8     The if_clk input paths carry hold delay     medium    Open. The flow keeps the 0.05 ns      Trial e26: setup +0.509, hold +0.043 ns; a
+       cells for the board's 0 ns input hold,                hold repair; release 1.0's +0.05 ns   fourth round at 0.08 ns: hold +0.078, setup
+       so setup and hold margin trade on the                 hold margin is missed by 7 ps on      +0.156 ns, both limits on input-port paths
+       same paths: more hold repair there costs              the trial.                            (runs/clock_power_release11.rst).
+       about 2.5 times as much setup.
 =====  ==========================================  ========  ====================================  ==============================================

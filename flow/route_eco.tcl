@@ -177,6 +177,16 @@ proc buffer_macro_pin {macro_pin sta_net} {
     }
     return 1
 }
+# Gates that the routed wires leave over an antenna ratio, which diodes did not mend in
+# the routing stage or the clock steps, get a buffer for their net's far loads
+# (flow/route_wires.tcl). Judged on the wires as this round reads them, before any
+# net is changed: a net that a macro pin's buffer has just changed reads as over a
+# ratio (8 SRAM data outputs in a trial on run24's database).
+check_antennas -report_file $::env(ECO_DIR)/antennas_$::env(ECO_ROUND).rpt
+set antenna_buffers [antenna_split $::env(ECO_DIR)/antennas_$::env(ECO_ROUND).rpt \
+    eco$::env(ECO_ROUND)_antenna [lindex [get_lib_cells */sg13g2_buf_4] 0] 200]
+utl::info FLW 1024 "ECO antennas: $antenna_buffers nets split."
+
 set electrical_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
 set macro_buffered {}
 set macro_split 0
@@ -185,14 +195,6 @@ foreach entry [electrical_nets $::env(ECO_DIR)/electrical_$::env(ECO_ROUND)_0.rp
     incr macro_split [buffer_macro_pin $macro_pin $sta_net]
 }
 utl::info FLW 979 "ECO electrical: $macro_split macro pins buffered ahead of repair_design."
-
-# Gates that the routed wires leave over an antenna ratio, which diodes did not mend in
-# the routing stage or the clock steps, get a buffer for their net's far loads
-# (flow/route_wires.tcl). Judged on the wires as this round reads them.
-check_antennas -report_file $::env(ECO_DIR)/antennas_$::env(ECO_ROUND).rpt
-set antenna_buffers [antenna_split $::env(ECO_DIR)/antennas_$::env(ECO_ROUND).rpt \
-    eco$::env(ECO_ROUND)_antenna [lindex [get_lib_cells */sg13g2_buf_4] 0] 200]
-utl::info FLW 1024 "ECO antennas: $antenna_buffers nets split."
 
 repair_design -slew_margin 20 -cap_margin 20
 

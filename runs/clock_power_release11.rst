@@ -260,3 +260,57 @@ flow.
   ``signoff run ... -D stage=5_route --only parasitics,clocks -j 8`` on the
   result: clocks 15 of 15, worst clock pin slew 113.0 ps at the typical corner
   (run24 181.36 ps), skew 0.486 ns, port skew 0.293 ns.
+
+The whole ECO of 813f51e on run24's routed database (trial e26)
+----------------------------------------------------------------
+
+Nothing before the ECO changed after run24, and run24 and run25 built the same
+database up to routing, so run24's routed database before its ECO
+(``5_3_fillcell.odb``, copied as ``5_route.odb``) is what a clean run of 813f51e
+reaches. On that copy, in a fresh clone of 813f51e with an empty HOME,
+``make NUM_CORES=7 .../build/flow/route_eco.log`` (7 cores) ran the ECO of the
+flow as committed:
+
+==========================  ======================  ======================
+Step                        run24 (a5a38c8's flow)  e26 (813f51e)
+==========================  ======================  ======================
+Clock ECO                   34 min                  10 min
+Clock balance               39 min                  15 min
+Round 1 / 2 / 3             40 / 44 / 5 min         16 / 12 / 6 min
+Whole ECO with extractions  168 min                 61 min
+Before round 1, setup/hold  +0.058 / -0.553 ns      +0.038 / -0.470 ns
+Before round 2              +0.512 / -0.159 ns      +0.509 / -0.125 ns
+Before round 3              +0.304 / +0.050 ns      +0.509 / -0.028 ns
+==========================  ======================  ======================
+
+The clock ECO again moved 135 leaf drivers and made 3 twins; its antenna loop
+stopped after one round that left the one net as it was (run24: five rounds,
+each a detailed route, there and five more in the balance). The balance sized 36 clock
+buffers up (24 still over the branch aim at ``buf_16``), read core_clk 2.273 to
+3.007 ns and if_clk 2.452 to 3.079 ns, added 9 delay cells, and left core_clk
+2.553 to 3.039 ns and if_clk 2.574 to 3.101 ns at the slow corner. Round 1 split
+``u_core.sweep_index[6]`` at ``_50375_`` (``eco1_antenna_1``); every later
+antenna check of the ECO found 0 nets over a ratio. Round 1 also read 8 SRAM
+data output nets as over a ratio, because it checked after the macro pins'
+buffers had changed them; none was split, and the check now runs before those
+buffers.
+
+``signoff run ... -D stage=5_route --only parasitics,clocks,slack,antenna,electrical,corners -j 14``
+on the result: the six groups pass. Setup +0.509 ns, hold +0.0433 ns (fast
+corner), worst clock pin 110.8 ps at the typical corner, clock skew 0.487 ns,
+port skew 0.278 ns, electrical 28 of 28. Hold is below release 1.0's +0.05 ns:
+the rounds repair hold to 0.05 ns on estimates, and the third round started at
+-0.028 ns on the extraction.
+
+A fourth round with the hold repair at 0.08 ns (``flow/route_eco.tcl`` as round 4
+with its hold margin changed for the trial only, 7 threads, on e26's result and
+the extraction of its check above) changed 55 cells and left, in the same six
+sign-off groups (all pass): hold +0.0779 ns, but setup +0.156 ns. Both limits sit
+on if_clk input ports: the worst setup path runs from ``frame_in_sop`` through
+9 hold delay cells to ``u_core.u_frame_rx.acc_data[61]``, and the worst hold path
+of e26 runs from ``cell_in_data[3]`` to ``u_core.u_cell_rx.acc_data[3]``. The
+board's 0 ns input hold at the pins needs about the whole interface tree's
+insertion of delay on those paths at the fast corner, which costs about 2.5
+times as much at the slow corner, so hold margin on them is paid for in setup
+margin. The flow keeps the 0.05 ns hold repair; e26's +0.509 / +0.043 ns is the
+best pair found, against release 1.0's +0.33 / +0.05 ns.

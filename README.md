@@ -191,11 +191,17 @@ What keeps release 1.1 from being declared:
 `make eco` now sizes the clock tree again on the extraction of the clock ECO's
 result, before the routed clock balance, and each signal round gives a gate
 still over an antenna ratio a buffer for its net's far loads; antenna rounds
-stop once a round mends nothing. Tried on copies of run24's routed database
-(runs/clock_power_release11.rst), the first left the worst clock pin at 113 ps
-and 0.486 ns of skew in sign-off's clock group, and the second left no net
-over a ratio. Neither has been through a whole run yet, and the setup margin
-has not been worked on.
+stop once a round mends nothing. Trial e26 ran that ECO (813f51e) on run24's
+routed database before its ECO, which is what a clean run of 813f51e reaches,
+since nothing before the ECO changed. It took 61 min (run24's ECO 168), and
+sign-off's parasitics, clocks, slack, antenna, electrical and corners groups
+passed on its result: setup +0.509 ns, hold +0.043 ns, worst clock pin 110.8 ps,
+skew 0.487 ns (runs/clock_power_release11.rst). Hold is 7 ps below release 1.0's
++0.05 ns; the limit is the if_clk input paths, where hold delay cells for the
+board's 0 ns input hold trade against setup (a trial round at a 0.08 ns hold
+repair gave +0.078 / +0.156 ns; design review row C8). Release 1.1 still needs
+two whole clean runs of one commit, with power, DRC, LVS and the own checks
+measured again on them.
 
 **Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
 is 7b1579c (merged into main at 9032986): the design and flow of 60e0970,
