@@ -298,7 +298,11 @@ buffers.
 ``signoff run ... -D stage=5_route --only parasitics,clocks,slack,antenna,electrical,corners -j 14``
 on the result: the six groups pass. Setup +0.509 ns, hold +0.0433 ns (fast
 corner), worst clock pin 110.8 ps at the typical corner, clock skew 0.487 ns,
-port skew 0.278 ns, electrical 28 of 28. Hold is below release 1.0's +0.05 ns:
+port skew 0.278 ns, electrical 28 of 28. ``--only power`` on the same database
+(with run24's synthesized netlist, which 813f51e builds unchanged): 36.287 mW,
+goal 40 met (run24 36.059 mW); the ``clkbuf_*`` and ``clock_balance_*`` cells of
+its instance table sum to 10.990 mW against 10.760 mW on run24's table by the
+same sum. Hold is below release 1.0's +0.05 ns:
 the rounds repair hold to 0.05 ns on estimates, and the third round started at
 -0.028 ns on the extraction.
 

@@ -35,6 +35,7 @@ run22    2026-12-27  GDS, sign-off      +0.181           0           +0.050    0
 run23    2026-12-28  GDS, sign-off      +0.181           0           +0.050    0         0      53.9%        55,909
 run24    2026-12-28  GDS, sign-off      +0.304           0           +0.050    0         0      .            55,099
 run25    2026-12-28  GDS                .                .           .         0         .      .            55,099
+e26      2026-12-28  routed ECO (trial) +0.509           0           +0.043    .         .      .            .
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -117,6 +118,11 @@ SIGNOFF FAIL on a clock pin at 181 ps and one antenna net besides the two
 pending rows, with 36.06 mW of power (``runs/clock_power_release11.rst``).
 run25's sign-off was not run. Their utilization was not read; run25's figures
 other than its fingerprints and overflow are run24's by the fingerprints.
+e26 is a trial, not a run from a clean checkout: the ECO of 813f51e
+(``make .../build/flow/route_eco.log`` in a fresh clone) on a copy of run24's
+routed database before its ECO, with sign-off's parasitics, clocks, slack,
+antenna, electrical and corners groups on the result
+(``runs/clock_power_release11.rst``).
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.
