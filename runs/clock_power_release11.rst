@@ -302,7 +302,11 @@ port skew 0.278 ns, electrical 28 of 28. ``--only power`` on the same database
 (with run24's synthesized netlist, which 813f51e builds unchanged): 36.287 mW,
 goal 40 met (run24 36.059 mW); the ``clkbuf_*`` and ``clock_balance_*`` cells of
 its instance table sum to 10.990 mW against 10.760 mW on run24's table by the
-same sum. Hold is below release 1.0's +0.05 ns:
+same sum. The project's ``scripts/check_clocks.tcl``, run by hand with the
+environment of ``make check-clocks`` on e26's ``5_route.odb`` and that check's
+extraction, passes in all 9 corner and mode pairs: scan_clk in shift at the slow
+corner 2.561 to 3.072 ns, skew 0.511 ns (run24 0.627 ns, a fail); core_clk at
+slow 2.547 to 2.972 ns, if_clk 2.561 to 3.072 ns. Hold is below release 1.0's +0.05 ns:
 the rounds repair hold to 0.05 ns on estimates, and the third round started at
 -0.028 ns on the extraction.
 

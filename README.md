@@ -196,7 +196,9 @@ routed database before its ECO, which is what a clean run of 813f51e reaches,
 since nothing before the ECO changed. It took 61 min (run24's ECO 168), and
 sign-off's parasitics, clocks, slack, antenna, electrical and corners groups
 passed on its result: setup +0.509 ns, hold +0.043 ns, worst clock pin 110.8 ps,
-skew 0.487 ns, and the power group read 36.29 mW (runs/clock_power_release11.rst).
+skew 0.487 ns, and the power group read 36.29 mW; the project's clock check
+passed in all 9 corner and mode pairs, scan_clk shift skew 0.511 ns at slow
+(runs/clock_power_release11.rst).
 Hold is 7 ps below release 1.0's
 +0.05 ns; the limit is the if_clk input paths, where hold delay cells for the
 board's 0 ns input hold trade against setup (a trial round at a 0.08 ns hold
