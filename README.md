@@ -37,7 +37,10 @@ Release 1.1, clock trees sized for their load, is not declared yet: run24 at
 but failed sign-off on one clock pin's slew and one antenna net (see Release).
 Its own checks pass except the clock check's scan_clk shift skew (0.627 ns);
 current density fell to 20.4% and the supply drop from the pads to 0.37% (VDD)
-and 0.31% (VSS).
+and 0.31% (VSS). The ECO of 813f51e (same flow up to routing) mends the clock
+pin, the antenna net and the shift skew on trial e26, a copy of run24's routed
+database, with hold 7 ps short of release 1.0's +0.05 ns; no whole run of it
+has been made yet (see Release).
 
 ## Targets and results
 
@@ -175,18 +178,22 @@ trees, against 49.90 and 24.29 mW on run22, with setup +0.304 ns and hold
 
     SIGNOFF FAIL southerly_iwf (not signed off): 25 passed; failed: antenna, clocks; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults, record
 
-What keeps release 1.1 from being declared:
+What kept run24 (83d1610) from release 1.1, and where each item stands on
+trial e26 (the ECO of 813f51e on a copy of run24's routed database; not a run):
 
 - one flop clock pin at 181 ps against 150 ps at the typical corner, on a south
   branch net that the clock ECO's leaf moves lengthened after the tree stage had
-  sized its driver (design review row C6);
+  sized its driver (design review row C6); e26: 110.8 ps, clock group passes;
 - one net, `u_core.sweep_index[6]`, over the Metal2 antenna ratio (813 against
   200) from detailed routing on, which the router's diodes do not mend (C7);
+  e26: antenna group passes;
 - the project's clock check fails scan_clk in shift at the slow corner, skew
   0.627 ns against 0.6 ns (core_clk and if_clk pass in every mode and corner);
+  e26: 0.511 ns, all 9 corner and mode pairs pass;
 - setup +0.304 ns is below release 1.0's +0.33 ns that the release asks to keep;
+  e26: +0.509 ns, but hold +0.043 ns is below release 1.0's +0.05 ns (C8, open);
 - run25's sign-off was not run, so there is one signed-off run of the pair, not
-  two.
+  two; no whole run of 813f51e or later exists yet.
 
 `make eco` now sizes the clock tree again on the extraction of the clock ECO's
 result, before the routed clock balance, and each signal round gives a gate
