@@ -56,7 +56,10 @@ $(FLOW_WORK)/grt_repair.log: $(FLOW_RESULTS)/5_1_grt.odb
 # that repair reads the same maximum and minimum RC as sign-off, and reroutes only the nets
 # it changed. A round judges the nets it changes on estimates, and only the next round's
 # extraction shows what their new wires cost; the third round is there for that (run19 missed
-# setup by 0.28 ns after two). A round that changes nothing leaves the routing as it is.
+# setup by 0.28 ns after two). A last round mends only hold, on the extraction of the third
+# round's result, with a short delay cell next to each endpoint still short of the margin:
+# each repair round reads hold met on its estimates, and trial e26 read +0.043 ns after the
+# third. A round that changes nothing leaves the routing as it is.
 # The same check on the result fails the stage on a net left open (run11 had one after a
 # full reroute). The ECO rewrites 5_route.odb, so its log is touched last to
 # mark the database as repaired.
@@ -101,7 +104,7 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb \
 	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/clock_balance.tcl >> $@.tmp 2>&1
 	grep "FLW-096[123]" $@.tmp
-	for round in 1 2 3; do \
+	for round in 1 2 3 hold; do \
 		signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
 			--out $(ECO_PARASITICS) -j $(NUM_CORES) > $(ECO_PARASITICS).log 2>&1; \
 		tail -1 $(ECO_PARASITICS).log; \
