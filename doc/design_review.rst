@@ -208,8 +208,8 @@ The sized clock trees of release 1.1 (the specification's clock tree section)
 change the clock plan, so the plan was worked through again with concrete
 cases: trials at the tree stage and at global route on run22's placement, and
 the whole run run24 (runs/clock_power_release11.rst). The fixes of C6 and C7
-were tried on copies of run24's routed database and have not yet been through a
-whole run; C8 is open.
+were tried on copies of run24's routed database, and the fix of C8 on a copy of
+trial e26's result; none has yet been through a whole run.
 
 =====  ==========================================  ========  ====================================  ==============================================
 Row    Failing case                                Severity  Fix                                   Covered by
@@ -248,9 +248,15 @@ C7     One net (u_core.sweep_index[6]) keeps a     high      Each signal round g
        (29 over the ECO's steps) do not mend it,             antenna rounds stop when a round
        and each futile round costs a detailed                mends nothing (specification,
        route.                                                "Routed ECO").
-C8     The if_clk input paths carry hold delay     medium    Open. The flow keeps the 0.05 ns      Trial e26: setup +0.509, hold +0.043 ns; a
-       cells for the board's 0 ns input hold,                hold repair; release 1.0's +0.05 ns   fourth round at 0.08 ns: hold +0.078, setup
-       so setup and hold margin trade on the                 hold margin is missed by 7 ps on      +0.156 ns, both limits on input-port paths
-       same paths: more hold repair there costs              the trial.                            (runs/clock_power_release11.rst).
-       about 2.5 times as much setup.
+C8     The if_clk input paths carry hold delay     medium    A fourth ECO round mends hold alone,  Trial e26: setup +0.509, hold +0.043 ns; a
+       cells for the board's 0 ns input hold,                on sign-off's extraction of the       fourth round at 0.08 ns: hold +0.078, setup
+       so setup and hold margin trade on the                 third round's result and with no      +0.156 ns, both limits on input-port paths.
+       same paths: more hold repair there costs              repair_timing: each endpoint short    Trial t90, the hold round on e26's result:
+       about 2.5 times as much setup. And the                of 0.06 ns gets a dlygate4sd1_1 by    hold +0.061 ns, setup +0.509 ns, 11 delay
+       repair rounds' hold repair reads misses               its endpoint, at the first pin back   cells for 15 endpoints, six sign-off groups
+       as met: trial e26 ended at +0.043 ns,                 from it with 0.7 ns of setup slack    pass. A round 1 on the same result: its hold
+       7 ps short of release 1.0's +0.05 ns.                 (specification, "Routed ECO").        repair read the +0.043 ns endpoint at +0.050
+                                                                                                   having changed no cell
+                                                                                                   (runs/clock_power_release11.rst). Not yet in
+                                                                                                   a whole run.
 =====  ==========================================  ========  ====================================  ==============================================

@@ -446,7 +446,23 @@ placement estimate with the fitted layer RC, because such a net has no
 extracted wire until the next extraction. A global-route estimate is not to be
 had here, since the global router skips every net that has a routed wire. Every
 other net keeps sign-off's extraction, and the next round starts from a new
-one. The third round mends what the second round's estimates missed. The ECO reads the standard cells from a
+one. The third round mends what the second round's estimates missed. A fourth
+round mends hold alone. The repair rounds read hold met where the next
+extraction reads misses (trial e26: -0.125 ns before round 2, -0.028 ns before
+round 3 and +0.043 ns after it): on a round 1 run on e26's result,
+``repair_timing -hold`` read the +0.043 ns endpoint at +0.050 ns having changed
+no cell, so it reads estimates for nets beyond those it changes. The hold round
+therefore runs no repair command. It reads sign-off's extraction of the third
+round's result, which gave the same worst hold as sign-off's slack group on e26,
+and each endpoint short of 0.06 ns (the rounds' 0.05 ns margin and 10 ps for the
+new cells' own wires) gets an ``sg13g2_dlygate4sd1_1`` in front of the first
+input pin, counted back from the endpoint, whose setup slack is at least 0.7 ns.
+The cell then delays only the paths through that pin, by 0.08 to 0.16 ns at the
+fast corner and 0.18 to 0.36 ns at the slow one for input slews up to 0.17 ns
+and loads up to 23 fF (the kit's Liberty tables), so setup keeps more than
+0.33 ns there within those ranges. An endpoint with no such pin is reported (FLW-1028) and left.
+On trial t90 (e26's result) the round put 11 cells on 15 endpoints and sign-off
+read hold +0.061 ns and setup +0.509 ns. The ECO reads the standard cells from a
 run-time copy of the kit's Liberty in which the antenna diode carries no fanout
 load, because sign-off counts diodes as capacitance only, and the diodes that
 routing adds took 58 nets of run13 over the fanout limit of 8. The clock nets keep

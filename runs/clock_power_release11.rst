@@ -322,3 +322,40 @@ insertion of delay on those paths at the fast corner, which costs about 2.5
 times as much at the slow corner, so hold margin on them is paid for in setup
 margin. The flow keeps the 0.05 ns hold repair; e26's +0.509 / +0.043 ns is the
 best pair found, against release 1.0's +0.33 / +0.05 ns.
+
+The hold round, tried on e26's result (trial t90)
+-------------------------------------------------
+
+97e404a adds a fourth ECO round that mends hold alone (specification, "Routed
+ECO"). It was tried with ``flow/route_eco.tcl`` as round ``hold`` (7 threads,
+cores of their own) on a copy of e26's ``5_route.odb`` and the extraction of
+e26's sign-off check above, in the same environment as ``make eco``:
+
+=====================================  ======================  ======================
+Figure                                 e26 (before the round)  t90 h3 (after)
+=====================================  ======================  ======================
+Endpoints short of 0.06 ns, fast       15                      .
+Delay cells (``sg13g2_dlygate4sd1_1``)  .                       11
+Nets rerouted                          .                       22
+Sign-off setup, slow                   +0.509 ns               +0.509 ns
+Sign-off hold, fast                    +0.0433 ns              +0.0609 ns
+Round time (script only)               .                       about 7 min
+=====================================  ======================  ======================
+
+The round read worst setup +0.509 ns and worst hold +0.043 ns before any change,
+the same as sign-off's slack group on e26. Its 11 cells sit at
+``u_core.u_cell_rx.acc_data[3]`` and two other if_clk frame port registers' D
+pins, four scan data inputs of the frame FIFO's row 7 and one of
+``u_core.u_ingress.rec_length[4]``, and three input pins of the policer's bucket
+SRAM. The detailed route left 0 violations and 0 antenna nets.
+``signoff run ... -D stage=5_route --only parasitics,clocks,slack,antenna,electrical,corners -j 8``
+on the result: the six groups pass, setup +0.50894 ns, hold +0.060858 ns. An
+earlier try of the same round at the rounds' own 0.05 ns margin (t90 h2: 1 cell)
+gave hold +0.050408 ns, set by the bucket SRAM's data input, which is why the
+round's margin is 10 ps higher.
+
+A round 1 of the same script run on the same copy (t90 r1) shows why the repair
+rounds miss: ``repair_timing -hold`` reported the +0.043 ns endpoint at
+iteration 0 and +0.050 ns (the bucket SRAM) as final, with 0 cells resized and 0
+buffers added, so it read the first endpoint's nets on estimates once it had
+looked at them. Not yet in a whole run.
