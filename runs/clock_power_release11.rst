@@ -359,3 +359,77 @@ rounds miss: ``repair_timing -hold`` reported the +0.043 ns endpoint at
 iteration 0 and +0.050 ns (the bucket SRAM) as final, with 0 cells resized and 0
 buffers added, so it read the first endpoint's nets on estimates once it had
 looked at them. Not yet in a whole run.
+
+Release 1.1's first clean run (run26)
+-------------------------------------
+
+run26 is ``make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`` in a fresh clone of
+97e404a with ``env -i`` (``runs/signoff_run26.rst``). Its power group, at the
+typical corner on the locked workload, gives the chip 36.294 mW and sign-off's
+``clock_power_mw`` 11.04 mW, so both bounds of release 1.1 are met (at most
+40.0 mW, goals group passed; at most 12 mW for the clock trees). The same levels
+as above, from ``make clock-power`` on each run:
+
+=========================================  =============  =============  =============
+Level                                      run22 (mW)     run24 (mW)     run26 (mW)
+=========================================  =============  =============  =============
+core_clk trunk and region taps             0.294          0.272          0.275
+core_clk branch buffers                    7.743          3.754          3.922
+core_clk leaf drivers                      13.131         5.864          5.938
+core_clk SRAM leaves                       0.100          0.025          0.025
+core_clk gates, gated subtrees             0.038          0.033          0.033
+core_clk balance delay cells               0.067          0.052          0.044
+core_clk clock ECO twins and repeaters     0.217          0.041          0.041
+core_clk dummy loads                       0.999          none           none
+core_clk idle buffers                      0.038          none           none
+core_clk clock network                     22.632         10.045         10.283
+if_clk clock network                       1.672          0.771          0.766
+both clock networks                        24.304         10.816         11.049
+flops and SRAMs                            22.797         22.445         22.448
+other cells                                2.797          2.797          2.797
+chip                                       49.899         36.059         36.294
+=========================================  =============  =============  =============
+
+run26's branch buffers draw 0.17 mW more than run24's: the routed clock sizing
+(813f51e) took 36 clock buffers up, 25 of them to ``buf_16`` (43 branch
+``buf_16`` on core_clk against 23 on run24).
+
+``make clock-power BUILD=... CLOCK_POWER_RUN=run26`` wrote the table below
+(generated, not edited). Its check line found the levels and the other cells
+to add up to the table's total within 0.0000 mW.
+
+Clock network power of run26 at the typical corner on the testbench's sustained workload, from the instance table of sign-off's power check.
+
+========  =============================  ======  ==========================================================================================================================================================================================  =============  ==============  ============  ==========
+Clock     Level                           Cells  Cell masters                                                                                                                                                                                Internal (mW)  Switching (mW)  Leakage (mW)  Total (mW)
+========  =============================  ======  ==========================================================================================================================================================================================  =============  ==============  ============  ==========
+core_clk  clock pad                           1  sg13g2_IOPadIn (1)                                                                                                                                                                                  0.004           0.001         0.000       0.005
+core_clk  trunk                               3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.040           0.082         0.000       0.121
+core_clk  region taps                         5  sg13g2_buf_16 (5)                                                                                                                                                                                   0.065           0.089         0.000       0.154
+core_clk  branch buffers                    282  sg13g2_buf_8 (113), sg13g2_buf_4 (106), sg13g2_buf_16 (43), sg13g2_buf_2 (20)                                                                                                                       1.675           2.247         0.000       3.922
+core_clk  leaf drivers                      719  sg13g2_buf_2 (402), sg13g2_buf_4 (237), sg13g2_buf_8 (71), sg13g2_buf_16 (9)                                                                                                                        2.074           3.863         0.000       5.938
+core_clk  SRAM leaves                         7  sg13g2_buf_2 (7)                                                                                                                                                                                    0.012           0.013         0.000       0.025
+core_clk  clock gates and muxes              20  sg13g2_slgcp_1 (19), sg13g2_mux2_2 (1)                                                                                                                                                              0.027           0.002         0.000       0.030
+core_clk  under clock gates                 339  sg13g2_buf_2 (264), sg13g2_buf_16 (28), sg13g2_buf_4 (27), sg13g2_buf_8 (20)                                                                                                                        0.001           0.002         0.000       0.003
+core_clk  balance delay cells                12  sg13g2_buf_2 (5), sg13g2_buf_4 (5), sg13g2_dlygate4sd1_1 (2)                                                                                                                                        0.029           0.016         0.000       0.044
+core_clk  clock ECO twins and repeaters       3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.040           0.002         0.000       0.041
+core_clk  antenna diodes                     10  sg13g2_antennanp (10)                                                                                                                                                                               0.000           0.000         0.000       0.000
+core_clk  clock network                    1401  .                                                                                                                                                                                                   3.966           6.316         0.001      10.283
+core_clk  flops                            6614  sg13g2_sdfrbpq_1 (6542), sg13g2_sdfrbpq_2 (72)                                                                                                                                                     18.726           0.029         0.004      18.760
+core_clk  macros                             11  RM_IHPSG13_1P_2048x64_c2_bm_bist (4), RM_IHPSG13_1P_512x64_c2_bm_bist (3), RM_IHPSG13_1P_256x32_c2_bm_bist (2), RM_IHPSG13_1P_1024x16_c2_bm_bist (1), RM_IHPSG13_2P_1024x32_c2_bm_bist (1)          2.386           0.003         0.009       2.397
+if_clk    clock pad                           1  sg13g2_IOPadIn (1)                                                                                                                                                                                  0.002           0.003         0.000       0.005
+if_clk    trunk                               3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.023           0.050         0.000       0.072
+if_clk    region taps                         3  sg13g2_buf_16 (3)                                                                                                                                                                                   0.022           0.024         0.000       0.046
+if_clk    branch buffers                     27  sg13g2_buf_8 (9), sg13g2_buf_4 (8), sg13g2_buf_16 (6), sg13g2_buf_2 (4)                                                                                                                             0.097           0.111         0.000       0.207
+if_clk    leaf drivers                       94  sg13g2_buf_2 (77), sg13g2_buf_4 (13), sg13g2_buf_8 (3), sg13g2_buf_16 (1)                                                                                                                           0.121           0.248         0.000       0.369
+if_clk    clock gates and muxes              16  sg13g2_slgcp_1 (16)                                                                                                                                                                                 0.012           0.000         0.000       0.012
+if_clk    under clock gates                 288  sg13g2_buf_2 (161), sg13g2_buf_4 (84), sg13g2_buf_8 (23), sg13g2_buf_16 (20)                                                                                                                        0.001           0.002         0.000       0.003
+if_clk    balance delay cells                23  sg13g2_buf_4 (21), sg13g2_buf_2 (2)                                                                                                                                                                 0.040           0.011         0.000       0.051
+if_clk    antenna diodes                      5  sg13g2_antennanp (5)                                                                                                                                                                                0.000           0.000         0.000       0.000
+if_clk    clock network                     460  .                                                                                                                                                                                                   0.318           0.448         0.000       0.766
+if_clk    flops                            1702  sg13g2_sdfrbpq_1 (1697), sg13g2_sdfrbpq_2 (5)                                                                                                                                                       1.282           0.007         0.001       1.291
+both      clock network                    1861  .                                                                                                                                                                                                   4.284           6.764         0.001      11.049
+both      clock sinks                      8327  .                                                                                                                                                                                                  22.394           0.039         0.014      22.448
+chip      other cells                    269794  .                                                                                                                                                                                                   0.448           2.344         0.006       2.797
+chip      table total                    279982  .                                                                                                                                                                                                  27.126           9.147         0.021      36.294
+========  =============================  ======  ==========================================================================================================================================================================================  =============  ==============  ============  ==========
