@@ -209,7 +209,8 @@ change the clock plan, so the plan was worked through again with concrete
 cases: trials at the tree stage and at global route on run22's placement, and
 the whole run run24 (runs/clock_power_release11.rst). The fixes of C6 and C7
 were tried on copies of run24's routed database, and the fix of C8 on a copy of
-trial e26's result; none has yet been through a whole run.
+trial e26's result; all three then went through run26, a whole clean run of
+97e404a (runs/signoff_run26.rst).
 
 =====  ==========================================  ========  ====================================  ==============================================
 Row    Failing case                                Severity  Fix                                   Covered by
@@ -238,13 +239,13 @@ C6     The routed clock ECO moves leaf drivers to  high      The routed clock ba
        their sinks (135 in run24) and sizes slow             tree again on the extraction of the   routed database: 36 buffers sized up; sign-off's
        leaves up, which lengthens and loads the              clock ECO's result, leaves first,     clock group passed 15 of 15, worst clock pin
        branch nets above them, and nothing sizes             sizing up only (specification,        110.8 ps, skew 0.487 ns
-       those again. A flop that the tree builder             "Clock buffer sizes").                (runs/clock_power_release11.rst). Not yet in a
-       hung on a branch net then misses the                                                        whole run.
+       those again. A flop that the tree builder             "Clock buffer sizes").                (runs/clock_power_release11.rst). run26: clock
+       hung on a branch net then misses the                                                        group passed, worst clock pin 110.0 ps.
        clock pin slew limit.
 C7     One net (u_core.sweep_index[6]) keeps a     high      Each signal round gives a gate still  Trial e26: round 1 split the net; every later
        Metal2 antenna ratio of 813 against 200               over a ratio a buffer beside it for   antenna check found 0 nets, and sign-off's
        at a nand2_1 input from detailed routing              its net's far loads, so the long      antenna group passed. The ECO took 61 min
-       on; the diodes that repair_antennas adds              wire hangs on the buffer's output;    against run24's 168. Not yet in a whole run.
+       on; the diodes that repair_antennas adds              wire hangs on the buffer's output;    against run24's 168. run26: antenna passed.
        (29 over the ECO's steps) do not mend it,             antenna rounds stop when a round
        and each futile round costs a detailed                mends nothing (specification,
        route.                                                "Routed ECO").
@@ -257,6 +258,7 @@ C8     The if_clk input paths carry hold delay     medium    A fourth ECO round 
        as met: trial e26 ended at +0.043 ns,                 from it with 0.7 ns of setup slack    pass. A round 1 on the same result: its hold
        7 ps short of release 1.0's +0.05 ns.                 (specification, "Routed ECO").        repair read the +0.043 ns endpoint at +0.050
                                                                                                    having changed no cell
-                                                                                                   (runs/clock_power_release11.rst). Not yet in
-                                                                                                   a whole run.
+                                                                                                   (runs/clock_power_release11.rst). run26:
+                                                                                                   15 endpoints, 11 cells; hold +0.061 ns, setup
+                                                                                                   +0.497 ns.
 =====  ==========================================  ========  ====================================  ==============================================

@@ -335,7 +335,7 @@ e26's sign-off check above, in the same environment as ``make eco``:
 Figure                                 e26 (before the round)  t90 h3 (after)
 =====================================  ======================  ======================
 Endpoints short of 0.06 ns, fast       15                      .
-Delay cells (``sg13g2_dlygate4sd1_1``)  .                       11
+Delay cells (sg13g2_dlygate4sd1_1)     .                       11
 Nets rerouted                          .                       22
 Sign-off setup, slow                   +0.509 ns               +0.509 ns
 Sign-off hold, fast                    +0.0433 ns              +0.0609 ns
