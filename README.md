@@ -10,80 +10,65 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run22's final layout (`make layout-image`).
+The picture is run26's final layout (`make layout-image`).
 
-**Status: not signed off; sign-off verdict OPEN, from a clean checkout that
-repeats.** run22 (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a fresh
-clone at 60e0970, empty environment, nothing pulled, `runs/signoff_run22.rst`)
-ended `SIGNOFF OPEN southerly_iwf (not signed off): 27 passed; open: mutants,
-routing`. Setup (+0.181 ns), hold (+0.050 ns), both clocks (skew, insertion and
-clock pin slew), the electrical limits, IR drop, DRC, LVS and the lock all
-pass. The two open items are the rows of `signoff/pending`: the mutation score,
-25 of 30 against 85% after three rounds of aimed tests, and the routing tool
-row, where the check counts the signal ports' terminals on the bond pads as
-routing above Metal5. The project's own layout and netlist checks on run22 pass
-(clock insertion and skew in every mode and corner, scan_clk in shift included;
-current density; power integrity from the pads; floorplan and scan chains;
-scan shift on all 8 chains; memory BIST; four-state run). run23, a second fresh
-clone of the same commit built beside it, gave the same database at every
-stage, from the netlist to the final layout and the GDS
-(`runs/repeat_run22.rst`). Its sign-off under the release bars, against
-run22's record, passed the record group 16 of 16 with all 95 figures equal to
-run22's. Runs of one commit now repeat, since the clock tree step no longer
-orders SRAM leaves by memory address.
-
-Release 1.1, clock trees sized for their load, is not declared yet: run24 at
-83d1610 brought the chip from 49.90 to 36.06 mW (clock trees 24.29 to 10.81 mW)
-but failed sign-off on one clock pin's slew and one antenna net (see Release).
-Its own checks pass except the clock check's scan_clk shift skew (0.627 ns);
-current density fell to 20.4% and the supply drop from the pads to 0.37% (VDD)
-and 0.31% (VSS). The ECO of 813f51e (same flow up to routing) mends the clock
-pin, the antenna net and the shift skew on trial e26, a copy of run24's routed
-database, with hold 7 ps short of release 1.0's +0.05 ns; no whole run of it
-has been made yet (see Release).
+**Status: not signed off; sign-off verdict OPEN on the two pending rows.**
+run26 (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a fresh clone at
+97e404a, empty environment, nothing pulled, `runs/signoff_run26.rst`), the first
+clean run of release 1.1's flow, ended `SIGNOFF OPEN southerly_iwf (not signed
+off): 27 passed; open: mutants, routing`. Setup (+0.497 ns), hold (+0.061 ns),
+both clocks (skew, insertion and clock pin slew), the electrical limits,
+antennas, power (36.29 mW against the 40 mW goal, 11.04 mW in the clock trees),
+IR drop, DRC, LVS and the lock all pass. The two open items are the rows of
+`signoff/pending`: the mutation score, 25 of 30 against 85% after three rounds
+of aimed tests, and the routing tool row, where the check counts the signal
+ports' terminals on the bond pads as routing above Metal5. The project's own
+layout and netlist checks on run26 pass (clock insertion and skew in every mode
+and corner, scan_clk in shift included; current density; power integrity from
+the pads; floorplan and scan chains; scan shift on all 8 chains; memory BIST;
+four-state run). run27, a second fresh clone of the same commit, is the second
+run that release 1.1 needs (see Release).
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run22 sign-off (goals) |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run26 sign-off (goals) |
 | Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance on back-to-back records, half of them on 16 hot connections, each verdict against the bucket model | `tests/unit/policer` (CI at 4b7e4fd); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.181 ns (func and mbist, slow, on the board input `cell_in_enb_n`; +2.487 ns shift) | run22 sign-off (`runs/signoff_run22.rst`) |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner | run22 sign-off |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.050 ns at the fast corner (+0.118 typical, +0.212 slow); output hold met | run22 sign-off |
-| Recovery | met in every mode and corner | run22 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.493 to 3.006 ns (skew 0.514 ns), if_clk 2.520 to 2.956 ns (0.436 ns), scan_clk in shift 2.520 to 3.068 ns (0.548 ns); inside the limits at every corner in func, shift and mbist | run22, `scripts/check_clocks.tcl`; sign-off clocks group |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 105.9 ps; port register skew met | run22 sign-off |
-| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run22 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.417% (power 49.90 mW on the workload, 24.29 mW of it in the clock network); fed only at the supply pads, VDD 0.52% and VSS 0.42% at 1.25 times (0.42% and 0.34% at the workload) | run22 sign-off and `make pi-report` (`runs/power_integrity_run22.rst`) |
-| Release 1.1: chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`) | 36.06 mW on run24 (1.0.1: 49.90 mW on run22); goal met | run24 sign-off (power, goals) |
-| Release 1.1: clock trees at most 12 mW | 10.81 mW on run24 (1.0.1: 24.29 mW on run22) | run24 sign-off (power), `make clock-power` (`runs/clock_power_release11.rst`) |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 30.8% on the worst Metal1 rail (run21 34.3%, run18 29.0%, on the same span; `runs/handoff_checks_run21.rst`) | run22, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run22 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run22, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run22 sign-off and `scripts/check_floorplan.tcl` |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.9% on the routed database without filler; die 3400 x 3400 um, goal met | run22, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run22, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
-| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 55,909 placed; the planned size is corrected, see the specification | run22 sign-off |
-| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned and traced from pad to pad; heads 251 to 837 um from their scan-in pads, tails 264 to 1,041 um from their scan-out pads; shift simulation passes on the final netlist | run22, `scripts/check_floorplan.tcl` (at 58e91d9) and `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run22, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run22, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run22 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run22 sign-off (the same draw and survivors as run18, run21 and the mutants-only run at e8e194c) |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.497 ns (func and mbist, slow, `u_core.u_reassembler.ras_bank_wdata[52]` to `crc[11]`; +2.918 ns shift); release 1.0: +0.423 ns, 1.0.1: +0.181 ns | run26 sign-off (`runs/signoff_run26.rst`) |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.597 ns | run26 sign-off |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.108 typical, +0.164 slow); release 1.0: +0.051 ns, 1.0.1: +0.050 ns; output hold met | run26 sign-off |
+| Recovery | met in every mode and corner | run26 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.533 to 2.972 ns (skew 0.439 ns), if_clk 2.561 to 3.073 ns (0.512 ns), scan_clk in shift 2.561 to 3.073 ns (0.512 ns); inside the limits at every corner in func, shift and mbist | run26, `scripts/check_clocks.tcl`; sign-off clocks group |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 110.0 ps; port register skew met | run26 sign-off |
+| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run26 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.301% (VDD, 3.61 mV; VSS 0.252%); fed only at the supply pads, VDD 0.38% and VSS 0.31% at 1.25 times (0.30% and 0.25% at the workload) | run26 sign-off and `make pi-report` (`runs/power_integrity_run26.rst`) |
+| Release 1.1: chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`) | 36.29 mW (release 1.0.1: 49.90 mW on run22); goal met | run26 sign-off (power, goals) |
+| Release 1.1: clock trees at most 12 mW | 11.04 mW (release 1.0.1: 24.29 mW on run22); by tree level in `runs/clock_power_release11.rst` | run26 sign-off (power), `make clock-power` |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 23.3% on the worst Metal1 rail (run22 30.8%) | run26, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run26 sign-off |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run26, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run26 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.0% on the routed database without filler; die 3400 x 3400 um, goal met | run26, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run26, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
+| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 55,085 placed; the planned size is corrected, see the specification | run26 sign-off |
+| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned and traced from pad to pad; heads 251 to 837 um from their scan-in pads, tails 264 to 1,041 um from their scan-out pads; shift simulation passes on the final netlist | run26, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run26, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run26, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run26 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run26 sign-off (the same draw and survivors as run18, run21, run22 and the mutants-only run at e8e194c) |
 
-Figures in bold miss their target; the other rows are met on run22, except the two release 1.1 power rows, which are run24's (83d1610; run24 itself failed sign-off on one clock pin and one antenna net, see Release). Still
+Figures in bold miss their target; the other rows are met on run26. Still
 open: the mutation score (three rounds of aimed tests, listed as a missed
 target in `signoff/pending`) and the top-layer tool row.
 
-The commits behind the figures: run22 is `make signoff NUM_CORES=7
-SIGNOFF_FLAGS=--record` in a fresh clone at 60e0970 with `env -i` (an empty
-environment and HOME) and nothing pulled (`runs/signoff_run22.rst`). In that
-environment its scan shift, BIST and four-state scripts stopped on an unset
-`PDK_ROOT`; they were run by hand on run22's netlist and passed, and the
-Makefile exports the variable since 6cad405. The chain-end figures come from
-the floorplan check of 58e91d9 on run22's final database. The commits after
-60e0970 add checks, scripts and records and do not change a flow step. The
-earlier runs are in `runs/runs.rst`. CI figures are from ci15 at 578ca36; ci17 (`.ci/run` in a fresh clone of 4f1ed47, empty environment, 7 cores) passed 6 of 6 in 1,137 s.
+The commits behind the figures: run26 is `make signoff NUM_CORES=7
+SIGNOFF_FLAGS=--record` in a fresh clone at 97e404a with `env -i` (an empty
+environment and HOME) and nothing pulled (`runs/signoff_run26.rst`). The
+commits after 97e404a add records and do not change a flow step. The earlier
+runs are in `runs/runs.rst`. CI: ci20 (`.ci/run` in a fresh clone of bab003f,
+empty environment, one core, `NUM_CORES=2`) passed 6 of 6 in 3,972 s; ci17
+(4f1ed47, 7 cores) took 1,137 s.
 
 ## RTL freeze
 
@@ -140,86 +125,69 @@ pins, and a Liberty timing model at the slow, typical and fast corners
 `build/views` (`VIEWS_OUT` moves it). It needs the database of a finished
 `make signoff` and fails when an input is missing. Each timing model is written
 in a session with only its own corner loaded, and the models hold nominal
-delays without the OCV derates. The views are built, never committed. On run22's
+delays without the OCV derates. The views are built, never committed. On run26's
 final database and its sign-off SPEF, `make views` and `make views-check` read
 them all back. The GDS has one top cell, `southerly_iwf`, 3400 x 3400 um, with
-24 seal ring shapes and 2,463,381 fill shapes on 9 layers. The abstract's 72
+24 seal ring shapes and 2,470,003 fill shapes on 9 layers. The abstract's 72
 pins equal the netlist's ports, with obstructions on Metal1 to TopMetal2; both
-netlists link (56,008 logical and 275,638 physical instances); and each SPEF
-leaves no driver partly annotated. The 698 drivers without parasitics are 623
-dummy loads of the clock trees with open outputs, 68 port and pad nets joined
-by overlap on the bond pads, and 7 clock buffers without loads, and none has
-routed wire; the check fails on an unannotated driver with routed wire
-(`runs/handoff_checks_run21.rst`). The three models come in the order slow,
-typical, fast, with the latest clock-to-out into 8 pF 8.422, 5.206 and 3.530 ns
-(`frame_out_data[1]`) and the earliest 6.836, 4.080 and 2.759 ns
-(`frame_out_eop`).
+netlists link (55,184 logical and 279,982 physical instances); and each SPEF
+leaves no driver partly annotated. The 68 drivers without parasitics are the
+port and pad nets joined by overlap on the bond pads, none on routed wire (the
+dummy loads and idle clock buffers of run22 are gone); the check fails on an
+unannotated driver with routed wire. The three models come in the order slow,
+typical, fast, with the latest clock-to-out into 8 pF 8.587, 5.294 and 3.580 ns
+(`frame_out_data[1]`) and the earliest 6.989 and 4.168 ns (`frame_out_err`,
+slow and typical) and 2.816 ns (`frame_out_eop`, fast).
 
 ## Release
 
-**Release 1.1 (clock trees sized for their load) is not declared.** Its flow is
-83d1610. Each clock buffer below the region taps now takes the smallest size
-that keeps its loads within 110 ps (leaves) or 80 ps (branches) at the typical
-corner, the tree builder's dummy loads are gone, the region balance removes the
-leaf buffers that its gate moves leave idle, and the routed clock ECO sizes a
-slow leaf up before it splits one (`flow/clock_sizing.tcl`; the specification's
-clock tree section gives the plan and its derivation). A driver over the
-Liberty slew limit on the global route gets a buffer before the global-route
-repair (`flow/global_route_isolate.tcl`). The signoff configuration carries the
-release's 40 mW bound as a goal on `power_mw`. The trials behind each step, the
-two runs and the power before and after are in `runs/clock_power_release11.rst`.
+**Release 1.1 (clock trees sized for their load) is not declared yet: its
+first clean run, run26, is done, and the second, run27, is under way.** Its
+commit is 97e404a. Each clock buffer below the region taps takes the smallest
+size that keeps its loads within 110 ps (leaves) or 80 ps (branches) at the
+typical corner, the tree builder's dummy loads are gone, the region balance
+removes the leaf buffers that its gate moves leave idle, the routed clock ECO
+sizes a slow leaf up before it splits one, and the routed clock balance sizes
+the tree again on the extraction of the clock ECO's result
+(`flow/clock_sizing.tcl`; the specification's clock tree section gives the plan
+and its derivation). A driver over the Liberty slew limit on the global route
+gets a buffer before the global-route repair. In the routed ECO, a gate still
+over an antenna ratio gets a buffer for its net's far loads, antenna rounds stop
+once a round mends nothing, and a fourth round mends hold alone on sign-off's
+extraction of the third (specification, "Routed ECO"). The signoff
+configuration carries the release's 40 mW bound as a goal on `power_mw`.
 
-run24 and run25, fresh clones of 83d1610 built side by side with `env -i`, have
-the same fingerprint at every stage and GDS files that `strmcmp` finds equal.
-run24's sign-off (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, whose row is
-now `runs/signoff.csv`) met the power goal, 36.06 mW with 10.81 mW in the clock
-trees, against 49.90 and 24.29 mW on run22, with setup +0.304 ns and hold
-+0.050 ns, DRC and LVS clean, and ended:
+run26 (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record`, fresh clone of
+97e404a, `env -i`; its row is now `runs/signoff.csv`) ended:
 
-    SIGNOFF FAIL southerly_iwf (not signed off): 25 passed; failed: antenna, clocks; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN southerly_iwf (not signed off): 27 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults, record
 
-What kept run24 (83d1610) from release 1.1, and where each item stands on
-trial e26 (the ECO of 813f51e on a copy of run24's routed database; not a run):
+Against release 1.0.1 (run22): power 36.29 mW against 49.90, clock trees
+11.04 mW against 24.29, setup +0.497 ns against +0.181 (1.0: +0.423), hold
++0.061 ns against +0.050 (1.0: +0.051), worst clock pin 110.0 ps against
+105.9, IR drop 0.301% against 0.417%, current density 23.3% against 30.8%.
+Every group and own check that passed on 1.0 passes on run26. Each item that
+kept run24 (83d1610) from the release is mended there: the clock pin at 181 ps
+(design review row C6), the antenna net `u_core.sweep_index[6]` (C7), the
+scan_clk shift skew of 0.627 ns (now 0.512 ns), setup below 1.0's +0.33 ns, and
+hold below 1.0's +0.05 ns on the trial that preceded the hold round (C8). The
+before-and-after power record by tree level, the trials behind each step and
+the runs are in `runs/clock_power_release11.rst`.
 
-- one flop clock pin at 181 ps against 150 ps at the typical corner, on a south
-  branch net that the clock ECO's leaf moves lengthened after the tree stage had
-  sized its driver (design review row C6); e26: 110.8 ps, clock group passes;
-- one net, `u_core.sweep_index[6]`, over the Metal2 antenna ratio (813 against
-  200) from detailed routing on, which the router's diodes do not mend (C7);
-  e26: antenna group passes;
-- the project's clock check fails scan_clk in shift at the slow corner, skew
-  0.627 ns against 0.6 ns (core_clk and if_clk pass in every mode and corner);
-  e26: 0.511 ns, all 9 corner and mode pairs pass;
-- setup +0.304 ns is below release 1.0's +0.33 ns that the release asks to keep;
-  e26: +0.509 ns, but hold +0.043 ns is below release 1.0's +0.05 ns (C8, open);
-- run25's sign-off was not run, so there is one signed-off run of the pair, not
-  two; no whole run of 813f51e or later exists yet.
-
-`make eco` now sizes the clock tree again on the extraction of the clock ECO's
-result, before the routed clock balance, and each signal round gives a gate
-still over an antenna ratio a buffer for its net's far loads; antenna rounds
-stop once a round mends nothing. Trial e26 ran that ECO (813f51e) on run24's
-routed database before its ECO, which is what a clean run of 813f51e reaches,
-since nothing before the ECO changed. It took 61 min (run24's ECO 168), and
-sign-off's parasitics, clocks, slack, antenna, electrical and corners groups
-passed on its result: setup +0.509 ns, hold +0.043 ns, worst clock pin 110.8 ps,
-skew 0.487 ns, and the power group read 36.29 mW; the project's clock check
-passed in all 9 corner and mode pairs, scan_clk shift skew 0.511 ns at slow
-(runs/clock_power_release11.rst).
-Hold is 7 ps below release 1.0's
-+0.05 ns; the limit is the if_clk input paths, where hold delay cells for the
-board's 0 ns input hold trade against setup (a trial round at a 0.08 ns hold
-repair gave +0.078 / +0.156 ns; design review row C8). Release 1.1 still needs
-two whole clean runs of one commit, with power, DRC, LVS and the own checks
-measured again on them.
+run27 is a fresh clone of 97e404a with `env -i`, started beside run26. Its ECO
+read the same figures as run26's at every step. Before its sign-off step it
+took 731d02d (run26's record row, `runs/signoff.csv` only), so that its record
+check compares it with run26. Release 1.1 is declared only if run27's stage
+fingerprints equal run26's and its sign-off matches.
 
 **Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
 is 7b1579c (merged into main at 9032986): the design and flow of 60e0970,
 run22's record row in `runs/signoff.csv`, and the export of `PDK_ROOT` from
 the Makefile. Every stage input is that of 60e0970. Every figure in this README
-names its run, and the release's are run22's. The pinout, the pin timing table,
-the power integrity report, the clock power record and the views all come from
-run22's final database.
+names its run, and the release's are run22's (`runs/signoff_run22.rst`,
+`runs/power_integrity_run22.rst`, `runs/clock_power_run22.rst`). The pinout,
+the layout picture and the views described above now come from run26's final
+database.
 
 1.0.1 mends what 1.0 left open on repeatability. A clean-checkout rebuild of
 1.0 parted from run21 at the clock tree stage and failed sign-off's record
@@ -257,7 +225,7 @@ of the release:
   passed (`runs/signoff_run22.rst`);
 - the clock network draws 24.3 of the 49.9 mW; its power by tree level is in
   `runs/clock_power_run22.rst`, and release 1.1's sized trees take it to
-  10.8 mW (above);
+  11.0 mW on run26 (above);
 - no test patterns or fault coverage; timing models for the functional mode
   only; the power-up order rests on the pad netlists, since the kit states
   none, and the IOVDD current is an estimate (`doc/integration.rst`, Open
