@@ -11,12 +11,11 @@ protocols and registers in the interface specification.
 
 The design is not signed off (see Open items). Every measured figure below
 names the run it comes from, and the others are the specification's. The
-measured figures are run22's: ``make signoff`` in a fresh clone with nothing
-pulled, whose sign-off verdict is OPEN with only the mutation score and the
-routing tool row open, and the project's own checks on its final layout and
-netlist. A second clean run of the same commit, run23, built the same database
-at every stage. The pinout and the hand-off views are built from run22's final
-database.
+measured figures are run26's: ``make signoff`` in a fresh clone of release
+1.1's commit with nothing pulled, whose sign-off verdict is OPEN with only the
+mutation score and the routing tool row open, and the project's own checks on
+its final layout and netlist. The pinout and the hand-off views are built from
+run26's final database.
 
 Hand-off views
 --------------
@@ -51,9 +50,9 @@ corner's Liberty and SPEF loaded, because with several corners loaded the fast
 model gets the slow delays. The check times the three models on a board of
 their own and fails unless the slow model's latest clock-to-out exceeds the
 typical one's, and the typical one's exceeds the fast one's. The models hold
-one delay per arc without the 5% OCV derates of sign-off. On run22 the slow
-model gives 8.422 ns as the latest clock-to-out into 8 pF (``frame_out_data[1]``),
-where the late path on sign-off's extraction with the derates reads 8.84 ns at
+one delay per arc without the 5% OCV derates of sign-off. On run26 the slow
+model gives 8.587 ns as the latest clock-to-out into 8 pF (``frame_out_data[1]``),
+where the late path on sign-off's extraction with the derates reads 9.02 ns at
 the same pin. Timing the chip from the models
 therefore needs a derate of its own.
 
@@ -68,7 +67,7 @@ two pairs on each of the north and south edges and one on each of the east and
 west edges, and the I/O pads in one IOVDD and IOVSS pair on each edge:
 
 =======  =====================  ==========================
-Net      Pad cell               Pads (run22 pinout)
+Net      Pad cell               Pads (run26 pinout)
 =======  =====================  ==========================
 VDD      sg13g2_IOPadVdd        9, 21, 42, 60, 66, 82
 VSS      sg13g2_IOPadVss        10, 22, 41, 59, 65, 83
@@ -76,18 +75,19 @@ IOVDD    sg13g2_IOPadIOVdd      19, 28, 62, 75
 IOVSS    sg13g2_IOPadIOVss      20, 27, 61, 76
 =======  =====================  ==========================
 
-run22's sign-off gave 49.9 mW on the testbench's sustained full-duplex
-workload, of which 2.5 mW is in the pad cells, and a static drop of 0.42% of the
-supply at that power against the specification's 1.6%. Fed only at the supply
-pads, the drop at 1.25 times that power is 0.52% on VDD and 0.42% on VSS, and
-the worst current density is 30.8% of the technology limit, on a Metal1 rail of
-VDD (run22, own checks).
+run26's sign-off gave 36.3 mW on the testbench's sustained full-duplex
+workload, of which 2.5 mW is in the pad cells and 11.0 mW in the clock trees,
+and a static drop of 0.30% of the supply at that power against the
+specification's 1.6%. Fed only at the supply pads, the drop at 1.25 times that
+power is 0.38% on VDD and 0.31% on VSS, and the worst current density is 23.3%
+of the technology limit, on a Metal1 rail of VDD (run26, own checks). Release
+1.0.1 (run22) drew 49.9 mW.
 
 IOVDD current
 ~~~~~~~~~~~~~
 
 Almost all of the pad ring's current is the charge that the output pads put
-into the board load. We estimate it from the activity that run22's sign-off
+into the board load. We estimate it from the activity that run26's sign-off
 computed its power with, which is the testbench's sustained full-duplex
 workload on the final netlist over 6.42 ms of simulated time (561,907 core
 clock cycles), given as toggles per second at every port. Each output draws an
@@ -99,8 +99,8 @@ because IOVDD supplies one charge per rising edge. The pads' internal energy on
 IOVDD for each transition at that load, from the same Liberty, is added. The
 load of ``irq_n`` is charged by the board's pull-up because the pad is used as
 open drain, and it did not toggle in the workload anyway. The figures come from
-``make iovdd-current`` (``scripts/iovdd_current.py``) on run22's build
-(run21's gave the same figures),
+``make iovdd-current`` (``scripts/iovdd_current.py``) on run26's build
+(run21's and run22's gave the same figures),
 which takes the pad cells from the chip top and the load from the functional
 constraints, and stops with a message when a file, a port or a Liberty figure
 is missing or a line cannot be parsed. All figures in this table are estimates:
@@ -188,9 +188,9 @@ Sign-off allows 340 ps of setup uncertainty on core_clk and 600 ps on if_clk,
 and 50 ps of hold uncertainty on both, so each source's jitter has to stay
 within that. The constraints assume a 1 ns edge at every input, clock pads
 included. Both trees start at their pads in the middle of the north edge. On
-run22 the insertion delay from the pad was at most 3.07 ns (scan_clk in shift,
-slow corner, from the project's clock check; 2.96 ns for if_clk in the
-functional mode), and the port timing below already contains it.
+run26 the insertion delay from the pad was at most 3.07 ns (scan_clk in shift
+and if_clk in the functional mode, slow corner, from the project's clock
+check), and the port timing below already contains it.
 
 Resets
 ------
@@ -234,7 +234,7 @@ neighbours see them. The neighbours' outputs reach the chip's inputs at most
 10 ns (frame ports) or 9 ns (cell ports) after the rising edge and can change
 as soon as the edge has passed, and the neighbours need the chip's outputs
 within 12 ns of the edge and held for 2 ns after it. The constraints put 8 pF on every output. The margins are
-sign-off's extraction of run22's final layout in the functional mode, setup at
+sign-off's extraction of run26's final layout in the functional mode, setup at
 the slow corner and hold at the fast one, with the specification's uncertainty
 and 5% OCV included. ``make pin-timing`` (``scripts/pin_timing.tcl``) writes the
 table from the final database: for each port it reports the worst constrained
@@ -248,23 +248,23 @@ inputs ``cell_in_data``, ``soc``, ``enb_n``, ``addr``, ``cell_out_enb_n`` and
 ``val`` and ``frame_in_enb``, and the cell outputs ``cell_out_data``, ``soc``,
 ``clav`` and ``cell_in_clav``.
 
-=============  ==========================  ================================  ===============================
-Pins           Budget at the pins          Setup slack, slow (run22)         Hold slack, fast (run22)
-=============  ==========================  ================================  ===============================
-frame inputs   valid 10 ns after the edge  +0.59 ns (``frame_in_sop``)       +0.07 ns (``frame_in_data[1]``)
-cell inputs    valid 9 ns after the edge   +0.18 ns (``cell_in_enb_n``)      +0.06 ns (``cell_in_data[3]``)
-frame outputs  from 2 ns to 12 ns          +2.56 ns (``frame_out_data[1]``)  +0.56 ns (``frame_out_eop``)
-cell outputs   from 2 ns to 12 ns          +2.86 ns (``cell_out_data[0]``)   +0.12 ns (``cell_in_clav``)
-=============  ==========================  ================================  ===============================
+=============  ==========================  ================================  ==============================
+Pins           Budget at the pins          Setup slack, slow (run26)         Hold slack, fast (run26)
+=============  ==========================  ================================  ==============================
+frame inputs   valid 10 ns after the edge  +0.82 ns (``frame_in_sop``)       +0.07 ns (``frame_in_sop``)
+cell inputs    valid 9 ns after the edge   +0.60 ns (``cell_in_enb_n``)      +0.07 ns (``cell_in_data[7]``)
+frame outputs  from 2 ns to 12 ns          +2.38 ns (``frame_out_data[1]``)  +0.61 ns (``frame_out_eop``)
+cell outputs   from 2 ns to 12 ns          +2.85 ns (``cell_out_soc``)       +0.18 ns (``cell_in_clav``)
+=============  ==========================  ================================  ==============================
 
-For the outputs, the clock-to-out at the pins measured as arrival time is 2.61
-to 8.84 ns on the frame port and 2.17 to 8.54 ns on the cell port (run22). The
+For the outputs, the clock-to-out at the pins measured as arrival time is 2.66
+to 9.02 ns on the frame port and 2.23 to 8.55 ns on the cell port (run26). The
 setup slack counts against 11.4 ns (20 ns less the 8 ns left to the neighbour
 and the 0.6 ns uncertainty) and the hold slack against 2.05 ns, and both give
-the same ranges. The inputs have 0.18 ns of setup margin at the slow corner on
-the cell port (``cell_in_enb_n``) and 0.59 ns on the frame port, and the hold
-margin of the inputs is under 0.1 ns at the fast corner (0.06 ns on the cell
-port), so a board that adds
+the same ranges. The inputs have 0.60 ns of setup margin at the slow corner on
+the cell port (``cell_in_enb_n``) and 0.82 ns on the frame port, and the hold
+margin of the inputs is under 0.1 ns at the fast corner (0.07 ns on both
+ports), so a board that adds
 skew between the chip's and the neighbours' clocks eats directly into it.
 
 The SPI pins, ``rst_n`` and ``irq_n`` have no clock relation to the board. The
@@ -309,7 +309,7 @@ count and stitched by clock domain and place, so no chain needs a lockup
 latch:
 
 =====  ================  =======  ===========================  ===========================
-Chain  Functional clock  Flops    Scan in (pad, run22)         Scan out (pad, run22)
+Chain  Functional clock  Flops    Scan in (pad, run26)         Scan out (pad, run26)
 =====  ================  =======  ===========================  ===========================
 0      core_clk          1,102    ``frame_in_data[0]`` (1)     ``frame_out_data[0]`` (67)
 1      core_clk          1,103    ``frame_in_data[1]`` (2)     ``frame_out_data[1]`` (68)
@@ -321,18 +321,18 @@ Chain  Functional clock  Flops    Scan in (pad, run22)         Scan out (pad, ru
 7      if_clk            851      ``frame_in_data[7]`` (8)     ``frame_out_data[7]`` (74)
 =====  ================  =======  ===========================  ===========================
 
-The chains hold 8,316 flops (run22's scan chain report). A full load of the
+The chains hold 8,316 flops (run26's scan chain report). A full load of the
 longest chain takes 1,104 shift cycles, 44.2 us at 25 MHz. The scan shift
-simulation of run22's final netlist flushed 256 bits through each of the eight
-chains. The floorplan check traced every chain from pad to pad on run22's final
-database, with the heads 251 to 837 um from their scan-in pads and the tails
-264 to 1,041 um from their scan-out pads (15 to 46 um from the scan-out muxes). In shift the
+simulation of run26's final netlist passed on each of the eight chains. The
+floorplan check traced every chain from pad to pad on run26's final database,
+with the heads 251 to 837 um from their scan-in pads and the tails 264 to
+1,041 um from their scan-out pads (15 to 46 um from the scan-out muxes). In shift the
 tester's budgets match the frame ports' (inputs valid 10 ns after the edge,
 outputs at 8 ns before the next one, 1.2 ns of setup uncertainty at the 40 ns
-period). On run22 sign-off's endpoint lists in the shift mode give scan in
-(``frame_in_data``) +25.28 ns setup at the slow corner and +0.07 ns hold at the
-fast one, scan out (``frame_out_data``) +21.70 ns and +0.66 ns, and
-``scan_en`` +20.50 ns and +0.23 ns, each the worst of the endpoints whose worst
+period). On run26 sign-off's endpoint lists in the shift mode give scan in
+(``frame_in_data``) +25.30 ns setup at the slow corner and +0.08 ns hold at the
+fast one, scan out (``frame_out_data``) +21.66 ns and +0.68 ns, and
+``scan_en`` +20.91 ns and +0.18 ns, each the worst of the endpoints whose worst
 path starts or ends at those pins.
 
 Memory BIST through SPI
@@ -359,19 +359,22 @@ time, and is started and read back through SPI alone:
 5. Software loads every table again (the connection map and the DLCI index),
    because the sweep after BIST cleared them.
 
-The memory BIST simulation of run22's final netlist saw 102,205 core cycles
+The memory BIST simulation of run26's final netlist saw 102,205 core cycles
 from the ``CTRL`` write to a ``STATUS`` read that showed BIST done and the ports
 open, reading ``STATUS`` every 20 us, and all 11 SRAMs passed.
 
 Open items
 ----------
 
-- The chip is not signed off. run22 ends SIGNOFF OPEN: setup +0.181 ns, hold
-  +0.050 ns, clocks, electrical limits, IR drop, DRC and LVS pass, and the
+- The chip is not signed off. run26 ends SIGNOFF OPEN: setup +0.497 ns, hold
+  +0.061 ns, clocks, electrical limits, antennas, power, IR drop, DRC and LVS
+  pass, and the
   mutation score (25 of 30 against 85%) and the routing tool row (bond pad
   terminals counted as routing above Metal5) stay open. The targets table at
   the front of the repository and the sign-off pending list keep every miss
   with its figure.
+- Release 1.1 is not declared yet: run26 is its first clean run, and a second
+  clean run of the same commit is under way.
 - Release 1.0.1 is declared from run22 and is not signed off, since the same two
   rows stay open. Two clean runs of its commit gave the same database at every
   stage, on one machine; another machine was not tried.
@@ -380,7 +383,7 @@ Open items
   simulated.
 - No test patterns or fault coverage exist yet. Only the shift of every chain
   is simulated.
-- The IOVDD current into the board load is an estimate from run22's activity
+- The IOVDD current into the board load is an estimate from run26's activity
   and the kit's Liberty. The instantaneous peak within an edge is not
   estimated.
 - The timing models cover the functional mode only, with nominal delays (see
