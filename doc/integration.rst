@@ -373,8 +373,10 @@ Open items
   terminals counted as routing above Metal5) stay open. The targets table at
   the front of the repository and the sign-off pending list keep every miss
   with its figure.
-- Release 1.1 is not declared yet: run26 is its first clean run, and a second
-  clean run of the same commit is under way.
+- Release 1.1 is declared from run26 and run27 and is not signed off, since
+  the same two rows stay open. The two clean runs of its commit gave the same
+  database at every stage and the same GDS, on one machine; another machine
+  was not tried.
 - Release 1.0.1 is declared from run22 and is not signed off, since the same two
   rows stay open. Two clean runs of its commit gave the same database at every
   stage, on one machine; another machine was not tried.

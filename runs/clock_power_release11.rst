@@ -433,3 +433,12 @@ both      clock sinks                      8327  .                              
 chip      other cells                    269794  .                                                                                                                                                                                                   0.448           2.344         0.006       2.797
 chip      table total                    279982  .                                                                                                                                                                                                  27.126           9.147         0.021      36.294
 ========  =============================  ======  ==========================================================================================================================================================================================  =============  ==============  ============  ==========
+
+Release 1.1's second clean run (run27)
+--------------------------------------
+
+run27, a second fresh clone of 97e404a (``runs/signoff_run27.rst``), reached the
+same final database as run26, and its power group wrote an instance table
+(``power/instances.tsv``) whose md5 equals run26's (1e1f2cf5), so every level
+above holds for it unchanged; its ``power_mw`` is 36.294 mW, the figure its
+record check compared with run26's.

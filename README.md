@@ -26,8 +26,10 @@ ports' terminals on the bond pads as routing above Metal5. The project's own
 layout and netlist checks on run26 pass (clock insertion and skew in every mode
 and corner, scan_clk in shift included; current density; power integrity from
 the pads; floorplan and scan chains; scan shift on all 8 chains; memory BIST;
-four-state run). run27, a second fresh clone of the same commit, is the second
-run that release 1.1 needs (see Release).
+four-state run). run27, a second fresh clone of the same commit, gave the same
+stage fingerprints, final database and GDS, passed the record check against
+run26 and ended with the same verdict (`runs/signoff_run27.rst`), and release
+1.1 is declared from the two (see Release).
 
 ## Targets and results
 
@@ -141,9 +143,9 @@ slow and typical) and 2.816 ns (`frame_out_eop`, fast).
 
 ## Release
 
-**Release 1.1 (clock trees sized for their load) is not declared yet: its
-first clean run, run26, is done, and the second, run27, is under way.** Its
-commit is 97e404a. Each clock buffer below the region taps takes the smallest
+**Release 1.1 (clock trees sized for their load) is declared from run26 and
+run27, and it is not signed off.** Its commit is 97e404a, with run26's
+record row from 731d02d. Each clock buffer below the region taps takes the smallest
 size that keeps its loads within 110 ps (leaves) or 80 ps (branches) at the
 typical corner, the tree builder's dummy loads are gone, the region balance
 removes the leaf buffers that its gate moves leave idle, the routed clock ECO
@@ -174,11 +176,36 @@ hold below 1.0's +0.05 ns on the trial that preceded the hold round (C8). The
 before-and-after power record by tree level, the trials behind each step and
 the runs are in `runs/clock_power_release11.rst`.
 
-run27 is a fresh clone of 97e404a with `env -i`, started beside run26. Its ECO
-read the same figures as run26's at every step. Before its sign-off step it
-took 731d02d (run26's record row, `runs/signoff.csv` only), so that its record
-check compares it with run26. Release 1.1 is declared only if run27's stage
-fingerprints equal run26's and its sign-off matches.
+run27 (`make signoff NUM_CORES=7`, a second fresh clone of 97e404a with
+`env -i`, started beside run26) took 731d02d, which changes only
+`runs/signoff.csv` to run26's record row, before its sign-off step, so that its
+record check compares it with run26 (731d02d is merged into main at 03ca132).
+Its stage fingerprints equal run26's from the synthesized netlist to the final
+database, the final database and netlist are equal byte for byte, and KLayout's
+`strmcmp` finds the two GDS files equal. It ended:
+
+    SIGNOFF OPEN southerly_iwf (not signed off): 28 passed; open: mutants, routing; not applicable: frozen, rebuilt, levels, faults
+
+Its record group passed 16 of 16 items, with each of the 14 figures equal to
+run26's, and its own checks gave run26's figures (`runs/signoff_run27.rst`).
+Both runs ran on one machine at 7 threads; another machine was not tried.
+
+Release 1.1 is not signed off, because its verdict is `SIGNOFF OPEN`, not
+`SIGNOFF PASS`. Its open items:
+
+- the mutation score, 25 of 30 against 85%, a target missed after three rounds
+  of aimed tests, with the same survivors as 1.0 and 1.0.1 (`signoff/pending`
+  gives each survivor and what limits it);
+- the routing tool row, where the check counts the signal ports' terminals on
+  the bond pads as routing above Metal5 (`scripts/check_floorplan.tcl` stands
+  in and finds no signal wire above Metal5); tried again on run26 and run27
+  with signoff 1.6d, with the same 68 nets;
+- hold stays thin at +0.061 ns at the fast corner, against the flow's hold
+  margin aim of 0.06 ns in the ECO's hold round;
+- no test patterns or fault coverage; timing models for the functional mode
+  only; the power-up order rests on the pad netlists, since the kit states
+  none, and the IOVDD current is an estimate (`doc/integration.rst`, Open
+  items).
 
 **Release 1.0.1 is declared from run22, and it is not signed off.** Its commit
 is 7b1579c (merged into main at 9032986): the design and flow of 60e0970,
