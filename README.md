@@ -67,10 +67,11 @@ target in `signoff/pending`) and the top-layer tool row.
 The commits behind the figures: run26 is `make signoff NUM_CORES=7
 SIGNOFF_FLAGS=--record` in a fresh clone at 97e404a with `env -i` (an empty
 environment and HOME) and nothing pulled (`runs/signoff_run26.rst`). The
-commits after 97e404a add records and do not change a flow step. The earlier
-runs are in `runs/runs.rst`. CI: ci20 (`.ci/run` in a fresh clone of bab003f,
-empty environment, one core, `NUM_CORES=2`) passed 6 of 6 in 3,972 s; ci17
-(4f1ed47, 7 cores) took 1,137 s.
+commits after 97e404a add records and do not change a flow step. run27, a
+second fresh clone of 97e404a, gave the same figures (`runs/signoff_run27.rst`).
+The earlier runs are in `runs/runs.rst`. CI: ci21 (`.ci/run` in a fresh clone
+of 0493973, empty environment, 8 cores) passed 6 of 6 in 770 s; ci20 (bab003f,
+one core, `NUM_CORES=2`) took 3,972 s.
 
 ## RTL freeze
 
