@@ -28,6 +28,7 @@
     "rtl/sram_2p.v",
     "rtl/stage_fifo.v",
     "rtl/sync_2ff.v",
+    "rtl/sync_word.v",
     "rtl/table_arbiter.v",
     "rtl/test_mux.v",
     "rtl/translator.v"

@@ -1,13 +1,16 @@
 // UTOPIA Level 2 transmit PHY side: takes cells from the ATM layer into the cell-in FIFO.
-// Bytes are packed into seven words as they arrive (five header bytes, then six
-// payload words), so the FIFO drains while a cell is still coming in. clav is
+// Bytes are packed into seven words as they arrive, so the FIFO drains while a
+// cell is still coming in, and a cell cut by a new soc is completed with zero
+// words and an end word with error set, which the reassembler drops. clav is
 // high only while the FIFO and this port can hold every word still owed plus a
-// whole new cell. A cell cut by a new soc after its header word has gone out is
-// completed with zero words and an end word with error set, which the
-// reassembler drops; each malformed cell toggles cell_err_toggle once.
+// whole new cell, and selection and poll answers run on the chip reset alone,
+// so they hold through an interface reset. On ports_close_if we still take the
+// cell in flight and any cell that clav has promised, and report closed once
+// every word is pushed.
 module cell_rx_port (
     input         if_clk,
     input         if_rst_n,
+    input         if_chip_rst_n,
 
     input  [7:0]  cell_in_data,
     input         cell_in_soc,
@@ -38,30 +41,29 @@ module cell_rx_port (
     wire [15:0] timeout_limit;
     wire [4:0]  phy_match;
 
-    genvar i;
-    generate
-        for (i = 0; i < 16; i = i + 1) begin : g_timeout_sync
-            sync_2ff u_sync (
-                .clk(if_clk),
-                .rst_n(if_rst_n),
-                .d(port_timeout[i]),
-                .q(timeout_limit[i])
-            );
-        end
-        for (i = 0; i < 5; i = i + 1) begin : g_addr_sync
-            sync_2ff #(
-                .RESET_VALUE(1'b1)
-            ) u_sync (
-                .clk(if_clk),
-                .rst_n(if_rst_n),
-                .d(phy_addr[i]),
-                .q(phy_match[i])
-            );
-        end
-    endgenerate
+    sync_word #(
+        .WIDTH(16),
+        .RESET_VALUE(16'd4096)
+    ) u_timeout_sync (
+        .clk(if_clk),
+        .rst_n(if_chip_rst_n),
+        .d(port_timeout),
+        .q(timeout_limit)
+    );
+
+    sync_word #(
+        .WIDTH(5),
+        .RESET_VALUE(5'd31)
+    ) u_addr_sync (
+        .clk(if_clk),
+        .rst_n(if_chip_rst_n),
+        .d(phy_addr),
+        .q(phy_match)
+    );
 
     reg  [1:0]  state;
     reg         selected;
+    reg         promised;
     reg         in_cell;
     reg         skipping;
     reg  [5:0]  position;
@@ -109,14 +111,28 @@ module cell_rx_port (
     wire       room = (wr_free >= owed + CELL_WORDS);
     wire       room_at_soc = (wr_free >= owed_at_soc + CELL_WORDS);
 
-    wire start = take & cell_in_soc & open_state & room_at_soc;
-    wire refuse = take & cell_in_soc & open_state & ~room_at_soc;
+    // A closing port still takes a cell that clav has promised
+    wire accept = open_state | (closing & promised);
+    wire start = take & cell_in_soc & accept & room_at_soc;
+    wire refuse = take & cell_in_soc & accept & ~room_at_soc;
     wire in_cell_next = start | (in_cell & ~cut & ~cell_end);
 
     wire [1:0] err_events = {1'b0, cut} + {1'b0, refuse} + {1'b0, orphan} + {1'b0, err_owed};
 
-    // Closing: a cell stalled for port_timeout cycles is abandoned
-    wire stall_out = closing & ~take & (stall_count == timeout_limit);
+    // Poll answer and promise. A soc on the edge that shows a low answer was
+    // decided before the ATM layer saw it, so the low answer withdraws the
+    // promise only from the next edge on.
+    wire clav_next = ~closing & ~ports_close_if & room;
+    wire shown_low = clav_oe & ~clav;
+    wire promised_next = (addressed & clav_next) | (promised & ~start & ~shown_low);
+
+    wire       out_valid_next = word_end | (out_valid & ~push_out & ~drop_waiting);
+    wire [2:0] pad_left_next = pad_left + new_pads - {2'd0, push_pad};
+    wire       busy_next = in_cell_next | promised_next | out_valid_next | (pad_left_next != 3'd0);
+
+    // Closing: a transfer, promise or push stalled for port_timeout cycles is abandoned
+    wire progress = (take & in_cell) | start | push_out | push_pad;
+    wire stall_out = closing & ~progress & (stall_count == timeout_limit);
     reg  [1:0] state_next;
 
     always @* begin
@@ -124,9 +140,9 @@ module cell_rx_port (
         case (state)
             OPEN:
                 if (ports_close_if)
-                    state_next = in_cell_next ? CLOSING : CLOSED;
+                    state_next = busy_next ? CLOSING : CLOSED;
             CLOSING:
-                if (~in_cell_next | stall_out)
+                if (~busy_next | stall_out)
                     state_next = CLOSED;
             default:
                 if (~ports_close_if)
@@ -138,10 +154,24 @@ module cell_rx_port (
     wire [71:0] header_word = {1'b0, 4'd5, 1'b0, 1'b0, 1'b1, acc_data[31:0], cell_in_data, 24'd0};
     wire [71:0] payload_word = {1'b0, 4'd8, 1'b0, cell_end, 1'b0, acc_data[55:0], cell_in_data};
 
+    // Selection and poll answers
+    always @(posedge if_clk or negedge if_chip_rst_n) begin
+        if (!if_chip_rst_n) begin
+            selected <= 1'b0;
+            clav <= 1'b0;
+            clav_oe <= 1'b0;
+        end else begin
+            clav_oe <= addressed;
+            clav <= clav_next;
+            if (cell_in_enb_n)
+                selected <= addressed;
+        end
+    end
+
     always @(posedge if_clk or negedge if_rst_n) begin
         if (!if_rst_n) begin
             state <= CLOSED;
-            selected <= 1'b0;
+            promised <= 1'b0;
             in_cell <= 1'b0;
             skipping <= 1'b0;
             position <= 6'd0;
@@ -152,20 +182,12 @@ module cell_rx_port (
             out_word <= 72'd0;
             pad_left <= 3'd0;
             stall_count <= 16'd0;
-            clav <= 1'b0;
-            clav_oe <= 1'b0;
             err_toggle <= 1'b0;
             err_owed <= 1'b0;
             closed <= 1'b1;
         end else begin
             state <= state_next;
             closed <= (state_next == CLOSED);
-
-            // Polling answer and selection
-            clav_oe <= addressed;
-            clav <= (state_next == OPEN) & room;
-            if (cell_in_enb_n)
-                selected <= addressed;
 
             // One toggle per malformed or refused cell. A soc that cuts one
             // cell and is refused itself owes a second toggle on the next edge.
@@ -192,27 +214,26 @@ module cell_rx_port (
 
             // Output register and pad words
             if (state_next == CLOSED) begin
+                promised <= 1'b0;
                 in_cell <= 1'b0;
                 out_valid <= 1'b0;
                 out_waits <= 1'b0;
                 pad_left <= 3'd0;
             end else begin
+                promised <= promised_next;
                 in_cell <= in_cell_next;
+                out_valid <= out_valid_next;
                 if (word_end) begin
-                    out_valid <= 1'b1;
                     out_waits <= (pad_left != 3'd0) & ~(last_pad & push_pad);
                     out_word <= (words_done == 3'd0) ? header_word : payload_word;
-                end else begin
-                    if (push_out | drop_waiting)
-                        out_valid <= 1'b0;
-                    if (drop_waiting | (last_pad & push_pad))
-                        out_waits <= 1'b0;
+                end else if (drop_waiting | (last_pad & push_pad)) begin
+                    out_waits <= 1'b0;
                 end
-                pad_left <= pad_left + new_pads - {2'd0, push_pad};
+                pad_left <= pad_left_next;
             end
 
             // Stall timer while closing
-            if (take | ~closing)
+            if (progress | ~closing)
                 stall_count <= 16'd0;
             else
                 stall_count <= stall_count + 16'd1;

@@ -4,10 +4,13 @@
 // transfer. Each word is popped with its first byte and sent from a local
 // register, which frees its slot seven cycles early for the next cell. On
 // ports_close_if the cell in flight is finished, or abandoned after
-// port_timeout stalled cycles.
+// port_timeout stalled cycles, and an AAL5 PDU left open on the wire gets an
+// abort cell (its header with last set, HEC 0x00 and a zero payload, so length
+// 0) ahead of the FIFO's cells after reopening.
 module cell_tx_port (
     input         if_clk,
     input         if_rst_n,
+    input         if_chip_rst_n,
 
     input         rd_valid,
     output        rd_ready,
@@ -38,31 +41,31 @@ module cell_tx_port (
     wire [15:0] timeout_limit;
     wire [4:0]  phy_match;
 
-    genvar i;
-    generate
-        for (i = 0; i < 16; i = i + 1) begin : g_timeout_sync
-            sync_2ff u_sync (
-                .clk(if_clk),
-                .rst_n(if_rst_n),
-                .d(port_timeout[i]),
-                .q(timeout_limit[i])
-            );
-        end
-        for (i = 0; i < 5; i = i + 1) begin : g_addr_sync
-            sync_2ff #(
-                .RESET_VALUE(1'b1)
-            ) u_sync (
-                .clk(if_clk),
-                .rst_n(if_rst_n),
-                .d(phy_addr[i]),
-                .q(phy_match[i])
-            );
-        end
-    endgenerate
+    sync_word #(
+        .WIDTH(16),
+        .RESET_VALUE(16'd4096)
+    ) u_timeout_sync (
+        .clk(if_clk),
+        .rst_n(if_chip_rst_n),
+        .d(port_timeout),
+        .q(timeout_limit)
+    );
+
+    sync_word #(
+        .WIDTH(5),
+        .RESET_VALUE(5'd31)
+    ) u_addr_sync (
+        .clk(if_clk),
+        .rst_n(if_chip_rst_n),
+        .d(phy_addr),
+        .q(phy_match)
+    );
 
     reg  [1:0]  state;
     reg         selected;
     reg         in_cell;
+    reg         sending_abort;
+    reg         cell_user;
     reg  [71:0] word;
     reg  [3:0]  byte_index;
     reg  [2:0]  words_taken;
@@ -73,10 +76,22 @@ module cell_tx_port (
     reg         clav;
     reg         clav_oe;
     reg         closed;
+    reg         pdu_open;
+    reg  [31:0] pdu_header;
+    reg         abort_owed;
+
+    // Abort cell words
+    wire [71:0] abort_header_word = {1'b0, 4'd5, 1'b0, 1'b0, 1'b1, pdu_header | 32'h2, 32'd0};
+    wire [71:0] abort_payload_word = {1'b0, 4'd8, 1'b0, (words_taken == 3'd6), 1'b0, 64'd0};
+
+    // Next word, from the FIFO head or made here for the abort cell
+    wire        abort_next = in_cell ? sending_abort : abort_owed;
+    wire [71:0] next_word = ~abort_next ? rd_data : (in_cell ? abort_payload_word : abort_header_word);
+    wire        next_user = ~next_word[35];
 
     // FIFO head and the word in transfer
     wire        head_start = rd_data[64];
-    wire [7:0]  head_first = rd_data[63:56];
+    wire [7:0]  next_first = next_word[63:56];
     wire [63:0] word_data = word[63:0];
     wire        word_end = word[65];
     wire [3:0]  word_count = word[70:67];
@@ -100,7 +115,7 @@ module cell_tx_port (
 
     // Byte decisions for this edge. The first byte of each word comes
     // straight from the FIFO head as the word is popped.
-    wire cell_here = rd_valid & head_start & (rd_count >= CELL_WORDS);
+    wire cell_here = abort_owed | (rd_valid & head_start & (rd_count >= CELL_WORDS));
     wire start = send & ~in_cell & open_state & ~ports_close_if & cell_here;
     wire next_byte = send & in_cell;
     wire word_over = (byte_index >= word_count);
@@ -111,8 +126,8 @@ module cell_tx_port (
     wire in_cell_next = (in_cell | start) & ~cell_done;
 
     // Whole cells waiting behind the one in transfer
-    wire [2:0] cell_left = in_cell ? 3'd7 - words_taken : 3'd0;
-    wire       ready_beyond = (rd_count >= {2'd0, cell_left} + CELL_WORDS);
+    wire [2:0] cell_left = (in_cell & ~sending_abort) ? 3'd7 - words_taken : 3'd0;
+    wire       ready_beyond = (~in_cell & abort_owed) | (rd_count >= {2'd0, cell_left} + CELL_WORDS);
 
     // Closing: a cell stalled for port_timeout cycles is abandoned
     wire stall_out = closing & ~next_byte & (stall_count == timeout_limit);
@@ -133,36 +148,62 @@ module cell_tx_port (
         endcase
     end
 
+    // Selection, bus drive and poll answers
+    always @(posedge if_clk or negedge if_chip_rst_n) begin
+        if (!if_chip_rst_n) begin
+            selected <= 1'b0;
+            oe_q <= 1'b0;
+            clav <= 1'b0;
+            clav_oe <= 1'b0;
+        end else begin
+            clav_oe <= addressed;
+            clav <= (state_next == OPEN) & ready_beyond;
+            if (cell_out_enb_n)
+                selected <= addressed;
+            oe_q <= send;
+        end
+    end
+
+    // PDU open on the wire. A software reset flushes the FIFO, which can hold
+    // that PDU's last cell, so we keep this through it and owe an abort cell.
+    always @(posedge if_clk or negedge if_chip_rst_n) begin
+        if (!if_chip_rst_n) begin
+            pdu_open <= 1'b0;
+            pdu_header <= 32'd0;
+            abort_owed <= 1'b0;
+        end else begin
+            if (start & next_user)
+                pdu_header <= next_word[63:32];
+            if (cell_done & cell_user)
+                pdu_open <= ~pdu_header[1];
+            if ((state == CLOSED) & pdu_open)
+                abort_owed <= 1'b1;
+            else if (cell_done & sending_abort)
+                abort_owed <= 1'b0;
+        end
+    end
+
     always @(posedge if_clk or negedge if_rst_n) begin
         if (!if_rst_n) begin
             state <= CLOSED;
-            selected <= 1'b0;
             in_cell <= 1'b0;
+            sending_abort <= 1'b0;
+            cell_user <= 1'b0;
             word <= 72'd0;
             byte_index <= 4'd0;
             words_taken <= 3'd0;
             stall_count <= 16'd0;
             data_q <= 8'd0;
             soc_q <= 1'b0;
-            oe_q <= 1'b0;
-            clav <= 1'b0;
-            clav_oe <= 1'b0;
             closed <= 1'b1;
         end else begin
             state <= state_next;
             closed <= (state_next == CLOSED);
 
-            // Polling answer and selection
-            clav_oe <= addressed;
-            clav <= (state_next == OPEN) & ready_beyond;
-            if (cell_out_enb_n)
-                selected <= addressed;
-
             // Output byte
-            oe_q <= send;
             soc_q <= start;
             if (take_word)
-                data_q <= head_first;
+                data_q <= next_first;
             else if (from_word)
                 data_q <= word_byte;
             else
@@ -171,12 +212,19 @@ module cell_tx_port (
             // Word in transfer and position in the cell
             if (state_next == CLOSED) begin
                 in_cell <= 1'b0;
+                sending_abort <= 1'b0;
                 byte_index <= 4'd0;
                 words_taken <= 3'd0;
             end else begin
                 in_cell <= in_cell_next;
+                if (start) begin
+                    sending_abort <= abort_owed;
+                    cell_user <= next_user;
+                end else if (cell_done) begin
+                    sending_abort <= 1'b0;
+                end
                 if (take_word) begin
-                    word <= rd_data;
+                    word <= next_word;
                     byte_index <= 4'd1;
                 end else if (from_word) begin
                     byte_index <= byte_index + 4'd1;
@@ -195,7 +243,7 @@ module cell_tx_port (
         end
     end
 
-    assign rd_ready = take_word | drop_head;
+    assign rd_ready = (take_word & ~abort_next) | drop_head;
 
     assign cell_out_data = data_q;
     assign cell_out_soc = soc_q;

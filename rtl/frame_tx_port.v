@@ -8,6 +8,7 @@
 module frame_tx_port (
     input         if_clk,
     input         if_rst_n,
+    input         if_chip_rst_n,
 
     input         rd_valid,
     output        rd_ready,
@@ -33,17 +34,15 @@ module frame_tx_port (
     // Static register crossing
     wire [15:0] timeout_limit;
 
-    genvar i;
-    generate
-        for (i = 0; i < 16; i = i + 1) begin : g_timeout_sync
-            sync_2ff u_sync (
-                .clk(if_clk),
-                .rst_n(if_rst_n),
-                .d(port_timeout[i]),
-                .q(timeout_limit[i])
-            );
-        end
-    endgenerate
+    sync_word #(
+        .WIDTH(16),
+        .RESET_VALUE(16'd4096)
+    ) u_timeout_sync (
+        .clk(if_clk),
+        .rst_n(if_chip_rst_n),
+        .d(port_timeout),
+        .q(timeout_limit)
+    );
 
     reg  [1:0]  state;
     reg         enb_seen;

@@ -71,6 +71,7 @@ module iwf_core #(
     wire        core_rst_n;
     wire        dp_rst_n;
     wire        if_rst_n;
+    wire        if_chip_rst_n;
     wire        fifo_core_rst_n;
     wire        fifo_if_rst_n;
     wire        ports_close_if;
@@ -107,6 +108,7 @@ module iwf_core #(
         .core_rst_n(core_rst_n),
         .dp_rst_n(dp_rst_n),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .fifo_core_rst_n(fifo_core_rst_n),
         .fifo_if_rst_n(fifo_if_rst_n),
         .ports_close_if(ports_close_if),
@@ -256,6 +258,7 @@ module iwf_core #(
     frame_rx_port u_frame_rx (
         .if_clk(ifclk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .frame_in_data(frame_in_data),
         .frame_in_sop(frame_in_sop),
         .frame_in_eop(frame_in_eop),
@@ -293,6 +296,7 @@ module iwf_core #(
     frame_tx_port u_frame_tx (
         .if_clk(ifclk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .rd_valid(fout_rd_valid),
         .rd_ready(fout_rd_ready),
         .rd_data(fout_rd_data),
@@ -345,6 +349,7 @@ module iwf_core #(
     cell_rx_port u_cell_rx (
         .if_clk(ifclk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .cell_in_data(cell_in_data),
         .cell_in_soc(cell_in_soc),
         .cell_in_enb_n(cell_in_enb_n),
@@ -384,6 +389,7 @@ module iwf_core #(
     cell_tx_port u_cell_tx (
         .if_clk(ifclk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .rd_valid(cout_rd_valid),
         .rd_ready(cout_rd_ready),
         .rd_data(cout_rd_data),

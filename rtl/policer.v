@@ -3,7 +3,9 @@
 // read-modify-write through a seven-stage pipeline that reads at acceptance,
 // gives the verdict in stage 6 and writes back in the same cycle. Between
 // records a refresh walks connections 0 to 511 through the same pipeline with a
-// zero length, and a record arriving meanwhile overtakes it.
+// zero length, and a record arriving meanwhile overtakes it. The refresh of an
+// invalid connection writes back valid 0, empty buckets and the current stamp,
+// which the next update takes as full buckets, just as after the init sweep.
 module policer (
     input             clk,
     input             rst_n,
@@ -120,19 +122,22 @@ module policer (
     reg [7:0]  rec_vpi;
     reg [15:0] rec_vci;
 
-    // Refresh parameters: the walk in flight and the next valid connection
+    // Refresh parameters: the walk in flight and the next connection
     reg        ref_valid;
+    reg        ref_invalid;
     reg [8:0]  ref_index;
     reg [9:0]  ref_cir_inc;
     reg [8:0]  ref_bc;
     reg [8:0]  ref_be;
     reg        next_valid;
+    reg        next_invalid;
     reg [8:0]  next_index;
     reg [9:0]  next_cir_inc;
     reg [8:0]  next_bc;
     reg [8:0]  next_be;
     reg [8:0]  fetch_index;
     reg        fetch_wait;
+    reg        fetch_stale;
 
     // Pipeline stage valids and kinds (1 record, 0 refresh)
     reg        s1_valid;
@@ -174,6 +179,15 @@ module policer (
     wire ref_killed  = ref_write_due & accept;
     wire write_back  = s6_valid & ~ref_killed;
     wire ref_done    = ref_write_due & ~accept;
+
+    // An invalid map entry read before a record of its connection is accepted
+    // may predate the SPI write that made the connection valid. We drop such a
+    // refresh rather than let it empty the bucket state behind the record. The
+    // record has just stamped the bucket, so the next walk is soon enough.
+    wire fetch_hit = fetch_wait & accept & (in_conn == fetch_index);
+    wire next_drop = next_valid & next_invalid & accept & (in_conn == next_index);
+    wire ref_drop  = ref_valid & ref_invalid & accept & (in_conn == ref_index) &
+                     (~ref_in_pipe | ref_write_due);
 
     // Bucket state SRAM
     wire [63:0] bucket_rdata;
@@ -346,7 +360,11 @@ module policer (
     wire [12:0] tc_final = s6_tc - (s6_take_c ? s6_len : 13'd0);
     wire [12:0] te_final = s6_te - (s6_take_e ? s6_len : 13'd0);
 
-    assign bucket_wdata = {1'b1, 19'd0, s6_stamp, 3'd0, tc_final, 3'd0, te_final};
+    // An invalid connection's refresh runs with zero sizes, so both buckets
+    // come out empty and only the valid bit needs clearing.
+    wire entry_valid = s6_rec | ~ref_invalid;
+
+    assign bucket_wdata = {entry_valid, 19'd0, s6_stamp, 3'd0, tc_final, 3'd0, te_final};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -591,27 +609,32 @@ module policer (
     assign out_vpi         = rec_vpi;
     assign out_vci         = rec_vci;
 
-    // Refresh walk: prefetch the next valid connection's parameters
+    // Refresh walk: prefetch the next connection's parameters
     assign pol_cm_req  = ~next_valid & ~fetch_wait & ~sweep_active;
     assign pol_cm_addr = fetch_index;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ref_valid <= 1'b0;
+            ref_invalid <= 1'b0;
             ref_index <= 9'd0;
             ref_cir_inc <= 10'd0;
             ref_bc <= 9'd0;
             ref_be <= 9'd0;
             next_valid <= 1'b0;
+            next_invalid <= 1'b0;
             next_index <= 9'd0;
             next_cir_inc <= 10'd0;
             next_bc <= 9'd0;
             next_be <= 9'd0;
             fetch_index <= 9'd0;
             fetch_wait <= 1'b0;
+            fetch_stale <= 1'b0;
             ref_retry <= 1'b0;
         end else begin
-            if (ref_killed)
+            if (ref_drop)
+                ref_retry <= 1'b0;
+            else if (ref_killed)
                 ref_retry <= 1'b1;
             else if (ref_done)
                 ref_retry <= 1'b0;
@@ -619,26 +642,35 @@ module policer (
             if (pol_cm_req & pol_cm_gnt)
                 fetch_wait <= 1'b1;
 
+            if (fetch_hit)
+                fetch_stale <= 1'b1;
+
+            // Invalid entries take zero sizes
             if (pol_cm_rvalid) begin
                 fetch_wait <= 1'b0;
+                fetch_stale <= 1'b0;
                 fetch_index <= fetch_index + 9'd1;
-                if (cm_rdata[63]) begin
+                if (cm_rdata[63] | ~(fetch_stale | fetch_hit)) begin
                     next_valid <= 1'b1;
+                    next_invalid <= ~cm_rdata[63];
                     next_index <= fetch_index;
-                    next_cir_inc <= cm_rdata[27:18];
-                    next_bc <= cm_rdata[17:9];
-                    next_be <= cm_rdata[8:0];
+                    next_cir_inc <= cm_rdata[63] ? cm_rdata[27:18] : 10'd0;
+                    next_bc <= cm_rdata[63] ? cm_rdata[17:9] : 9'd0;
+                    next_be <= cm_rdata[63] ? cm_rdata[8:0] : 9'd0;
                 end
             end
 
-            if (ref_done | ~ref_valid) begin
-                ref_valid <= next_valid;
+            if (ref_done | ref_drop | ~ref_valid) begin
+                ref_valid <= next_valid & ~next_drop;
+                ref_invalid <= next_invalid;
                 ref_index <= next_index;
                 ref_cir_inc <= next_cir_inc;
                 ref_bc <= next_bc;
                 ref_be <= next_be;
                 if (next_valid)
                     next_valid <= 1'b0;
+            end else if (next_drop) begin
+                next_valid <= 1'b0;
             end
         end
     end

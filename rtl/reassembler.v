@@ -4,6 +4,9 @@
 // buffer chain and write the state back. The last cell checks CRC-32 and
 // length, then takes a header buffer and a descriptor slot and hands the PDU
 // record on. Between cells a background walk frees PDUs that stay silent.
+// The abort pulse of a software reset runs the same walk as a purge ahead of
+// every cell, giving up each PDU in progress because the flush may have taken
+// its last cell.
 module reassembler (
     input             clk,
     input             rst_n,
@@ -180,6 +183,10 @@ module reassembler (
     reg        walk_turn;
     reg [8:0]  walk_index;
 
+    // Purge walk
+    reg        purge_request;
+    reg        purging;
+
     // State SRAM
     wire        sweep_write = sweep_active & ~sweep_index[9];
     wire [63:0] ram_dout;
@@ -267,7 +274,8 @@ module reassembler (
     wire pop_ok = fifo_valid & ~fifo_start;
     wire in_get = (fsm == S_GET) & ~aborted & pop_ok;
     wire in_drop = (fsm == S_DROP) & ~aborted & pop_ok;
-    wire in_idle_pop = (fsm == S_IDLE) & ~sweep_active & fifo_valid & (~fifo_start | ~(walk_active & walk_turn));
+    wire walk_first = purge_request | purging | (walk_active & walk_turn);
+    wire in_idle_pop = (fsm == S_IDLE) & ~sweep_active & fifo_valid & (~fifo_start | ~walk_first);
 
     assign fifo_ready = in_get | in_drop | in_idle_pop;
     assign ras_cm_req = cm_req_q;
@@ -325,6 +333,12 @@ module reassembler (
                 end
             end
             if (walk_request & ~walk_active)
+                walk_request <= 1'b0;
+
+            // We drop a timeout walk that falls due during the purge. The purge
+            // leaves no PDU to age, and a walk right behind it would time out
+            // the first new PDUs up to a purge length early.
+            if (purge_request | purging)
                 walk_request <= 1'b0;
         end
     end
@@ -402,6 +416,8 @@ module reassembler (
             walk_active <= 1'b0;
             walk_turn <= 1'b0;
             walk_index <= 9'd0;
+            purge_request <= 1'b0;
+            purging <= 1'b0;
             ev_cells_in <= 1'b0;
             ev_cell_unknown <= 1'b0;
             ev_cell_oam <= 1'b0;
@@ -434,9 +450,19 @@ module reassembler (
 
             case (fsm)
                 S_IDLE: begin
-                    // A word without start outside a cell is dropped
-                    if (!sweep_active & ~(fifo_valid & ~fifo_start)) begin
-                        if (walk_active & (walk_turn | ~fifo_valid)) begin
+                    // Purge walk from entry 0, also over a timeout walk
+                    if (!sweep_active & purge_request) begin
+                        purge_request <= 1'b0;
+                        purging <= 1'b1;
+                        walk_active <= 1'b1;
+                        walk_turn <= 1'b0;
+                        walk_index <= 9'd0;
+                        ram_rd_q <= 1'b1;
+                        ram_addr_q <= 9'd0;
+                        fsm <= S_WALK_READ;
+                    end else if (!sweep_active & ~(fifo_valid & ~fifo_start)) begin
+                        // A word without start outside a cell is dropped
+                        if (walk_active & (walk_first | ~fifo_valid)) begin
                             walk_turn <= 1'b0;
                             ram_rd_q <= 1'b1;
                             ram_addr_q <= walk_index;
@@ -717,10 +743,26 @@ module reassembler (
 
                 S_WALK_EVAL: begin
                     walk_index <= walk_index + 9'd1;
-                    if (walk_index == 9'd511)
+                    if (walk_index == 9'd511) begin
                         walk_active <= 1'b0;
+                        purging <= 1'b0;
+                    end
                     fsm <= S_IDLE;
-                    if (st_collecting) begin
+                    if (purging) begin
+                        if (st_state != ST_IDLE) begin
+                            ram_wr_q <= 1'b1;
+                            ram_addr_q <= walk_index;
+                            ram_din_q <= 64'd0;
+                        end
+                        if (st_collecting) begin
+                            free_head_q <= st_head;
+                            free_tail_q <= st_cur;
+                            free_count_q <= {1'b0, walk_words[7:3]};
+                            free_hdr_next <= 1'b0;
+                            free_return <= S_IDLE;
+                            fsm <= S_FREE;
+                        end
+                    end else if (st_collecting) begin
                         ram_wr_q <= 1'b1;
                         ram_addr_q <= walk_index;
                         if (!st_age) begin
@@ -743,6 +785,12 @@ module reassembler (
 
             if ((fsm == S_WALK_READ) & ram_rd_pipe[1])
                 state_word <= ram_dout;
+
+            // The sweep of a datapath reset clears the state and rebuilds the
+            // free list, and its pulse comes with the sweep's first cycle, so we
+            // ignore it there to avoid freeing a buffer twice.
+            if (abort_cell_in & ~sweep_active)
+                purge_request <= 1'b1;
         end
     end
 

@@ -19,6 +19,7 @@ module reset_ctrl (
     output        core_rst_n,
     output        dp_rst_n,
     output        if_rst_n,
+    output        if_chip_rst_n,
     output        fifo_core_rst_n,
     output        fifo_if_rst_n,
 
@@ -95,6 +96,17 @@ module reset_ctrl (
         .q(if_sync_n)
     );
 
+    // Interface-domain copy of rst_n alone, for the port state that the
+    // ATM layer sees and a software reset keeps
+    wire if_chip_sync_n;
+
+    sync_2ff u_if_chip_sync (
+        .clk(if_clk),
+        .rst_n(rst_n),
+        .d(1'b1),
+        .q(if_chip_sync_n)
+    );
+
     sync_2ff u_fifo_if_sync (
         .clk(if_clk),
         .rst_n(fifo_clear_n),
@@ -107,6 +119,7 @@ module reset_ctrl (
     assign dp_rst_n = test_mode ? rst_n : dp_sync_n;
     assign fifo_core_rst_n = test_mode ? rst_n : fifo_core_sync_n;
     assign if_rst_n = test_mode ? rst_n : if_sync_n;
+    assign if_chip_rst_n = test_mode ? rst_n : if_chip_sync_n;
     assign fifo_if_rst_n = test_mode ? rst_n : fifo_if_sync_n;
 
     // Close request into the interface domain; it reads 1 while that domain is in reset
@@ -144,7 +157,9 @@ module reset_ctrl (
 
     wire all_closed = &closed_seen;
 
-    // Requests are levels; each is taken once and then re-armed when it falls
+    // Requests are levels, each taken once. A request is re-armed when it falls and also
+    // after its own done pulse, because a CTRL bit set again in the done cycle stays set
+    // and must run its sequence once more.
     reg  if_armed;
     reg  dp_armed;
     reg  bist_armed;
@@ -168,6 +183,7 @@ module reset_ctrl (
     reg        bist_on;
 
     wire dp_side = take_dp | take_bist;
+    wire bist_end = (state == S_BIST) & bist_done;
     wire released = fifo_core_sync_n & dp_sync_n & if_side_up;
 
     always @(posedge core_clk or negedge core_rst_n) begin
@@ -196,11 +212,11 @@ module reset_ctrl (
             if_done <= 1'b0;
             dp_done <= 1'b0;
 
-            if (~sw_if_req)
+            if (~sw_if_req | if_done)
                 if_armed <= 1'b1;
-            if (~sw_dp_req)
+            if (~sw_dp_req | dp_done)
                 dp_armed <= 1'b1;
-            if (~bist_req)
+            if (~bist_req | bist_end)
                 bist_armed <= 1'b1;
 
             case (state)
@@ -269,7 +285,7 @@ module reset_ctrl (
                 end
 
                 S_BIST: begin
-                    if (bist_done) begin
+                    if (bist_end) begin
                         state <= S_RELEASE;
                         bist_on <= 1'b0;
                         hold_if <= 1'b0;

@@ -1,9 +1,10 @@
 // SPI register slave, oversampled in the core clock, with the event counters, interrupt,
 // policer tick and table access. A transaction is a command byte and then 32-bit words,
-// read or written at an address that steps after each word. MISO changes a
-// few core cycles after each rising edge of spi_sck, so a read word is fetched right after
-// the edge that ends the previous word. Table entries move through a holding register and
-// one waiting write, and table requests are held back while a reset sequence or sweep runs.
+// read or written at an address that steps after each word. MISO changes a few core cycles
+// after each rising edge of spi_sck, so a read word is loaded right after the edge that ends
+// the previous word, and its side effect (counter clear, TBL_DATA_LO step) waits for the
+// first rising edge of that word. Table entries move through a holding register and one
+// waiting write, and table requests are held back while a reset sequence or sweep runs.
 module spi_regs (
     input          clk,
     input          rst_n,
@@ -140,8 +141,11 @@ module spi_regs (
 
     wire        write_strobe = word_end & ~cmd_read;
     wire [31:0] write_data = word_in;
-    wire        read_strobe = load_pending;
     reg  [31:0] read_data;
+
+    // A read word takes effect when its first bit is clocked. A word loaded ahead for a
+    // master that then ends the transaction changes nothing.
+    wire        read_strobe = sck_rise & ~in_command & cmd_read & (bit_count == 5'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -281,18 +285,28 @@ module spi_regs (
     // Event counters, saturating and cleared on read
     wire [32*COUNTERS-1:0] counter_value;
 
+    // A read takes the value it returned off the counter instead of clearing it, because
+    // events keep counting between the load and the first bit. shift_out still holds the
+    // whole word in that cycle. A counter that saturated in between keeps only the events
+    // up to 0xFFFFFFFF.
+    wire [31:0] events_padded = {{(32 - COUNTERS){1'b0}}, cnt_event};
+    wire [6:0]  counter_index = reg_addr - ADDR_COUNTER;
+    wire [31:0] counter_left = read_data - shift_out;
+    wire        counter_step = events_padded[counter_index[4:0]] & (counter_left != 32'hFFFF_FFFF);
+    wire [31:0] counter_after_read = counter_left + {31'd0, counter_step};
+
     genvar n;
     generate
         for (n = 0; n < COUNTERS; n = n + 1) begin : g_counter
             reg [31:0] count;
 
-            wire clear = read_strobe & (reg_addr == ADDR_COUNTER + n);
+            wire read_done = read_strobe & (reg_addr == ADDR_COUNTER + n);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     count <= 32'd0;
-                else if (clear)
-                    count <= {31'd0, cnt_event[n]};
+                else if (read_done)
+                    count <= counter_after_read;
                 else if (cnt_event[n] && count != 32'hFFFF_FFFF)
                     count <= count + 32'd1;
             end
@@ -438,8 +452,7 @@ module spi_regs (
     assign spi_dx_addr = op_entry;
     assign spi_dx_wdata = write_entry_data[15:0];
 
-    // Read multiplexer, sampled into shift_out when a word starts
-    wire [6:0] counter_index = reg_addr - ADDR_COUNTER;
+    // Read multiplexer, sampled into shift_out when a word is loaded
     wire [6:0] fail_index = reg_addr - ADDR_BIST_FAIL;
 
     always @(*) begin

@@ -111,7 +111,7 @@ reason = "Gray read and write pointers of the four staging FIFOs, one bit changi
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_cell_rx.cell_err_toggle", "u_core.u_cell_rx.port_closed", "u_core.u_cell_tx.port_closed", "u_core.u_frame_rx.port_closed", "u_core.u_frame_tx.port_closed", "u_core.u_reset.close_core", "u_core.u_spi.phy_addr", "u_core.u_spi.port_timeout"]
-reason = "Single levels through sync_2ff: the ports' closed acknowledges, the close request of the reset sequence and the cell error toggle. The PHY address and port timeout registers change only while the ports are closed, so each bit is a static level when it is read."
+reason = "Single levels through sync_2ff: the ports' closed acknowledges, the close request of the reset sequence and the cell error toggle. The PHY address and port timeout registers enter each port bit by bit through sync_2ff, and the port takes a new value only when two consecutive synchronized samples agree. Every bit is launched on one core edge and reaches its first stage within one core period (11.43 ns, the crossing's max delay), less than the 20 ns if_clk period, so at most one sample shows a mix of old and new bits and never two in a row."
 
 [[crossing]]
 scheme = "qualified"
@@ -120,7 +120,7 @@ reason = "FIFO words are held in the writing domain. A row is written before the
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_reset.hold_fifo", "u_core.u_reset.hold_if", "u_core.u_reset.u_fifo_if_sync.q", "u_core.u_reset.u_if_sync.q"]
+from = ["rst_n", "u_core.u_reset.hold_fifo", "u_core.u_reset.hold_if", "u_core.u_reset.u_fifo_if_sync.q", "u_core.u_reset.u_if_chip_sync.q", "u_core.u_reset.u_if_sync.q"]
 modes = ["func", "mbist"]
 reason = "The chip reset and the sequenced domain resets are asserted asynchronously and released through each domain's reset synchronizer."
 

@@ -9,7 +9,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 
 if ! verilator --binary --timing -j 2 -Wno-fatal --top-module tb_cell_tx_port -Mdir "$out/obj" -o sim \
-    "$here/tb_cell_tx_port.sv" "$rtl/cell_tx_port.v" "$rtl/stage_fifo.v" "$rtl/sync_2ff.v" \
+    "$here/tb_cell_tx_port.sv" "$rtl/cell_tx_port.v" "$rtl/stage_fifo.v" "$rtl/sync_2ff.v" "$rtl/sync_word.v" \
     "$rtl/clock_gate.v" "$root/tb/cells/sg13g2_slgcp_1.v" >"$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "0 passed, 1 failed"
