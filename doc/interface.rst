@@ -60,15 +60,18 @@ cycle. All signals are sampled and driven on the rising edge of ``if_clk``.
 last byte; ``frame_in_err`` with ``eop`` marks a frame that the device drops.
 The device drives ``frame_in_enb`` high when it can take at least eight more
 bytes. After ``frame_in_enb`` falls, the controller may send at most four more
-bytes, which the device keeps. Frames longer than 1,600 bytes, shorter than 4
-bytes, or starting without ``sop`` are dropped and counted in ``FRAME_ERR``.
+bytes, counted from the byte at the first edge at which ``enb`` is low, and the
+device keeps them. Frames longer than 1,600 bytes, shorter than 4 bytes, or
+starting without ``sop`` are dropped and counted in ``FRAME_ERR``.
 
 **frame_out** (device to controller). The device sends one byte on every edge
-with ``frame_out_val`` high. It starts or continues a byte only when it sampled
-``frame_out_enb`` high on the previous edge, so the controller must deassert
-``enb`` while it still has room for two bytes. Frames are sent whole, one after
-another, with no other gaps than those ``enb`` causes. ``frame_out_err`` is set
-only with the ``eop`` of a frame that a reset cut short.
+with ``frame_out_val`` high. A byte taken at edge k was started because the
+device sampled ``frame_out_enb`` high at edge k-2. When ``enb`` is first
+sampled low at edge j, at most two more bytes are taken, at edges j and j+1,
+so the controller must deassert ``enb`` while it still has room for two bytes.
+Frames are sent whole, one after another, with no other gaps than those
+``enb`` causes. ``frame_out_err`` is set only with the ``eop`` of a frame that
+a reset cut short.
 
 Cell ports
 ----------
@@ -83,12 +86,15 @@ and leaves them high impedance otherwise.
 **cell_in** (UTOPIA Tx, ATM layer to device).
 
 - Polling: when ``cell_in_addr`` equals ``PHY_ADDR`` at an edge, the device
-  drives ``cell_in_clav`` in the next cycle: high when it can take a whole cell.
+  drives ``cell_in_clav`` in the next cycle: high when it can take a whole cell
+  (during a transfer, a whole cell after the current one, as in UTOPIA Level 2).
 - Selection: the address sampled on the last edge with ``cell_in_enb_n`` high
   selects the PHY for the next transfer.
 - Transfer: while selected, every edge with ``cell_in_enb_n`` low takes one byte;
-  ``cell_in_soc`` marks byte 0. A cell that is started without ``soc``, or that
-  is cut by a new ``soc``, is dropped and counted in ``CELL_ERR``.
+  ``cell_in_soc`` marks byte 0. A cell that is cut by a new ``soc`` is dropped
+  and counted in ``CELL_ERR``. Bytes that arrive outside a cell without ``soc``
+  are dropped up to the next ``soc`` and counted once in ``CELL_ERR``, however
+  many there are.
 - Back to back: when ``cell_in_clav`` was high for the next cell, the ATM layer
   may start it on the edge after the last byte of the current one.
 
@@ -99,9 +105,15 @@ and leaves them high impedance otherwise.
 - Selection: the address sampled on the last edge with ``cell_out_enb_n`` high
   selects the device.
 - Transfer: the device drives byte 0 with ``cell_out_soc`` in the cycle after
-  the first edge where it samples ``cell_out_enb_n`` low, and one byte after
-  each further edge with ``enb_n`` low. ``enb_n`` high in mid-cell pauses the
-  transfer. The device starts a cell only when ``cell_out_clav`` showed one.
+  the first edge where it samples ``cell_out_enb_n`` low with a whole cell
+  ready, and one byte after each further edge with ``enb_n`` low. ``enb_n``
+  high in mid-cell pauses the transfer. Enabled with no cell ready, the device
+  drives 0x00 with ``soc`` low.
+- Next cell: with ``enb_n`` raised between cells, a cell starts only after
+  ``cell_out_clav`` showed one, because the ATM layer enables the device again
+  only then. With ``enb_n`` kept low after a cell, the next cell starts as soon
+  as it is ready, even after a poll that answered 0, and the ATM layer sees it
+  by ``cell_out_soc`` (UTOPIA Level 2 allows this).
 
 ATM cells leave with GFC 0, the connection's VPI and VCI, PTI ``{0, EFCI,
 last}``, CLP from the frame's DE bit, and HEC 0x00.
@@ -121,13 +133,18 @@ A transaction is a command byte and then data words of 32 bits:
   in the same transaction goes to the next address, except at ``TBL_DATA_HI``
   and ``TBL_DATA_LO``, which alternate so a burst streams table entries.
 
+A write takes effect only for whole 32-bit words. When ``spi_cs_n`` rises
+inside the command byte or inside a data word, that byte or word writes
+nothing.
+
 ``spi_cs_n`` must fall at least 40 ns before the first rising edge of
-``spi_sck``. ``spi_miso`` is driven while ``spi_cs_n`` is low and changes 23 to
-46 ns after each rising edge of ``spi_sck`` (two to four core cycles of
-synchronizer delay), so it is stable at the next rising edge. On a read the
-first data bit appears within 46 ns of the rising edge that ends the command
-byte. A clear-on-read counter is cleared, and ``TBL_DATA_LO`` steps, when the
-word is fetched for shifting out, even if the master then ends the transaction.
+``spi_sck`` and rise at least 40 ns after the last rising edge. ``spi_miso``
+is driven while ``spi_cs_n`` is low and changes 23 to 46 ns after each rising
+edge of ``spi_sck`` (two to four core cycles of synchronizer delay), so it is
+stable at the next rising edge. On a read the first data bit appears within
+46 ns of the rising edge that ends the command byte. A clear-on-read counter is
+cleared, and ``TBL_DATA_LO`` steps, when the word is fetched for shifting out,
+even if the master then ends the transaction.
 Unused addresses read 0 and ignore writes, and the address of a burst wraps
 from 0x7F to 0x00.
 
@@ -141,28 +158,40 @@ Addr     Name             Type  Reset   Contents
 0x01     CTRL             RW    0       [0] interface reset request, [1]
                                         datapath reset request (both clear
                                         themselves when the sequence ends), [2]
-                                        BIST start (clears when BIST ends);
-                                        writing 1 sets a bit, writing 0 does
-                                        nothing
+                                        BIST start (clears when BIST ends).
+                                        Writing 1 sets a bit and writing 0 does
+                                        nothing. A request written again while
+                                        its bit is still set is absorbed and
+                                        runs once. A different request written
+                                        during a sequence runs after it.
 0x02     STATUS           RO    .       [0] ready (ports open), [1] reset
                                         sequence busy, [2] init sweep busy,
                                         [3] BIST busy, [4] BIST done, [5] BIST
                                         fail, [6] table access waiting
 0x03     PHY_ADDR         RW    31      [4:0] UTOPIA PHY address of both ports
-0x04     IRQ_STATUS       W1C   0       [0] reset done, [1] BIST done, [2] a
-                                        drop counter changed, [3] PDU timeout
+0x04     IRQ_STATUS       W1C   0       [0] reset done (CTRL bits 0 and 1),
+                                        [1] BIST done, [2] a drop counter
+                                        changed, [3] PDU timeout
 0x05     IRQ_MASK         RW    0       same bits, 1 enables the interrupt
 0x06     PRESCALE         RW    255     [15:0] policer tick every PRESCALE+1
                                         core cycles; values under 15 act as 15
 0x07     REASM_TIMEOUT    RW    0xFFFF  [15:0] reassembly walk period in ticks
-0x08     QUOTA_F2A        RW    464     [10:0] buffers for frame to ATM
+0x08     QUOTA_F2A        RW    464     [10:0] buffers for frame to ATM. A
+                                        frame takes one for every 64 bytes (25
+                                        at 1,600 bytes). A frame that needs
+                                        more than the quota waits, with
+                                        ``frame_in_enb`` low, until the quota
+                                        is raised.
 0x09     QUOTA_A2F        RW    560     [10:0] buffers for ATM to frame
 0x0A     FREE_COUNT       RO    .       [10:0] buffers on the free list
 0x0B     PORT_TIMEOUT     RW    4096    [15:0] if_clk cycles a closing port
                                         waits on a stalled transfer
 0x10     TBL_SEL          RW    0       [1:0] 0 connection map, 1 DLCI index
 0x11     TBL_ADDR         RW    0       [9:0] entry; a write starts a read
-                                        of that entry into the holding register
+                                        of that entry into the holding
+                                        register. The connection map uses bits
+                                        8:0 and ignores bit 9, so addresses
+                                        512 to 1023 select entries 0 to 511.
 0x12     TBL_DATA_HI      RW    .       bits 63:32 of the entry (DLCI index:
                                         zero)
 0x13     TBL_DATA_LO      RW    .       bits 31:0; a write stores HI:LO into
@@ -175,6 +204,10 @@ Addr     Name             Type  Reset   Contents
 0x41+n   BIST_FAIL_ADDR   RO    0       [10:0] first failing address of SRAM n
 =======  ===============  ====  ======  ========================================
 
+Software keeps ``QUOTA_F2A + QUOTA_A2F`` at 1,024 or less. With a larger sum,
+ATM to frame can take the buffers that frame to ATM needs while the controller
+holds ``frame_out_enb`` low, and ``frame_in_enb`` then stays low.
+
 Counters (0x20 onwards): 0 FRAMES_IN, 1 FRAME_ERR, 2 FRAME_UNKNOWN (no DLCI or
 connection), 3 POLICE_MARKED, 4 POLICE_DISCARD, 5 HDR_UNKNOWN, 6 CELLS_IN, 7
 CELL_ERR, 8 CELL_UNKNOWN, 9 CELL_OAM, 10 PDU_CRC_ERR, 11 PDU_LEN_ERR, 12
@@ -182,10 +215,14 @@ PDU_NO_BUFFER, 13 PDU_TIMEOUT, 14 A2F_NO_RESOURCE, 15 FRAMES_OUT, 16 CELLS_OUT.
 
 ``CELLS_IN`` counts every cell whose header word reaches the core, including a
 cell that the port then cuts short (that cell is also counted in ``CELL_ERR``,
-and its PDU is given up without a ``PDU_CRC_ERR`` or ``PDU_LEN_ERR`` count). A
-cell cut before its fifth byte is counted only in ``CELL_ERR``. ``FRAMES_IN``
-counts frames handed to the policer, so it excludes the frames counted in
-``FRAME_ERR`` and ``FRAME_UNKNOWN``.
+and its PDU is given up without a ``PDU_CRC_ERR`` or ``PDU_LEN_ERR`` count).
+The connection then drops its cells up to the PDU's last cell, and a cut cell
+marked last ends its PDU, so nothing further is dropped. A cell cut before its
+fifth byte is counted only in ``CELL_ERR``. ``FRAMES_IN`` counts frames handed
+to the policer, so it excludes the frames counted in ``FRAME_ERR`` and
+``FRAME_UNKNOWN``. ``FRAMES_OUT`` and ``CELLS_OUT`` count a frame or cell as its
+last word enters the staging FIFO, so they include those that a flush by a
+reset then loses.
 
 A translating connection needs payload after the header it replaces: a frame
 of class IPv4 or IPv6 shorter than 5 bytes, or SNAP shorter than 6, is dropped

@@ -277,6 +277,11 @@ SNAP          AA AA 03 (other OUI/PID)         addr 03 00 80        5     3
 other         anything else                    PDU dropped          .     .
 ============  ===============================  ===================  ====  ====
 
+The class is read from the first eight bytes of the CPCS-PDU, pad included, so
+a PDU shorter than eight bytes is classed partly by its pad. For example, AA AA
+03 00 00 00 08 with a zero pad byte is taken as IPv4 and then dropped as too
+short (``HDR_UNKNOWN``).
+
 The Q.922 address written towards the frame side is
 ``{dlci[9:4], C/R 0, EA 0}``, ``{dlci[3:0], FECN, BECN 0, DE, EA 1}`` with DE
 from ``clp`` and FECN from ``efci``. Towards the ATM side every cell of the PDU
@@ -641,8 +646,9 @@ Readers, segmenter and reassembler
   taken before the descriptor slot, and a refused slot frees it as a one-buffer
   chain. CRC is checked before length; ``L`` over 1,600 and a non-last cell
   after 33 cells count as ``PDU_LEN_ERR``. A cut cell is not counted, and its
-  connection discards to its last cell. ``REASM_TIMEOUT`` of 0 turns the walk
-  off. ``first_count`` is 48 for a one-cell PDU and 64 otherwise.
+  connection discards to its last cell, so a cut cell marked last ends its PDU.
+  ``REASM_TIMEOUT`` of 0 turns the walk off. ``first_count`` is 48 for a
+  one-cell PDU and 64 otherwise.
 - Every SRAM wrapper is reset by ``mem_rst_n`` (the chip reset) alone, so BIST
   works while the datapath is held in reset.
 
@@ -673,16 +679,17 @@ Ports and reset sequence
   owed and sends it as soon as ``enb`` returns, before any new frame; only an
   interface reset, which clears the port, drops it.
 - Software requests are levels taken once and re-armed when they fall; requests
-  present together share one sequence, and one that arrives during a sequence
-  runs afterwards. ``abort_frame_in`` and ``abort_cell_in`` pulse together
-  once per software sequence, after the FIFOs are released, and never after a
-  chip reset. The writers' ``abort_frame_out`` and ``abort_cell_out`` are high
-  for as long as the FIFOs' core sides are in reset instead. The segmenter and
-  the frame egress then stall, and their write buffers drop the rest of a cell
-  or frame whose start went into the FIFO before the reset. A pulse after the
-  release came too late (bench run ``close``, its backed-up interface reset):
-  in the cycles between the release and the pulse the segmenter had already
-  handed the FIFO the head of a cell whose rest the pulse then dropped.
+  present together share one sequence, and a different one that arrives during
+  a sequence runs afterwards. ``abort_frame_in`` and ``abort_cell_in`` pulse
+  together once per software sequence, after the FIFOs are released, and never
+  after a chip reset. The writers' ``abort_frame_out`` and ``abort_cell_out``
+  are high for as long as the FIFOs' core sides are in reset instead. The
+  segmenter and the frame egress then stall, and their write buffers drop the
+  rest of a cell or frame whose start went into the FIFO before the reset. A
+  pulse after the release came too late (bench run ``close``, its backed-up
+  interface reset): in the cycles between the release and the pulse the
+  segmenter had already handed the FIFO the head of a cell whose rest the pulse
+  then dropped.
   ``seq_busy`` is the inverse of ``ports_open``.
 - The close step lasts at least 16 core cycles and then waits for all four
   ports, however long a frame in flight takes. Each port cuts a transfer
