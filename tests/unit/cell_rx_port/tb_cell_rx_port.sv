@@ -10,6 +10,7 @@ module tb_cell_rx_port;
     localparam [4:0] PHY = 5'd9;
 
     reg         if_rst_n = 0;
+    reg         if_chip_rst_n = 0;
     reg         fifo_rst_n = 0;
     reg         core_rst_n = 0;
     reg  [7:0]  cell_in_data = 0;
@@ -20,6 +21,7 @@ module tb_cell_rx_port;
     wire        cell_in_clav_oe;
     reg         ports_close_if = 1;
     reg  [15:0] port_timeout = 16'd40;
+    reg  [4:0]  phy_addr = PHY;
     wire        port_closed;
     wire        cell_err_toggle;
     wire        cell_err_pulse;
@@ -36,6 +38,7 @@ module tb_cell_rx_port;
     cell_rx_port dut (
         .if_clk(if_clk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .cell_in_data(cell_in_data),
         .cell_in_soc(cell_in_soc),
         .cell_in_enb_n(cell_in_enb_n),
@@ -48,7 +51,7 @@ module tb_cell_rx_port;
         .wr_free(wr_free),
         .ports_close_if(ports_close_if),
         .port_timeout(port_timeout),
-        .phy_addr(PHY),
+        .phy_addr(phy_addr),
         .port_closed(port_closed),
         .cell_err_toggle(cell_err_toggle)
     );
@@ -167,6 +170,11 @@ module tb_cell_rx_port;
     integer refusals = 0;
     bit     cuts_allowed = 0;
 
+    // Address the port should answer, and polls made while the close request was up
+    logic [4:0] answering = PHY;
+    bit     check_closed_clav = 0;
+    bit     close_hist = 0;
+
     task automatic drive_poll;
         begin
             cell_in_enb_n <= 1;
@@ -191,8 +199,12 @@ module tb_cell_rx_port;
         edge_count = edge_count + 1;
 
         // clav must be driven exactly when polled
-        if (cell_in_clav_oe !== (addr_hist[0] == PHY)) begin
-            $display("ERROR: clav_oe %0d for address %0d", cell_in_clav_oe, addr_hist[0]);
+        if (cell_in_clav_oe !== (addr_hist[0] == answering && answering != 5'd31)) begin
+            $display("ERROR: clav_oe %0d for address %0d at edge %0d", cell_in_clav_oe, addr_hist[0], edge_count);
+            errors = errors + 1;
+        end
+        if (check_closed_clav && close_hist && cell_in_clav_oe && cell_in_clav !== 1'b0) begin
+            $display("ERROR: clav %0d for a poll while closed, edge %0d", cell_in_clav, edge_count);
             errors = errors + 1;
         end
         sampled_valid = (addr_hist[0] == PHY);
@@ -269,6 +281,7 @@ module tb_cell_rx_port;
         end
 
         addr_hist[0] = cell_in_addr;
+        close_hist = ports_close_if;
         in_cell_hist[0] = in_cell_hist[1];
         in_cell_hist[1] = (mode == M_XFER) && (position >= 2);
     end
@@ -322,6 +335,167 @@ module tb_cell_rx_port;
         end
     endtask
 
+    // Words pushed into the FIFO, and the count when the port first reports closed
+    integer words_pushed = 0;
+    integer words_at_close = -1;
+    bit     watch_close = 0;
+
+    always @(posedge if_clk) begin
+        if (wr_valid && wr_ready)
+            words_pushed = words_pushed + 1;
+        if (watch_close && port_closed && words_at_close < 0)
+            words_at_close = words_pushed;
+    end
+
+    // Direct ATM-layer drive, one call of atm_edge and one of atm_set per edge.
+    // The answer read at an edge is to the address set two edges before.
+    logic [4:0] drive_hist[0:1] = '{5'd31, 5'd31};
+    bit     poll_answered;
+    bit     poll_clav;
+
+    task automatic atm_edge;
+        begin
+            @(posedge if_clk);
+            poll_answered = (drive_hist[1] == answering) && (answering != 5'd31);
+            poll_clav = cell_in_clav_oe && cell_in_clav;
+            drive_hist[1] = drive_hist[0];
+            drive_hist[0] = 5'd31;
+        end
+    endtask
+
+    task automatic atm_set(input bit enb_n, input bit soc, input logic [7:0] data, input logic [4:0] addr);
+        begin
+            cell_in_enb_n <= enb_n;
+            cell_in_soc <= soc;
+            cell_in_data <= data;
+            cell_in_addr <= addr;
+            drive_hist[0] = addr;
+        end
+    endtask
+
+    // Poll our address until clav shows room, leaving this edge's drive to the caller
+    task automatic atm_wait_clav(input bit enb_n, input integer limit, output bit ok);
+        integer k;
+        begin
+            ok = 0;
+            for (k = 0; k < limit; k = k + 1) begin
+                atm_edge();
+                if (poll_answered && poll_clav && drive_hist[1] == PHY) begin
+                    ok = 1;
+                    break;
+                end
+                atm_set(enb_n, 0, 8'h00, PHY);
+            end
+        end
+    endtask
+
+    function automatic cell_t new_cell;
+        cell_t c;
+        integer k;
+        begin
+            for (k = 0; k < 53; k = k + 1)
+                c.bytes.push_back($urandom);
+            c.length = 53;
+            new_cell = c;
+        end
+    endfunction
+
+    // One cell from this edge on. With want_next set, we poll our address from
+    // byte 40 until clav shows room for the next cell, and address 3 otherwise.
+    // With close_after set, the close request goes out on the edge that shows
+    // it. The answer to the last poll comes at the edge after the cell, which
+    // atm_cell_end reads.
+    bit     promised;
+    bit     close_in_cell;
+
+    task automatic atm_send_cell(input cell_t c, input bit want_next, input bit close_after);
+        integer k;
+        begin
+            promised = 0;
+            close_in_cell = 0;
+            for (k = 0; k < c.length; k = k + 1) begin
+                if (k > 0)
+                    atm_edge();
+                if (k >= 2 && poll_answered && poll_clav && !promised) begin
+                    promised = 1;
+                    if (close_after) begin
+                        ports_close_if <= 1;
+                        close_in_cell = 1;
+                        $display("close requested with byte %0d of the cell", k);
+                    end
+                end
+                atm_set(0, k == 0, c.bytes[k], (want_next && !promised && k >= 40) ? PHY : 5'd3);
+            end
+        end
+    endtask
+
+    task automatic atm_cell_end;
+        begin
+            atm_edge();
+            if (poll_answered && poll_clav)
+                promised = 1;
+        end
+    endtask
+
+    // We model the interface reset as the reset sequence applies it, with the
+    // port domain and the FIFO held for ten if_clk cycles while ports_close_if
+    // stays high. A datapath reset flushes the FIFO alone.
+    task automatic hold_reset(input bit interface_too);
+        fork
+            begin
+                #1000;
+                if (interface_too)
+                    if_rst_n = 0;
+                fifo_rst_n = 0;
+                expected.delete();
+                repeat (10) @(posedge if_clk);
+                #1000;
+                if_rst_n = 1;
+                fifo_rst_n = 1;
+            end
+        join_none
+    endtask
+
+    // Port timeout from 286 to 158. Bit 8 clears one edge before bit 7 sets,
+    // so a plain crossing shows 30 for one edge.
+    localparam [15:0] TIMEOUT_OLD = 16'd286;
+    localparam [15:0] TIMEOUT_NEW = 16'd158;
+
+    task automatic skew_timeout;
+        fork
+            begin
+                #2000;
+                port_timeout[8] = 1'b0;
+                @(posedge if_clk);
+                #2000;
+                port_timeout[7] = 1'b1;
+            end
+        join_none
+    endtask
+
+    // Register values change between edges, away from the sampling edge
+    task automatic set_phy_addr(input logic [4:0] value);
+        fork
+            begin
+                #2000;
+                phy_addr = value;
+            end
+        join_none
+    endtask
+
+    // PHY_ADDR from 31 to 5 with the bits in first_bits one edge ahead of the rest
+    task automatic skew_phy_addr(input logic [4:0] first_bits);
+        fork
+            begin
+                #2000;
+                phy_addr = phy_addr & ~first_bits;
+                @(posedge if_clk);
+                #2000;
+                phy_addr = 5'd5;
+            end
+        join_none
+    endtask
+
     initial begin
         #(5_000_000_000);
         $display("ERROR: bench timed out");
@@ -330,13 +504,21 @@ module tb_cell_rx_port;
     end
 
     integer e0;
+    integer cut_first;
+    integer cut_last;
     integer n;
     integer t;
     integer bad;
     integer ev0;
+    bit     ok;
+    bit     reopened_clav;
+    cell_t  c;
+    logic [4:0] mixes[7] = '{5'd7, 5'd13, 5'd15, 5'd21, 5'd23, 5'd29, 5'd31};
+    logic [4:0] first_bits[7] = '{5'b11000, 5'b10010, 5'b10000, 5'b01010, 5'b01000, 5'b00010, 5'b11000};
 
     initial begin
         repeat (3) @(posedge if_clk);
+        if_chip_rst_n = 1;
         if_rst_n = 1;
         fifo_rst_n = 1;
         core_rst_n = 1;
@@ -479,6 +661,209 @@ module tb_cell_rx_port;
             queue_cell(53);
         wait_sent();
         check("close with a stalled ATM layer, then reopen", e0);
+
+        // Selection through an interface reset with enb_n held low. Idle bytes
+        // with enb_n low are ignored while closed and may count once as a cell
+        // without soc after the reopen, so we leave CELL_ERR out here.
+        e0 = errors;
+        bfm_on = 0;
+        mode = M_IDLE;
+        atm_edge();
+        atm_set(1, 0, 8'h00, 5'd3);
+        atm_wait_clav(1, 100, ok);
+        if (!ok) begin
+            $display("ERROR: no clav before the reset");
+            errors = errors + 1;
+        end
+        for (n = 0; n < 3; n = n + 1) begin
+            c = new_cell();
+            expect_cell(c);
+            atm_send_cell(c, n < 2, 0);
+            atm_cell_end();
+            if (n < 2 && !promised) begin
+                $display("ERROR: no clav for the next cell before the reset");
+                errors = errors + 1;
+            end
+        end
+        for (t = 0; t < 60; t = t + 1) begin
+            if (t > 0)
+                atm_edge();
+            atm_set(0, 0, 8'h00, 5'd3);
+            if (t == 20)
+                ports_close_if <= 1;
+            if (t == 30)
+                hold_reset(1);
+        end
+        ports_close_if <= 0;
+        atm_wait_clav(0, 100, ok);
+        if (!ok) begin
+            $display("ERROR: no clav after the reopen");
+            errors = errors + 1;
+        end
+        for (n = 0; n < 4 && ok; n = n + 1) begin
+            c = new_cell();
+            expect_cell(c);
+            atm_send_cell(c, n < 3, 0);
+            atm_cell_end();
+            if (n < 3 && !promised) begin
+                $display("ERROR: no clav for the next cell after the reopen");
+                errors = errors + 1;
+            end
+        end
+        atm_set(1, 0, 8'h00, 5'd3);
+        repeat (60) @(posedge if_clk);
+        check("selection kept through an interface reset, enb_n low throughout", e0);
+
+        // Polls at every edge through the close, reset hold and reopen
+        e0 = errors;
+        expected.delete();
+        check_closed_clav = 1;
+        reopened_clav = 0;
+        atm_edge();
+        for (t = 0; t < 70; t = t + 1) begin
+            if (t > 0)
+                atm_edge();
+            if (t > 45 && poll_answered && poll_clav)
+                reopened_clav = 1;
+            atm_set(1, 0, 8'h00, PHY);
+            if (t == 10)
+                ports_close_if <= 1;
+            if (t == 16)
+                hold_reset(1);
+            if (t == 32)
+                ports_close_if <= 0;
+        end
+        check_closed_clav = 0;
+        if (!reopened_clav) begin
+            $display("ERROR: clav did not return after the reopen");
+            errors = errors + 1;
+        end
+        atm_edge();
+        atm_set(1, 0, 8'h00, 5'd3);
+        repeat (4) @(posedge if_clk);
+        check("polls answered through an interface reset", e0);
+
+        // Close in mid-cell after clav promised the next cell
+        e0 = errors;
+        ev0 = err_events;
+        atm_edge();
+        atm_wait_clav(1, 100, ok);
+        c = new_cell();
+        expect_cell(c);
+        words_at_close = -1;
+        n = words_pushed;
+        watch_close = 1;
+        atm_send_cell(c, 1, 1);
+        atm_cell_end();
+        if (!close_in_cell) begin
+            $display("ERROR: clav showed no room for the next cell during the cell");
+            errors = errors + 1;
+            ports_close_if <= 1;
+        end else begin
+            c = new_cell();
+            expect_cell(c);
+            atm_send_cell(c, 0, 0);
+            atm_cell_end();
+        end
+        atm_set(1, 0, 8'h00, 5'd3);
+        t = 0;
+        while (!port_closed && t < 200) begin
+            @(posedge if_clk);
+            t = t + 1;
+        end
+        repeat (40) @(posedge core_clk);
+        watch_close = 0;
+        if (words_at_close - n != 14) begin
+            $display("ERROR: %0d of 14 words in the FIFO when the port reported closed", words_at_close - n);
+            errors = errors + 1;
+        end
+        if (err_events != ev0) begin
+            $display("ERROR: %0d error events for whole cells", err_events - ev0);
+            errors = errors + 1;
+        end
+        check("close in mid-cell: that cell and the promised one reach the FIFO whole", e0);
+        expected.delete();
+        hold_reset(1);
+        repeat (14) @(posedge if_clk);
+        ports_close_if <= 0;
+        repeat (4) @(posedge if_clk);
+
+        // PHY_ADDR change with skewed bits
+        e0 = errors;
+        atm_edge();
+        atm_set(1, 0, 8'h00, 5'd31);
+        set_phy_addr(5'd31);
+        answering = 5'd31;
+        repeat (8) begin
+            atm_edge();
+            atm_set(1, 0, 8'h00, 5'd31);
+        end
+        foreach (mixes[m]) begin
+            for (t = 0; t < 30; t = t + 1) begin
+                atm_edge();
+                atm_set(1, 0, 8'h00, (t >= 14 && t < 20) ? 5'd5 : mixes[m]);
+                if (t == 4) begin
+                    answering = 5'd5;
+                    skew_phy_addr(first_bits[m]);
+                end
+                if (t == 22) begin
+                    answering = 5'd31;
+                    set_phy_addr(5'd31);
+                end
+            end
+        end
+        atm_edge();
+        atm_set(1, 0, 8'h00, 5'd3);
+        set_phy_addr(PHY);
+        answering = PHY;
+        repeat (8) @(posedge if_clk);
+        check("PHY_ADDR change with skewed bits, no answer to a mixed address", e0);
+
+        // PORT_TIMEOUT change with skewed bits during a stalled close
+        e0 = errors;
+        @(negedge if_clk);
+        port_timeout = TIMEOUT_OLD;
+        repeat (8) @(posedge if_clk);
+        cut_first = 65535;
+        cut_last = 0;
+        for (n = 0; n < 11; n = n + 1) begin
+            atm_edge();
+            atm_wait_clav(1, 100, ok);
+            c = new_cell();
+            expect_cell(c);
+            c.length = 20;
+            atm_send_cell(c, 0, 0);
+            atm_edge();
+            atm_set(1, 0, 8'h00, 5'd3);
+            ports_close_if <= 1;
+            t = 0;
+            while (!port_closed && t < 400) begin
+                atm_edge();
+                atm_set(1, 0, 8'h00, 5'd3);
+                t = t + 1;
+                if (t == 24 + n)
+                    skew_timeout();
+            end
+            cut_first = (t < cut_first) ? t : cut_first;
+            cut_last = (t > cut_last) ? t : cut_last;
+            if (t < TIMEOUT_NEW || t > TIMEOUT_OLD + 10) begin
+                $display("ERROR: stalled cell cut after %0d cycles, limits %0d and %0d", t, TIMEOUT_OLD, TIMEOUT_NEW);
+                errors = errors + 1;
+            end
+            hold_reset(1);
+            repeat (12) @(posedge if_clk);
+            @(negedge if_clk);
+            port_timeout = TIMEOUT_OLD;
+            repeat (8) @(posedge if_clk);
+            ports_close_if <= 0;
+            repeat (4) @(posedge if_clk);
+        end
+        @(negedge if_clk);
+        port_timeout = 16'd40;
+        repeat (8) @(posedge if_clk);
+        $display("stalled closes cut after %0d to %0d cycles", cut_first, cut_last);
+        check("PORT_TIMEOUT change with skewed bits never shortens a close", e0);
+
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -10,6 +10,7 @@ module tb_cell_tx_port;
     localparam [4:0] PHY = 5'd22;
 
     reg         if_rst_n = 0;
+    reg         if_chip_rst_n = 0;
     reg         fifo_rst_n = 0;
     wire [7:0]  cell_out_data;
     wire        cell_out_soc;
@@ -20,6 +21,7 @@ module tb_cell_tx_port;
     reg  [4:0]  cell_out_addr = 5'd31;
     reg         ports_close_if = 1;
     reg  [15:0] port_timeout = 16'd40;
+    reg  [4:0]  phy_addr = PHY;
     wire        port_closed;
 
     reg         wr_valid = 0;
@@ -50,6 +52,7 @@ module tb_cell_tx_port;
     cell_tx_port dut (
         .if_clk(if_clk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .rd_valid(rd_valid),
         .rd_ready(rd_ready),
         .rd_data(rd_data),
@@ -63,7 +66,7 @@ module tb_cell_tx_port;
         .cell_out_addr(cell_out_addr),
         .ports_close_if(ports_close_if),
         .port_timeout(port_timeout),
-        .phy_addr(PHY),
+        .phy_addr(phy_addr),
         .port_closed(port_closed)
     );
 
@@ -78,11 +81,30 @@ module tb_cell_tx_port;
     integer word_index = 0;
     integer write_pct = 100;
 
+    // User cells, each the last cell of its PDU
     task automatic queue_cell;
         cell_t c;
         integer k;
         begin
             for (k = 0; k < 53; k = k + 1)
+                c[k] = $urandom;
+            c[3] = (c[3] & 8'hF5) | 8'h02;
+            to_write.push_back(c);
+            expected.push_back(c);
+        end
+    endtask
+
+    // One cell of a PDU on the connection in header, HEC 0x00
+    task automatic queue_pdu_cell(input logic [31:0] header, input bit last);
+        cell_t c;
+        integer k;
+        begin
+            c[0] = header[31:24];
+            c[1] = header[23:16];
+            c[2] = header[15:8];
+            c[3] = {header[7:4], 1'b0, header[2], last, header[0]};
+            c[4] = 8'h00;
+            for (k = 5; k < 53; k = k + 1)
                 c[k] = $urandom;
             to_write.push_back(c);
             expected.push_back(c);
@@ -138,10 +160,26 @@ module tb_cell_tx_port;
     bit     next_ok = 0;
     integer fallbacks = 0;
 
-    // Receiver
+    // Receiver. A reset that flushes the FIFO while a PDU is open on the wire
+    // owes an abort cell on that connection before any other cell.
     logic [7:0] got[$];
     bit     receiving = 0;
     integer cells_got = 0;
+    bit     pdu_open = 0;
+    logic [7:0] open_header[4];
+    bit     abort_due = 0;
+    integer aborts_got = 0;
+
+    // Address the port should answer, and polls made while the close request was up
+    logic [4:0] answering = PHY;
+    bit     check_closed_clav = 0;
+    bit     close_hist = 0;
+
+    // The data bus may go undriven while the port's domain is in reset
+    bit     reset_since_edge = 0;
+
+    always @(negedge if_rst_n)
+        reset_since_edge = 1;
 
     task automatic drive_poll;
         begin
@@ -165,11 +203,15 @@ module tb_cell_tx_port;
         edge_count = edge_count + 1;
 
         // Tri-state enables
-        if (cell_out_clav_oe !== (addr_seen == PHY)) begin
-            $display("ERROR: clav_oe %0d for address %0d", cell_out_clav_oe, addr_seen);
+        if (cell_out_clav_oe !== (addr_seen == answering && answering != 5'd31)) begin
+            $display("ERROR: clav_oe %0d for address %0d at edge %0d", cell_out_clav_oe, addr_seen, edge_count);
             errors = errors + 1;
         end
-        if (cell_out_oe !== drive_seen) begin
+        if (check_closed_clav && close_hist && cell_out_clav_oe && cell_out_clav !== 1'b0) begin
+            $display("ERROR: clav %0d for a poll while closed, edge %0d", cell_out_clav, edge_count);
+            errors = errors + 1;
+        end
+        if (cell_out_oe !== drive_seen && !(reset_since_edge && !cell_out_oe)) begin
             $display("ERROR: cell_out_oe %0d, expected %0d", cell_out_oe, drive_seen);
             errors = errors + 1;
         end
@@ -193,9 +235,31 @@ module tb_cell_tx_port;
             got.push_back(cell_out_data);
             if (got.size() == 53) begin
                 integer k;
+                bit is_abort;
                 receiving = 0;
                 cells_got = cells_got + 1;
-                if (expected.size() == 0) begin
+
+                // Abort cell on the open PDU's connection (ITU-T I.363.5, length 0)
+                is_abort = got[0] === open_header[0] && got[1] === open_header[1] && got[2] === open_header[2]
+                         && got[3] === (open_header[3] | 8'h02) && got[4] === 8'h00;
+                for (k = 5; k < 53; k = k + 1)
+                    if (got[k] !== 8'h00)
+                        is_abort = 0;
+                if (abort_due) begin
+                    abort_due = 0;
+                    if (!is_abort) begin
+                        $display("ERROR: first cell after the reset is not the abort cell, header %h %h %h %h",
+                                 got[0], got[1], got[2], got[3]);
+                        errors = errors + 1;
+                    end
+                end else begin
+                    is_abort = 0;
+                end
+
+                if (is_abort) begin
+                    aborts_got = aborts_got + 1;
+                    pdu_open = 0;
+                end else if (expected.size() == 0) begin
                     $display("ERROR: cell not sent by the core");
                     errors = errors + 1;
                 end else begin
@@ -206,6 +270,13 @@ module tb_cell_tx_port;
                             break;
                         end
                     void'(expected.pop_front());
+                end
+
+                // PDU state on the wire, from user cells
+                if (!is_abort && got[3][3] == 1'b0) begin
+                    pdu_open = !got[3][1];
+                    for (k = 0; k < 4; k = k + 1)
+                        open_header[k] = got[k];
                 end
             end
         end
@@ -276,6 +347,8 @@ module tb_cell_tx_port;
         if (cell_out_enb_n)
             drive_seen = 0;
         addr_seen = cell_out_addr;
+        close_hist = ports_close_if;
+        reset_since_edge = !if_rst_n;
         in_cell_hist[0] = in_cell_hist[1];
         in_cell_hist[1] = (mode == M_XFER) && (enabled >= 2);
     end
@@ -308,6 +381,164 @@ module tb_cell_tx_port;
         end
     endtask
 
+    // Direct ATM-layer drive, one call of atm_edge and one of atm_set per edge.
+    // The answer read at an edge is to the address set two edges before.
+    logic [4:0] drive_hist[0:1] = '{5'd31, 5'd31};
+    bit     poll_answered;
+    bit     poll_clav;
+
+    task automatic atm_edge;
+        begin
+            @(posedge if_clk);
+            poll_answered = (drive_hist[1] == answering) && (answering != 5'd31);
+            poll_clav = cell_out_clav_oe && cell_out_clav;
+            drive_hist[1] = drive_hist[0];
+            drive_hist[0] = 5'd31;
+        end
+    endtask
+
+    task automatic atm_set(input bit enb_n, input logic [4:0] addr);
+        begin
+            cell_out_enb_n <= enb_n;
+            cell_out_addr <= addr;
+            drive_hist[0] = addr;
+        end
+    endtask
+
+    // Poll our address until clav shows a cell, leaving this edge's drive to the caller
+    task automatic atm_wait_clav(input bit enb_n, input integer limit, output bit ok);
+        integer k;
+        begin
+            ok = 0;
+            for (k = 0; k < limit; k = k + 1) begin
+                atm_edge();
+                if (poll_answered && poll_clav && drive_hist[1] == PHY) begin
+                    ok = 1;
+                    break;
+                end
+                atm_set(enb_n, PHY);
+            end
+        end
+    endtask
+
+    // Cells one at a time, each after a poll shows one
+    task automatic atm_take_cells(input integer count);
+        integer i;
+        integer k;
+        bit     ready;
+        begin
+            for (i = 0; i < count; i = i + 1) begin
+                atm_edge();
+                atm_set(1, 5'd4);
+                atm_wait_clav(1, 300, ready);
+                if (!ready) begin
+                    atm_set(1, 5'd4);
+                    break;
+                end
+                for (k = 0; k < 53; k = k + 1) begin
+                    if (k > 0)
+                        atm_edge();
+                    atm_set(0, PHY);
+                end
+                atm_edge();
+                atm_set(1, 5'd4);
+            end
+            repeat (4) @(posedge if_clk);
+        end
+    endtask
+
+    // We model the interface reset as the reset sequence applies it, with the
+    // port domain and the FIFO held for ten if_clk cycles while ports_close_if
+    // stays high. A datapath reset flushes the FIFO alone.
+    task automatic hold_reset(input bit interface_too);
+        fork
+            begin
+                #1000;
+                if (interface_too)
+                    if_rst_n = 0;
+                fifo_rst_n = 0;
+                abort_due = pdu_open;
+                to_write.delete();
+                expected.delete();
+                word_index = 0;
+                wr_valid <= 0;
+                receiving = 0;
+                repeat (10) @(posedge if_clk);
+                #1000;
+                if_rst_n = 1;
+                fifo_rst_n = 1;
+            end
+        join_none
+    endtask
+
+    task automatic close_and_reset(input bit interface_too);
+        integer k;
+        begin
+            ports_close_if <= 1;
+            k = 0;
+            while (!port_closed && k < 100) begin
+                @(posedge if_clk);
+                k = k + 1;
+            end
+            if (!port_closed) begin
+                $display("ERROR: idle port did not close");
+                errors = errors + 1;
+            end
+            hold_reset(interface_too);
+            repeat (14) @(posedge if_clk);
+            ports_close_if <= 0;
+            repeat (4) @(posedge if_clk);
+        end
+    endtask
+
+    // After a failed case, flush what is left so that the next case starts clean
+    task automatic clean_up;
+        begin
+            if (expected.size() != 0 || to_write.size() != 0)
+                close_and_reset(1);
+        end
+    endtask
+
+    // Port timeout from 286 to 158. Bit 8 clears one edge before bit 7 sets,
+    // so a plain crossing shows 30 for one edge.
+    localparam [15:0] TIMEOUT_OLD = 16'd286;
+    localparam [15:0] TIMEOUT_NEW = 16'd158;
+
+    task automatic skew_timeout;
+        fork
+            begin
+                #2000;
+                port_timeout[8] = 1'b0;
+                @(posedge if_clk);
+                #2000;
+                port_timeout[7] = 1'b1;
+            end
+        join_none
+    endtask
+
+    // Register values change between edges, away from the sampling edge
+    task automatic set_phy_addr(input logic [4:0] value);
+        fork
+            begin
+                #2000;
+                phy_addr = value;
+            end
+        join_none
+    endtask
+
+    // PHY_ADDR from 31 to 5 with the bits in first_bits one edge ahead of the rest
+    task automatic skew_phy_addr(input logic [4:0] first_bits);
+        fork
+            begin
+                #2000;
+                phy_addr = phy_addr & ~first_bits;
+                @(posedge if_clk);
+                #2000;
+                phy_addr = 5'd5;
+            end
+        join_none
+    endtask
+
     initial begin
         #(5_000_000_000);
         $display("ERROR: bench timed out");
@@ -316,11 +547,20 @@ module tb_cell_tx_port;
     end
 
     integer e0;
+    integer cut_first;
+    integer cut_last;
     integer t;
     integer bad;
+    integer n;
+    integer m;
+    integer a0;
+    bit     ok;
+    logic [4:0] mixes[7] = '{5'd7, 5'd13, 5'd15, 5'd21, 5'd23, 5'd29, 5'd31};
+    logic [4:0] first_bits[7] = '{5'b11000, 5'b10010, 5'b10000, 5'b01010, 5'b01000, 5'b00010, 5'b11000};
 
     initial begin
         repeat (3) @(posedge if_clk);
+        if_chip_rst_n = 1;
         if_rst_n = 1;
         fifo_rst_n = 1;
         repeat (4) @(posedge if_clk);
@@ -402,6 +642,7 @@ module tb_cell_tx_port;
             errors = errors + 1;
         end
         // Flush, reopen and send again
+        abort_due = pdu_open;
         fifo_rst_n = 0;
         to_write.delete();
         expected.delete();
@@ -417,6 +658,217 @@ module tb_cell_tx_port;
         bfm_on = 1;
         run_cells(10);
         check("close with a stalled ATM layer, then reopen", e0);
+
+        bfm_on = 0;
+        mode = M_IDLE;
+        cells_wanted = 0;
+
+        // Polls at every edge through the close, reset hold and reopen
+        e0 = errors;
+        check_closed_clav = 1;
+        atm_edge();
+        for (t = 0; t < 70; t = t + 1) begin
+            if (t > 0)
+                atm_edge();
+            atm_set(1, PHY);
+            if (t == 10)
+                ports_close_if <= 1;
+            if (t == 16)
+                hold_reset(1);
+            if (t == 32)
+                ports_close_if <= 0;
+        end
+        check_closed_clav = 0;
+        atm_edge();
+        atm_set(1, 5'd4);
+        repeat (4) @(posedge if_clk);
+        check("polls answered through an interface reset", e0);
+
+        // Selection through an interface reset with enb_n held low
+        e0 = errors;
+        n = cells_got;
+        queue_cell();
+        queue_cell();
+        atm_edge();
+        atm_set(1, 5'd4);
+        atm_wait_clav(1, 300, ok);
+        for (t = 0; t < 400 && cells_got < n + 2; t = t + 1) begin
+            if (t > 0)
+                atm_edge();
+            atm_set(0, PHY);
+        end
+        if (cells_got != n + 2) begin
+            $display("ERROR: %0d of 2 cells before the reset", cells_got - n);
+            errors = errors + 1;
+        end
+        for (t = 0; t < 50; t = t + 1) begin
+            atm_edge();
+            atm_set(0, 5'd4);
+            if (t == 5)
+                ports_close_if <= 1;
+            if (t == 15)
+                hold_reset(1);
+        end
+        ports_close_if <= 0;
+        n = cells_got;
+        queue_cell();
+        queue_cell();
+        queue_cell();
+        for (t = 0; t < 600 && cells_got < n + 3; t = t + 1) begin
+            atm_edge();
+            atm_set(0, PHY);
+        end
+        if (cells_got != n + 3) begin
+            $display("ERROR: %0d of 3 cells after the reopen", cells_got - n);
+            errors = errors + 1;
+        end
+        atm_edge();
+        atm_set(1, 5'd4);
+        repeat (10) @(posedge if_clk);
+        check("selection kept through an interface reset, enb_n low throughout", e0);
+        clean_up();
+
+        // PDU open on the wire when a reset flushes its last cell
+        for (n = 0; n < 2; n = n + 1) begin
+            e0 = errors;
+            a0 = aborts_got;
+            queue_pdu_cell(32'h0123_4565, 0);
+            queue_pdu_cell(32'h0123_4565, 1);
+            m = cells_got;
+            atm_take_cells(1);
+            repeat (60) @(posedge if_clk);
+            if (cells_got != m + 1 || !pdu_open) begin
+                $display("ERROR: first cell of the PDU not sent (%0d cells)", cells_got - m);
+                errors = errors + 1;
+            end
+            close_and_reset(n == 0);
+            if (!abort_due) begin
+                $display("ERROR: no PDU open at the reset");
+                errors = errors + 1;
+            end
+            queue_pdu_cell(32'h0567_89A0, 1);
+            queue_pdu_cell(32'h0567_89B0, 1);
+            atm_take_cells(3);
+            if (aborts_got != a0 + 1) begin
+                $display("ERROR: %0d abort cells", aborts_got - a0);
+                errors = errors + 1;
+            end
+            if (abort_due) begin
+                $display("ERROR: no cell after the reopen");
+                errors = errors + 1;
+                abort_due = 0;
+            end
+            check(n == 0 ? "abort cell after an interface reset flushed the PDU's last cell"
+                         : "abort cell after a FIFO flush with if_rst_n high", e0);
+            clean_up();
+        end
+
+        // PDU ended before the reset
+        e0 = errors;
+        a0 = aborts_got;
+        queue_pdu_cell(32'h0123_4565, 0);
+        queue_pdu_cell(32'h0123_4565, 1);
+        atm_take_cells(2);
+        close_and_reset(1);
+        queue_pdu_cell(32'h0567_89A0, 1);
+        atm_take_cells(1);
+        atm_edge();
+        atm_set(1, PHY);
+        for (t = 0; t < 20; t = t + 1) begin
+            atm_edge();
+            if (poll_answered && poll_clav) begin
+                $display("ERROR: clav shows a cell with the FIFO empty");
+                errors = errors + 1;
+            end
+            atm_set(1, PHY);
+        end
+        atm_set(1, 5'd4);
+        if (aborts_got != a0) begin
+            $display("ERROR: abort cell although the PDU had ended");
+            errors = errors + 1;
+        end
+        check("no abort cell after a PDU that had ended", e0);
+        clean_up();
+
+        // PHY_ADDR change with skewed bits
+        e0 = errors;
+        atm_edge();
+        atm_set(1, 5'd31);
+        set_phy_addr(5'd31);
+        answering = 5'd31;
+        repeat (8) begin
+            atm_edge();
+            atm_set(1, 5'd31);
+        end
+        foreach (mixes[i]) begin
+            for (t = 0; t < 30; t = t + 1) begin
+                atm_edge();
+                atm_set(1, (t >= 14 && t < 20) ? 5'd5 : mixes[i]);
+                if (t == 4) begin
+                    answering = 5'd5;
+                    skew_phy_addr(first_bits[i]);
+                end
+                if (t == 22) begin
+                    answering = 5'd31;
+                    set_phy_addr(5'd31);
+                end
+            end
+        end
+        atm_edge();
+        atm_set(1, 5'd4);
+        set_phy_addr(PHY);
+        answering = PHY;
+        repeat (8) @(posedge if_clk);
+        check("PHY_ADDR change with skewed bits, no answer to a mixed address", e0);
+
+        // PORT_TIMEOUT change with skewed bits during a stalled close
+        e0 = errors;
+        @(negedge if_clk);
+        port_timeout = TIMEOUT_OLD;
+        repeat (8) @(posedge if_clk);
+        cut_first = 65535;
+        cut_last = 0;
+        for (n = 0; n < 11; n = n + 1) begin
+            queue_cell();
+            atm_edge();
+            atm_set(1, 5'd4);
+            atm_wait_clav(1, 300, ok);
+            for (t = 0; t < 20; t = t + 1) begin
+                if (t > 0)
+                    atm_edge();
+                atm_set(0, PHY);
+            end
+            atm_edge();
+            atm_set(1, 5'd4);
+            ports_close_if <= 1;
+            t = 0;
+            while (!port_closed && t < 400) begin
+                atm_edge();
+                atm_set(1, 5'd4);
+                t = t + 1;
+                if (t == 24 + n)
+                    skew_timeout();
+            end
+            cut_first = (t < cut_first) ? t : cut_first;
+            cut_last = (t > cut_last) ? t : cut_last;
+            if (t < TIMEOUT_NEW || t > TIMEOUT_OLD + 10) begin
+                $display("ERROR: stalled cell cut after %0d cycles, limits %0d and %0d", t, TIMEOUT_OLD, TIMEOUT_NEW);
+                errors = errors + 1;
+            end
+            hold_reset(1);
+            repeat (12) @(posedge if_clk);
+            @(negedge if_clk);
+            port_timeout = TIMEOUT_OLD;
+            repeat (8) @(posedge if_clk);
+            ports_close_if <= 0;
+            repeat (4) @(posedge if_clk);
+        end
+        @(negedge if_clk);
+        port_timeout = 16'd40;
+        repeat (8) @(posedge if_clk);
+        $display("stalled closes cut after %0d to %0d cycles", cut_first, cut_last);
+        check("PORT_TIMEOUT change with skewed bits never shortens a close", e0);
+
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -8,6 +8,7 @@ module tb_frame_rx_port;
     always #5714 core_clk = ~core_clk;
 
     reg         if_rst_n = 0;
+    reg         if_chip_rst_n = 0;
     reg         fifo_rst_n = 0;
     reg  [7:0]  frame_in_data = 0;
     reg         frame_in_sop = 0;
@@ -31,6 +32,7 @@ module tb_frame_rx_port;
     frame_rx_port dut (
         .if_clk(if_clk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .frame_in_data(frame_in_data),
         .frame_in_sop(frame_in_sop),
         .frame_in_eop(frame_in_eop),
@@ -233,7 +235,26 @@ module tb_frame_rx_port;
         end
     endtask
 
+    // Port timeout from 286 to 158. Bit 8 clears one edge before bit 7 sets,
+    // so a plain crossing shows 30 for one edge.
+    localparam [15:0] TIMEOUT_OLD = 16'd286;
+    localparam [15:0] TIMEOUT_NEW = 16'd158;
+
+    task automatic skew_timeout;
+        fork
+            begin
+                #2000;
+                port_timeout[8] = 1'b0;
+                @(posedge if_clk);
+                #2000;
+                port_timeout[7] = 1'b1;
+            end
+        join_none
+    endtask
+
     integer e0;
+    integer cut_first;
+    integer cut_last;
     integer n;
     integer t;
 
@@ -247,6 +268,7 @@ module tb_frame_rx_port;
 
     initial begin
         repeat (3) @(posedge if_clk);
+        if_chip_rst_n = 1;
         if_rst_n = 1;
         fifo_rst_n = 1;
         repeat (3) @(posedge if_clk);
@@ -383,6 +405,46 @@ module tb_frame_rx_port;
         end_drive();
         settle();
         check("close with a stalled controller, reopen mid-frame", e0);
+
+        // PORT_TIMEOUT change with skewed bits during a stalled close
+        e0 = errors;
+        @(negedge if_clk);
+        port_timeout = TIMEOUT_OLD;
+        repeat (8) @(posedge if_clk);
+        cut_first = 65535;
+        cut_last = 0;
+        for (n = 0; n < 11; n = n + 1) begin
+            send_frame(20, 0, 1, 0);
+            frame_in_val <= 0;
+            @(posedge if_clk);
+            ports_close_if <= 1;
+            t = 0;
+            while (!port_closed && t < 400) begin
+                @(posedge if_clk);
+                t = t + 1;
+                if (t == 24 + n)
+                    skew_timeout();
+            end
+            cut_first = (t < cut_first) ? t : cut_first;
+            cut_last = (t > cut_last) ? t : cut_last;
+            if (t < TIMEOUT_NEW || t > TIMEOUT_OLD + 10) begin
+                $display("ERROR: stalled frame cut after %0d cycles, limits %0d and %0d", t, TIMEOUT_OLD, TIMEOUT_NEW);
+                errors = errors + 1;
+            end
+            @(negedge if_clk);
+            port_timeout = TIMEOUT_OLD;
+            repeat (8) @(posedge if_clk);
+            expected.delete();
+            flush_and_open();
+        end
+        @(negedge if_clk);
+        port_timeout = 16'd40;
+        repeat (8) @(posedge if_clk);
+        send_frame(17, 0, 1, 1);
+        end_drive();
+        settle();
+        $display("stalled closes cut after %0d to %0d cycles", cut_first, cut_last);
+        check("PORT_TIMEOUT change with skewed bits never shortens a close", e0);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -8,6 +8,7 @@ module tb_frame_tx_port;
     always #5714 core_clk = ~core_clk;
 
     reg         if_rst_n = 0;
+    reg         if_chip_rst_n = 0;
     reg         fifo_rst_n = 0;
     wire [7:0]  frame_out_data;
     wire        frame_out_sop;
@@ -47,6 +48,7 @@ module tb_frame_tx_port;
     frame_tx_port dut (
         .if_clk(if_clk),
         .if_rst_n(if_rst_n),
+        .if_chip_rst_n(if_chip_rst_n),
         .rd_valid(rd_valid),
         .rd_ready(rd_ready),
         .rd_data(rd_data),
@@ -225,6 +227,23 @@ module tb_frame_tx_port;
         end
     endtask
 
+    // Port timeout from 286 to 158. Bit 8 clears one edge before bit 7 sets,
+    // so a plain crossing shows 30 for one edge.
+    localparam [15:0] TIMEOUT_OLD = 16'd286;
+    localparam [15:0] TIMEOUT_NEW = 16'd158;
+
+    task automatic skew_timeout;
+        fork
+            begin
+                #2000;
+                port_timeout[8] = 1'b0;
+                @(posedge if_clk);
+                #2000;
+                port_timeout[7] = 1'b1;
+            end
+        join_none
+    endtask
+
     initial begin
         #(5_000_000_000);
         $display("ERROR: bench timed out");
@@ -233,11 +252,14 @@ module tb_frame_tx_port;
     end
 
     integer e0;
+    integer cut_first;
+    integer cut_last;
     integer n;
     integer t;
 
     initial begin
         repeat (3) @(posedge if_clk);
+        if_chip_rst_n = 1;
         if_rst_n = 1;
         fifo_rst_n = 1;
         repeat (3) @(posedge if_clk);
@@ -358,6 +380,55 @@ module tb_frame_tx_port;
             queue_frame($urandom_range(1, 60), 0);
         drain();
         check("close with the controller stalled, closing byte after enb returns, then reopen", e0);
+
+        // PORT_TIMEOUT change with skewed bits while the core stalls mid-frame
+        e0 = errors;
+        @(negedge if_clk);
+        port_timeout = TIMEOUT_OLD;
+        repeat (8) @(posedge if_clk);
+        enb_pct = 100;
+        cut_first = 65535;
+        cut_last = 0;
+        for (n = 0; n < 11; n = n + 1) begin
+            write_pct = 100;
+            queue_frame(400, 0);
+            wait (frame_out_sop && frame_out_val);
+            write_pct = 0;
+            t = 0;
+            while (t < 4) begin
+                @(posedge if_clk);
+                t = frame_out_val ? 0 : t + 1;
+            end
+            expect_cut = 1;
+            ports_close_if <= 1;
+            t = 0;
+            while (!port_closed && t < 400) begin
+                @(posedge if_clk);
+                t = t + 1;
+                if (t == 24 + n)
+                    skew_timeout();
+            end
+            cut_first = (t < cut_first) ? t : cut_first;
+            cut_last = (t > cut_last) ? t : cut_last;
+            if (t < TIMEOUT_NEW || t > TIMEOUT_OLD + 10) begin
+                $display("ERROR: stalled frame cut after %0d cycles, limits %0d and %0d", t, TIMEOUT_OLD, TIMEOUT_NEW);
+                errors = errors + 1;
+            end
+            repeat (3) @(posedge if_clk);
+            expect_cut = 0;
+            @(negedge if_clk);
+            port_timeout = TIMEOUT_OLD;
+            repeat (8) @(posedge if_clk);
+            write_pct = 100;
+            flush_and_open();
+        end
+        @(negedge if_clk);
+        port_timeout = 16'd40;
+        repeat (8) @(posedge if_clk);
+        queue_frame(30, 0);
+        drain();
+        $display("stalled closes cut after %0d to %0d cycles", cut_first, cut_last);
+        check("PORT_TIMEOUT change with skewed bits never shortens a close", e0);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

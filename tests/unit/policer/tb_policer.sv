@@ -249,6 +249,7 @@ module tb_policer;
     int      ev_discard_total = 0;
     int      release_total = 0;
     int      worst_latency = 0;
+    bit      last_passed = 0;
 
     always @(posedge clk) begin
         int n;
@@ -285,10 +286,11 @@ module tb_policer;
                     count_marked++;
                 else
                     count_discard++;
+                last_passed = out_valid;
                 check(out_valid == (expected_verdict != 2),
                       $sformatf("conn %0d length %0d de %0d: verdict %s, expected %0d", open_rec.conn,
                                 open_rec.length, open_rec.de, out_valid ? "pass" : "discard", expected_verdict));
-                frees_left = (expected_verdict == 2) ? (open_rec.translate ? 2 : 1) : 0;
+                frees_left = out_valid ? 0 : (open_rec.translate ? 2 : 1);
             end
 
             if (out_valid && out_ready) begin
@@ -341,6 +343,12 @@ module tb_policer;
             walk_start = cycle;
         end
     end
+
+    task automatic wait_fetch(input int conn);
+        do
+            @(posedge clk);
+        while (!(pol_cm_req && pol_cm_gnt && pol_cm_addr == 9'(conn)));
+    endtask
 
     // Stimulus
     int hot [16];
@@ -410,6 +418,8 @@ module tb_policer;
 
     initial begin
         int w;
+        int spell_conn;
+        int spell_ticks[] = '{200, 1000, 2046, 2047, 2048, 2100, 3000, 3960, 3990, 4095, 4096, 4100, 6000, 8202};
         int phase_start;
         int phase_done;
         longint w_tick;
@@ -508,6 +518,38 @@ module tb_policer;
         for (int i = 0; i < 2000; i++)
             source.push_back(make_record(random_conn(), random_length(), 1'($urandom % 4 == 0)));
         wait_drained(200000);
+
+        // Invalid spell. The walk skips an invalid entry, so the stamp is
+        // as old as the spell or up to one walk older, and the bucket must
+        // still come back full.
+        spell_conn = 302;
+        cm[spell_conn] = cm_entry(1, 1, 8, 0);
+        foreach (spell_ticks[i]) begin
+            for (int stale = 0; stale < 2; stale++) begin
+                longint spell_start;
+                while (tick_total - model_last[spell_conn] < 130)
+                    @(posedge clk);
+                if (stale) begin
+                    wait_fetch(spell_conn);
+                    repeat (20) @(posedge clk);
+                end
+                source.push_back(make_record(spell_conn, 128, 1'b0));
+                wait_drained(1000);
+                check(last_passed && model_tc[spell_conn] == 0, "frame before an invalid spell discarded");
+                if (stale)
+                    wait_fetch(spell_conn - 1);
+                cm[spell_conn][63] = 1'b0;
+                spell_start = tick_total;
+                while (tick_total - spell_start < spell_ticks[i])
+                    @(posedge clk);
+                cm[spell_conn][63] = 1'b1;
+                source.push_back(make_record(spell_conn, 128, 1'b0));
+                wait_drained(1000);
+                check(last_passed, $sformatf("frame after an invalid spell of %0d ticks (%0s) discarded",
+                                             spell_ticks[i], stale ? "stale stamp" : "fresh stamp"));
+            end
+        end
+        $display("invalid spells: walk of %0d cycles", walk_cycles);
 
         repeat (20) @(posedge clk);
         check(ev_marked_total == count_marked, "POLICE_MARKED events");

@@ -1,9 +1,9 @@
 #!/bin/sh
-# reassembler unit testbench: build once, run every test (RTL_DIR and BUILD_DIR override the folders)
+# reassembler unit testbench: build once, run every test (the argument or BUILD_DIR names the build folder, RTL_DIR the RTL folder)
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
 RTL=${RTL_DIR:-$ROOT/rtl}
-BUILD=${BUILD_DIR:-$ROOT/build/unit/reassembler}
+BUILD=${BUILD_DIR:-${1:-$ROOT/build/unit/reassembler}}
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TESTS="random errors resource timeout abort reset rate"
 SEEDS="1 2"

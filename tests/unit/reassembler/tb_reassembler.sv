@@ -11,6 +11,9 @@ class Pdu;
     int hclass;
     bit good;
     int err_cell = -1;
+    int taken;
+    int event_cell = -1;
+    bit event_crc;
     byte unsigned cpcs[$];
     bit clp[$];
 endclass
@@ -180,9 +183,10 @@ module tb_reassembler;
     assign fifo_valid = (source.size() != 0) && source_en;
     assign fifo_data = (source.size() != 0) ? source[0] : 72'd0;
 
-    // Expected PDUs per connection, in the order their last cells were sent
+    // Expected PDUs per connection, in the order their last cells were taken
     Pdu expect_by_conn[512][$];
     Pdu active[512];
+    Pdu last_taken[512];
     Pdu source_owner[$];
     int pdus_good = 0;
     int records = 0;
@@ -279,6 +283,12 @@ module tb_reassembler;
         p.efci = $urandom;
         if (fault != "")
             p.good = 0;
+        if (fault == "crc" || fault == "len") begin
+            p.event_cell = p.ncells - 1;
+            p.event_crc = fault == "crc";
+        end
+        if (fault == "toolong")
+            p.event_cell = 33;
         return p;
     endfunction
 
@@ -306,10 +316,6 @@ module tb_reassembler;
             payload.push_back(p.cpcs[48 * p.sent + k]);
         push_cell(p.conn, entry[61:54], entry[53:38], {1'b0, last ? p.efci : 1'($urandom), last}, p.clp[p.sent], payload, p, p.sent == p.err_cell);
         p.sent++;
-        if (last && p.good) begin
-            expect_by_conn[p.conn].push_back(p);
-            pdus_good++;
-        end
     endtask
 
     task automatic send_stray(bit oam, int conn);
@@ -348,6 +354,8 @@ module tb_reassembler;
         abort_cell_in <= 0;
         if (rst_n) begin
             if (fifo_valid && fifo_ready) begin
+                if (source_cell_pos == 0 && source_owner[0] != null)
+                    take_cell(source_owner[0]);
                 void'(source.pop_front());
                 void'(source_owner.pop_front());
                 source_cell_pos = (source_cell_pos + 1) % 7;
@@ -363,9 +371,11 @@ module tb_reassembler;
                 if (cut_with_abort)
                     abort_cell_in <= 1;
                 do_cut = 0;
+                if (owner != null)
+                    cut_cell(owner);
                 if (owner != null && owner.good) begin
                     owner.good = 0;
-                    // Its last cell may already be queued as expected
+                    // Its last cell may already be taken and expected
                     foreach (expect_by_conn[owner.conn][i])
                         if (expect_by_conn[owner.conn][i] == owner) begin
                             expect_by_conn[owner.conn].delete(i);
@@ -374,9 +384,103 @@ module tb_reassembler;
                         end
                     expected_lost++;
                 end
+
+                // The abort purges every PDU in progress, cut or not
+                if (cut_with_abort)
+                    for (int c = 0; c < 512; c++)
+                        if (last_taken[c] != null && last_taken[c].taken < last_taken[c].ncells) begin
+                            if (last_taken[c].good)
+                                expected_lost++;
+                            restart_pdu(last_taken[c]);
+                            last_taken[c] = null;
+                        end
             end
         end
     end
+
+    // Cell start taken by the reassembler
+    function automatic void take_cell(Pdu p);
+        p.taken++;
+        last_taken[p.conn] = p;
+        if (p.taken - 1 == p.event_cell) begin
+            if (p.event_crc)
+                x_crc++;
+            else
+                x_len++;
+        end
+        if (p.taken == p.ncells && p.good) begin
+            expect_by_conn[p.conn].push_back(p);
+            pdus_good++;
+        end
+    endfunction
+
+    // Cut cell, its PDU given up before the end checks
+    function automatic void cut_cell(Pdu p);
+        int index = p.taken - 1;
+        bit at_end = p.event_cell == p.ncells - 1;
+        if (p.event_cell == index && at_end) begin
+            if (p.event_crc)
+                x_crc--;
+            else
+                x_len--;
+        end
+        if (p.event_cell > index || at_end)
+            p.event_cell = -1;
+    endfunction
+
+    // After an abort the cells not yet taken form a PDU of their own. We judge
+    // it like any other, so it normally fails its CRC or length check.
+    function automatic void restart_pdu(Pdu p);
+        int first = p.taken;
+        int bytes;
+        logic [31:0] crc;
+        logic [31:0] field;
+        p.cpcs = p.cpcs[48 * first : $];
+        p.clp = p.clp[first : $];
+        p.ncells -= first;
+        p.sent -= first;
+        p.taken = 0;
+        p.err_cell = (p.err_cell >= first) ? p.err_cell - first : -1;
+        p.last_clp_any = 0;
+        foreach (p.clp[c])
+            p.last_clp_any |= p.clp[c];
+        bytes = 48 * p.ncells;
+        p.length = {p.cpcs[bytes - 6], p.cpcs[bytes - 5]};
+
+        // Header class from the first payload word
+        if (p.cpcs[0] != 8'hAA || p.cpcs[1] != 8'hAA || p.cpcs[2] != 8'h03)
+            p.hclass = 3;
+        else if (p.cpcs[3] != 0 || p.cpcs[4] != 0 || p.cpcs[5] != 0)
+            p.hclass = 2;
+        else if (p.cpcs[6] == 8'h08 && p.cpcs[7] == 8'h00)
+            p.hclass = 0;
+        else if (p.cpcs[6] == 8'h86 && p.cpcs[7] == 8'hDD)
+            p.hclass = 1;
+        else
+            p.hclass = 2;
+
+        crc = 32'hFFFFFFFF;
+        for (int k = 0; k < bytes - 4; k++)
+            crc = crc_byte(crc, p.cpcs[k]);
+        field = {p.cpcs[bytes - 4], p.cpcs[bytes - 3], p.cpcs[bytes - 2], p.cpcs[bytes - 1]};
+
+        // Checks in the reassembler's order, no count for a cell the port cut
+        p.good = 0;
+        p.event_cell = -1;
+        p.event_crc = 0;
+        if (p.ncells > 34 && (p.err_cell < 0 || p.err_cell >= 33)) begin
+            p.event_cell = 33;
+        end else if (p.err_cell < 0) begin
+            if (~crc != field) begin
+                p.event_cell = p.ncells - 1;
+                p.event_crc = 1;
+            end else if (p.length < 1 || p.length > 1600 || (p.length + 8 + 47) / 48 != p.ncells) begin
+                p.event_cell = p.ncells - 1;
+            end else begin
+                p.good = 1;
+            end
+        end
+    endfunction
 
     // Buffer manager and the translator's frees
     task automatic release_buffer(int buffer, string what);
@@ -543,10 +647,6 @@ module tb_reassembler;
                 if (fault == "toolong")
                     length = 1600;
                 active[c] = make_pdu(c, length, fault);
-                if (fault == "crc")
-                    x_crc++;
-                if (fault == "len" || fault == "toolong")
-                    x_len++;
                 made++;
                 live++;
             end
@@ -573,8 +673,10 @@ module tb_reassembler;
             pool.push_back(b);
             held[b] = 0;
         end
-        for (int c = 0; c < 512; c++)
+        for (int c = 0; c < 512; c++) begin
             expect_by_conn[c].delete();
+            last_taken[c] = null;
+        end
         pdus_good = 0;
         records = 0;
         skipped = 0;
@@ -709,7 +811,40 @@ module tb_reassembler;
                     drain();
                     run_traffic(200, 512, 0, 0, 0);
                 end else if (test_name == "reset") begin
+                    Pdu open_pdu;
+                    Pdu cut_pdu;
+                    Pdu discarding;
                     reset_in_traffic();
+                    drain();
+
+                    // Interface reset: an open PDU whose rest was flushed, a
+                    // cell cut mid-cell, and a connection discarding to its last cell
+                    open_pdu = make_pdu(101, 300, "");
+                    send_cell(open_pdu);
+                    send_cell(open_pdu);
+                    open_pdu.good = 0;
+                    discarding = make_pdu(103, 300, "porterr");
+                    discarding.err_cell = 0;
+                    send_cell(discarding);
+                    send_cell(discarding);
+                    cut_pdu = make_pdu(102, 300, "");
+                    send_cell(cut_pdu);
+                    drain();
+                    send_cell(cut_pdu);
+                    cut_with_abort = 1;
+                    do_cut = 1;
+                    wait (!do_cut);
+                    step();
+
+                    // The first cell after the abort starts a new PDU
+                    open_pdu = make_pdu(101, 200, "");
+                    cut_pdu = make_pdu(102, 200, "");
+                    discarding = make_pdu(103, 200, "");
+                    while (discarding.sent < discarding.ncells) begin
+                        send_cell(open_pdu);
+                        send_cell(cut_pdu);
+                        send_cell(discarding);
+                    end
                 end else if (test_name == "abort") begin
                     cutting = 1;
                     run_traffic(500, 32, 0, 0, 0);
@@ -752,7 +887,7 @@ module tb_reassembler;
             $display("ERROR %0d timeouts, expected at least %0d", n_timeout, x_timeout);
             errors++;
         end
-        if (test_name != "timeout" && test_name != "abort" && n_timeout != 0) begin
+        if (test_name != "timeout" && n_timeout != 0) begin
             $display("ERROR unexpected timeouts");
             errors++;
         end

@@ -346,6 +346,95 @@ module tb_reset_ctrl;
         end
     end
 
+    // CTRL register model: a write sets a bit, the done pulse clears it, and
+    // a set in the cycle of the clear wins
+    bit     ctrl_model = 1;
+    reg [2:0] ctrl_set = 0;
+    reg     bist_done_last = 0;
+    integer model_cycle = 0;
+    integer set_cycle = 0;
+    integer clear_cycle = 0;
+    integer bist_runs = 0;
+    reg     bist_run_last = 0;
+
+    always @(posedge core_clk) begin
+        reg [2:0] clear;
+        model_cycle = model_cycle + 1;
+        clear = {bist_done & !bist_done_last, sw_dp_done, sw_if_done};
+        if (ctrl_model) begin
+            sw_if_req <= (sw_if_req & !clear[0]) | ctrl_set[0];
+            sw_dp_req <= (sw_dp_req & !clear[1]) | ctrl_set[1];
+            bist_req <= (bist_req & !clear[2]) | ctrl_set[2];
+            if (ctrl_set != 0)
+                set_cycle = model_cycle;
+            if (clear != 0 && clear_cycle < 0)
+                clear_cycle = model_cycle;
+        end
+        if (bist_run && !bist_run_last)
+            bist_runs = bist_runs + 1;
+        bist_done_last <= bist_done;
+        bist_run_last <= bist_run;
+    end
+
+    task automatic ctrl_write(input integer bit_index);
+        begin
+            @(posedge core_clk);
+            ctrl_set[bit_index] <= 1;
+            @(posedge core_clk);
+            ctrl_set <= 0;
+        end
+    endtask
+
+    function automatic integer sequences_of(input integer bit_index);
+        sequences_of = (bit_index == 0) ? if_dones : (bit_index == 1) ? dp_dones : bist_runs;
+    endfunction
+
+    function automatic bit ctrl_bit(input integer bit_index);
+        ctrl_bit = (bit_index == 0) ? sw_if_req : (bit_index == 1) ? sw_dp_req : bist_req;
+    endfunction
+
+    // A second CTRL write k cycles after a point a little before the done
+    // pulse. Sets at or after the clear start another sequence, earlier ones
+    // are absorbed, and the bit always clears in the end.
+    task automatic ctrl_rewrite(input integer bit_index, input integer k, output integer offset);
+        integer n0;
+        integer waited;
+        integer expect_runs;
+        begin
+            n0 = sequences_of(bit_index);
+            clear_cycle = 0;
+            ctrl_write(bit_index);
+            clear_cycle = -1;
+            if (bit_index == 0)
+                @(negedge fifo_core_rst_n);
+            else if (bit_index == 1)
+                wait (sweep_active && sweep_index == 10'd1010);
+            else
+                @(posedge bist_run);
+            repeat (k) @(posedge core_clk);
+            ctrl_write(bit_index);
+            waited = 0;
+            while ((ctrl_bit(bit_index) || !ports_open) && waited < 20000) begin
+                @(posedge core_clk);
+                waited = waited + 1;
+            end
+            repeat (50) @(posedge core_clk);
+            offset = set_cycle - clear_cycle;
+            expect_runs = (offset >= 0) ? 2 : 1;
+            if (clear_cycle < 0 || ctrl_bit(bit_index) || sequences_of(bit_index) - n0 != expect_runs) begin
+                $display("ERROR: CTRL[%0d] set %0d cycles after its clear: %0d sequences, bit %0d",
+                         bit_index, offset, sequences_of(bit_index) - n0, ctrl_bit(bit_index));
+                errors = errors + 1;
+                ctrl_model = 0;
+                sw_if_req <= 0;
+                sw_dp_req <= 0;
+                bist_req <= 0;
+                wait_open(20000, waited);
+                ctrl_model = 1;
+            end
+        end
+    endtask
+
     task automatic result(input string name, input integer start_errors);
         begin
             if (errors == start_errors) begin
@@ -383,9 +472,9 @@ module tb_reset_ctrl;
             d0 = dp_dones;
             s0 = sweeps;
             repeat (offset) @(posedge core_clk);
-            sw_if_req <= do_if;
-            sw_dp_req <= do_dp;
-            bist_req <= do_bist;
+            ctrl_set <= {do_bist, do_dp, do_if};
+            @(posedge core_clk);
+            ctrl_set <= 0;
             @(posedge core_clk);
             @(posedge core_clk);
             if (ports_open) begin
@@ -393,11 +482,11 @@ module tb_reset_ctrl;
                 errors = errors + 1;
             end
             wait_open(20000, t);
-            // Requests stay high a little after the end, as a register would
             repeat (3) @(posedge core_clk);
-            sw_if_req <= 0;
-            sw_dp_req <= 0;
-            bist_req <= 0;
+            if (sw_if_req || sw_dp_req || bist_req) begin
+                $display("ERROR: CTRL bit still set after the sequence");
+                errors = errors + 1;
+            end
             if (!ports_open) begin
                 $display("ERROR: sequence did not end");
                 errors = errors + 1;
@@ -485,19 +574,20 @@ module tb_reset_ctrl;
         run_sequence(1, 1, 1, 0);
         result("all requests together", e0);
 
-        // Request still high after done: no second sequence
+        // CTRL written again while the sequence runs: no second sequence
         e0 = errors;
-        sw_if_req <= 1;
+        ctrl_write(0);
         wait (!ports_open);
+        repeat (20) @(posedge core_clk);
+        ctrl_write(0);
         wait_open(5000, t);
         repeat (100) @(posedge core_clk);
-        if (!ports_open) begin
-            $display("ERROR: a held request started a second sequence");
+        if (!ports_open || sw_if_req) begin
+            $display("ERROR: a request written again during its sequence started a second one");
             errors = errors + 1;
         end
-        sw_if_req <= 0;
         repeat (10) @(posedge core_clk);
-        result("held request taken once", e0);
+        result("request written again during its sequence taken once", e0);
 
         // Every core cycle of a stretch of FIFO transfers, at full traffic
         e0 = errors;
@@ -523,7 +613,7 @@ module tb_reset_ctrl;
         // Chip reset in the middle of a sequence
         e0 = errors;
         checking = 0;
-        sw_dp_req <= 1;
+        ctrl_write(1);
         repeat (40) @(posedge core_clk);
         rst_n = 0;
         #(100000);
@@ -537,6 +627,34 @@ module tb_reset_ctrl;
         end
         repeat (100) @(posedge core_clk);
         result("chip reset during a sequence", e0);
+
+        // CTRL written again around the done pulse
+        e0 = errors;
+        for (k = 0; k < 3; k = k + 1) begin
+            integer first;
+            integer last;
+            integer offset;
+            integer in_done_cycle;
+            first = 1000;
+            last = -1000;
+            in_done_cycle = 0;
+            for (t = 0; t < 24 || (in_done_cycle == 0 && t < 96); t = t + 1) begin
+                ctrl_rewrite(k, (k == 0) ? 8 + t % 24 : (k == 1) ? t % 24 : bist_time - 12 + t % 24, offset);
+                if (offset < first)
+                    first = offset;
+                if (offset > last)
+                    last = offset;
+                if (offset == 0)
+                    in_done_cycle = in_done_cycle + 1;
+            end
+            $display("CTRL[%0d] written again from %0d to %0d cycles after its clear, %0d times in its cycle",
+                     k, first, last, in_done_cycle);
+            if (first > -2 || last < 2 || in_done_cycle == 0) begin
+                $display("ERROR: CTRL[%0d] window misses the clear", k);
+                errors = errors + 1;
+            end
+        end
+        result("CTRL written again around the done pulse", e0);
 
         $display("shortest resets seen: dp_rst_n %0d, if_rst_n %0d, FIFO %0d core cycles", min_dp_low, min_if_low, min_fifo_low);
         if (min_dp_low < 16 || min_if_low < 16 || min_fifo_low < 16) begin

@@ -678,6 +678,71 @@ module tb_spi_regs;
                 bad++;
         check(bad == 0, "datapath sweep changed the connection map");
 
+        // One-word reads: the word after the last one is not taken
+        spi_read(7'h20, 17, words);
+        repeat (3)
+            pulse_event(1);
+        pulse_event(0);
+        cycles(4);
+        read1(7'h20, value);
+        check(value === 32'd1, $sformatf("one-word read of FRAMES_IN: %0d", value));
+        read1(7'h21, value);
+        check(value === 32'd3, $sformatf("FRAME_ERR after a one-word read of FRAMES_IN: %0d", value));
+
+        write1(7'h10, 32'd0);
+        write1(7'h11, 32'd40);
+        read1(7'h12, value);
+        check(value === cm_image[40][63:32], $sformatf("one-word read of TBL_DATA_HI: %h", value));
+        read1(7'h11, value);
+        check(value === 32'd40, $sformatf("TBL_ADDR after a one-word read of TBL_DATA_HI: %0d", value));
+        read1(7'h13, value);
+        check(value === cm_image[40][31:0], $sformatf("one-word read of TBL_DATA_LO: %h", value));
+        read1(7'h11, value);
+        check(value === 32'd41, $sformatf("TBL_ADDR after a one-word read of TBL_DATA_LO: %0d", value));
+        write1(7'h11, 32'd40);
+        spi_read(7'h12, 4, words);
+        check({words[0], words[1]} === cm_image[40] && {words[2], words[3]} === cm_image[41],
+              $sformatf("burst read of entries 40 and 41: %h %h %h %h", words[0], words[1], words[2], words[3]));
+        read1(7'h11, value);
+        check(value === 32'd42, $sformatf("TBL_ADDR after a burst of two entries: %0d", value));
+
+        // Events while a counter word waits for its first clock, and while it
+        // shifts, are left for the next read
+        spi_read(7'h20, 17, words);
+        for (int first = 0; first < 2; first++) begin
+            int counted;
+            logic [31:0] left;
+            counted = 0;
+            repeat (3) begin
+                pulse_event(1);
+                counted++;
+            end
+            spi_cs_n = 1'b0;
+            #(half_period);
+            spi_bits({24'd0, 8'h80 | (first ? 8'h21 : 8'h20)}, 8, value);
+            if (!first)
+                spi_bits(32'd0, 32, value);
+            repeat (4) begin
+                pulse_event(1);
+                counted++;
+            end
+            fork
+                spi_bits(32'd0, 32, value);
+                repeat (5) begin
+                    cycles(4);
+                    pulse_event(1);
+                    counted++;
+                end
+            join
+            #(half_period);
+            spi_cs_n = 1'b1;
+            #(2.0 * half_period + 1.0);
+            read1(7'h21, left);
+            check(value + left == counted,
+                  $sformatf("FRAME_ERR read %0d and %0d left of %0d events (%0s word)", value, left, counted,
+                            first ? "first" : "second"));
+        end
+
         $display("MISO changes %.1f to %.1f ns after a rising edge of spi_sck",
                  miso_delay_min, miso_delay_max);
         check(miso_timing_errors == 0, $sformatf("%0d MISO changes near a rising edge", miso_timing_errors));
