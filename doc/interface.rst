@@ -81,7 +81,10 @@ cells (four header bytes, a HEC byte, 48 payload bytes). The device answers one
 PHY address, the register ``PHY_ADDR``; address 31 is the null address and
 never matches. The device drives ``cell_in_clav``, ``cell_out_clav``,
 ``cell_out_data`` and ``cell_out_soc`` only while it is addressed or selected,
-and leaves them high impedance otherwise.
+and leaves them high impedance otherwise. An interface reset is internal to the
+device, so the ports keep their selection through it and go on answering polls.
+While the ports are closed, every poll of ``PHY_ADDR`` is answered with clav
+driven low.
 
 **cell_in** (UTOPIA Tx, ATM layer to device).
 
@@ -114,6 +117,12 @@ and leaves them high impedance otherwise.
   only then. With ``enb_n`` kept low after a cell, the next cell starts as soon
   as it is ready, even after a poll that answered 0, and the ATM layer sees it
   by ``cell_out_soc`` (UTOPIA Level 2 allows this).
+- After a reset: when the ports close with a PDU whose first cells have left
+  and whose last cell has not, the first cell after they reopen is an AAL5
+  abort for it (ITU-T I.363.5). The abort cell carries that PDU's header with
+  PTI bit 0 set, HEC 0x00 and 48 zero bytes, so its CPCS-PDU length field is 0.
+  It is polled, selected and sent like any other cell, and ``CELLS_OUT`` does
+  not count it.
 
 ATM cells leave with GFC 0, the connection's VPI and VCI, PTI ``{0, EFCI,
 last}``, CLP from the frame's DE bit, and HEC 0x00.
@@ -142,9 +151,13 @@ nothing.
 is driven while ``spi_cs_n`` is low and changes 23 to 46 ns after each rising
 edge of ``spi_sck`` (two to four core cycles of synchronizer delay), so it is
 stable at the next rising edge. On a read the first data bit appears within
-46 ns of the rising edge that ends the command byte. A clear-on-read counter is
-cleared, and ``TBL_DATA_LO`` steps, when the word is fetched for shifting out,
-even if the master then ends the transaction.
+46 ns of the rising edge that ends the command byte. Each read word is loaded
+for shifting out as soon as the one before it ends, but it counts as read only
+when the master clocks its first bit: the core applies its side effect 23 to
+34 ns after that rising edge of ``spi_sck``. A clear-on-read counter then drops
+by the value read, so events counted in the meantime stay counted, and a read
+of ``TBL_DATA_LO`` steps ``TBL_ADDR``. A word whose first bit is never clocked
+is not read.
 Unused addresses read 0 and ignore writes, and the address of a burst wraps
 from 0x7F to 0x00.
 
@@ -162,13 +175,19 @@ Addr     Name             Type  Reset   Contents
                                         Writing 1 sets a bit and writing 0 does
                                         nothing. A request written again while
                                         its bit is still set is absorbed and
-                                        runs once. A different request written
-                                        during a sequence runs after it.
+                                        runs once. A bit written in the cycle
+                                        its sequence ends stays set and runs
+                                        the sequence again. A different
+                                        request written during a sequence runs
+                                        after it.
 0x02     STATUS           RO    .       [0] ready (ports open), [1] reset
                                         sequence busy, [2] init sweep busy,
                                         [3] BIST busy, [4] BIST done, [5] BIST
                                         fail, [6] table access waiting
-0x03     PHY_ADDR         RW    31      [4:0] UTOPIA PHY address of both ports
+0x03     PHY_ADDR         RW    31      [4:0] UTOPIA PHY address of both
+                                        ports. It may be written while the
+                                        ports are open, and each port takes
+                                        the new address whole.
 0x04     IRQ_STATUS       W1C   0       [0] reset done (CTRL bits 0 and 1),
                                         [1] BIST done, [2] a drop counter
                                         changed, [3] PDU timeout
@@ -298,25 +317,42 @@ Reset              Effect
 interface reset    The ``if_clk`` domain and both halves of the four staging
                    FIFOs. Registers, tables and buffers stay. Frames and cells
                    in the FIFOs are lost and the units that read or write them
-                   abort the frame or cell in progress.
+                   abort the frame or cell in progress. The reassembler gives
+                   up every PDU in progress, without a count.
 datapath reset     The core datapath and both halves of the four staging FIFOs,
                    then the sweep (without the DLCI index and connection map).
                    SPI slave, registers and tables stay; all buffers are freed.
 =================  =============================================================
 
 A software reset runs as a sequence. The ports close first: a frame or cell in
-flight finishes, an incoming frame that cannot be stored is taken and dropped,
+flight finishes, a cell that ``cell_in_clav`` promised for back to back is
+taken whole too, an incoming frame that cannot be stored is taken and dropped,
 and a transfer stalled for ``PORT_TIMEOUT`` cycles is cut. A cut outgoing frame
-ends with a byte 0x00 carrying ``frame_out_eop`` and ``frame_out_err``; when the
+ends with a byte 0x00 carrying ``frame_out_eop`` and ``frame_out_err``. When the
 controller is holding ``frame_out_enb`` low at the cut, that byte goes out as
 soon as ``enb`` returns and before any new frame. An interface reset clears the
-port itself, so a frame cut by an interface reset while ``enb`` is low has no
-closing byte and the controller sees the next ``sop`` first. While closed, ``frame_in_enb`` and
-``cell_in_clav`` are low and no cell or frame starts outward. Then the chosen
-domain and all FIFOs are held in reset for 16 core cycles, released through each
-domain's synchronizer, the sweep runs for a datapath reset, and the ports reopen.
-After reopening, the frame-in port ignores bytes until the next ``sop``.
-The first transfer accepted after any reset is taken normally.
+frame-out port itself, so a frame cut by an interface reset while ``enb`` is low
+has no closing byte and the controller sees the next ``sop`` first. While
+closed, ``frame_in_enb`` and ``cell_in_clav`` are low and no cell or frame
+starts outward. Then the chosen domain and all FIFOs are held in reset for 16
+core cycles, released through each domain's synchronizer, the sweep runs for a
+datapath reset, and the ports reopen. After reopening, the frame-in port ignores
+bytes until the next ``sop``. The first transfer accepted after any reset is
+taken normally.
+
+A reset costs the frames and cells in the FIFOs and the frame or PDU that was
+being built from them. Nothing offered after the sequence has ended is lost:
+
+- On ``cell_out``, a PDU whose first cells had left is ended by the abort cell
+  (cell ports). After an interface reset the segmenter resumes that PDU at its
+  next cell, and those cells reach the ATM receiver as a PDU that fails its CRC.
+- On ``cell_in``, an interface reset gives up every PDU in reassembly, and the
+  first cell of a connection after the reset starts a new PDU. The rest of a
+  PDU that the ATM layer was sending then arrives as a PDU of its own and is
+  counted in ``PDU_CRC_ERR`` or ``PDU_LEN_ERR``. Giving the PDUs up takes about
+  2,560 core cycles, and cells offered meanwhile wait in the FIFO, held off by
+  ``cell_in_clav``. A datapath reset frees every buffer, and its sweep clears
+  the reassembly state.
 
 Interrupt
 ---------

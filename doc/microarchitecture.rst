@@ -358,11 +358,16 @@ any          otherwise         discard                    unchanged
 A frame's update is a read-modify-write of the bucket state SRAM that ends in
 the verdict at most six cycles after the record is accepted. One record is in
 the pipeline at a time, so the next frame of a connection reads what the last
-one wrote. Between records a refresh walks connections 0 to 511: it reads the
-connection map entry and applies the same update without a frame. The refresh
-gives way to a record at every step, and a complete walk needs at most 8 cycles
-a connection, so with ``PRESCALE`` of 15 or more no bucket goes 2,048 ticks
-without an update and the 12-bit stamp never wraps unseen.
+one wrote. Between records a refresh walks connections 0 to 511. It reads the
+connection map entry and, for a valid entry, applies the same update without a
+frame. For an invalid entry it writes the bucket state as the init sweep leaves
+it (``valid`` 0, both buckets empty) with the current tick as stamp, and never
+uses that entry's sizes. The next update takes such a state as full buckets at
+the sizes the entry then carries, so a connection made valid, the first time or
+again, starts full. The refresh gives way to a record at every step, and
+without records a complete walk takes 7 cycles a connection. With ``PRESCALE``
+of 15 or more, 2,048 ticks last 32,768 cycles (64 a connection), so no bucket
+goes 2,048 ticks without an update and the 12-bit stamp never wraps unseen.
 
 Reassembly
 ----------
@@ -422,7 +427,10 @@ A reader of a flushed FIFO drops the frame or cell in progress and frees its
 buffers. A writer of a flushed FIFO (``frame_egress``, ``segmenter``) drops the
 rest of the frame or cell it was writing: ``frame_egress`` frees the rest of its
 frame and resumes with the next descriptor, and the segmenter resumes at the
-next cell boundary of its PDU, so only that PDU fails its CRC at the receiver.
+next cell boundary of its PDU. The cell-out port ends a PDU left open on the
+wire with an abort cell when it reopens, so only that PDU is lost at the
+receiver. On ``abort_cell_in`` the reassembler gives up every PDU in progress
+(see the reassembler notes below).
 
 Staging FIFO ports
 ------------------
@@ -556,6 +564,9 @@ Policer
 - ``now`` is sampled two cycles after a record is accepted, and the tokens are
   clamped to the current bucket sizes, which matters when ``bc`` or ``be`` is
   lowered.
+- A refresh of an invalid entry is dropped when a record of that connection is
+  accepted after the entry was read, because its write would otherwise put the
+  bucket back to the starting state behind the record.
 - A refresh can overlap a record of another connection. A record that arrives
   in a refresh's write cycle takes the port and the refresh is done again; the
   retried refresh keeps its write cycle, so a record can wait one cycle before
@@ -567,6 +578,15 @@ SPI and registers
 - ``spi_miso`` changes two to four core cycles after each rising edge of
   ``spi_sck`` rather than on the falling edge, because the synchronizer delay
   would push a falling-edge update past a 40 ns low phase.
+- A read word is loaded into the shift register one core cycle after the edge
+  that ends the command byte or the word before, and its side effect waits
+  until the core sees the rising ``spi_sck`` of its first bit. A counter read
+  then subtracts the value returned (which the shift register still holds)
+  through one subtractor shared by all 17 counters, and an event in that cycle
+  is added. A counter that saturated between the load and the first bit keeps
+  0xFFFFFFFF minus the value read. A ``TBL_DATA_LO`` read steps ``TBL_ADDR``
+  and starts the next entry's read at its first bit, which leaves the table 31
+  SCK periods before the next ``TBL_DATA_HI`` is loaded.
 - CTRL bits are set by writing 1 and cleared by the sequence's done pulses; a
   set in the same cycle as a clear wins. ``IRQ_STATUS`` bit 0 sets on either
   done pulse, bit 1 when BIST results become valid, bit 2 on any count of
@@ -647,6 +667,15 @@ Readers, segmenter and reassembler
   chain. CRC is checked before length; ``L`` over 1,600 and a non-last cell
   after 33 cells count as ``PDU_LEN_ERR``. A cut cell is not counted, and its
   connection discards to its last cell, so a cut cell marked last ends its PDU.
+- ``abort_cell_in`` outside the sweep runs the state walk as a purge, from entry
+  0 and ahead of every cell start. Each collecting entry's chain is freed as the
+  timeout walk frees it, without a count, and every entry that is not idle is
+  written idle. The purge takes 5 cycles an entry (2,560 for an idle table) plus
+  the frees' grants. It starts from the idle state, so the cell in progress at
+  the pulse finishes first, and a timeout walk that falls due meanwhile is
+  dropped, which keeps every PDU's timeout between one and two periods. The
+  pulse of a datapath reset or BIST comes with the sweep and is ignored, since
+  the sweep clears the state.
   ``REASM_TIMEOUT`` of 0 turns the walk off. ``first_count`` is 48 for a
   one-cell PDU and 64 otherwise.
 - Every SRAM wrapper is reset by ``mem_rst_n`` (the chip reset) alone, so BIST
@@ -674,11 +703,28 @@ Ports and reset sequence
   register, which gives the segmenter about eight core cycles to refill a slot
   at line rate. Selected and enabled with no cell ready, it drives 0x00 with
   ``soc`` low.
+- ``cell_rx_port`` keeps a promise flag, set when it answers a poll of its
+  address with clav high and cleared when a cell starts or a low answer has
+  been on the bus for an edge. While closing, a ``soc`` with the promise held
+  starts a cell, and the port reports closed only with no cell in flight, no
+  promise held and every word and pad word pushed. The stall timer restarts
+  only on progress, and ``PORT_TIMEOUT`` also ends an unused promise.
+- ``cell_tx_port`` records the header of the last user cell it sent and whether
+  that cell left its PDU open. A port that closes with a PDU open owes an abort
+  cell, whose seven words it makes itself, ahead of the FIFO's cells.
+- Selection, the poll answers (``clav``, ``clav_oe``), ``cell_tx_port``'s output
+  enable, the open-PDU record and the ``PHY_ADDR`` and ``PORT_TIMEOUT``
+  crossings are reset by ``if_chip_rst_n``, the interface domain's synchronizer
+  of ``rst_n`` alone, so an interface reset leaves them as the ATM layer last
+  saw them. The two registers cross through ``sync_word``: every bit through
+  ``sync_2ff``, and a new word is taken once two consecutive samples agree.
 - A stalled outgoing frame being closed gets a last byte of 0x00 with ``eop``
   and ``err``. If ``frame_out_enb`` is low at the cut, the port keeps the byte
   owed and sends it as soon as ``enb`` returns, before any new frame; only an
   interface reset, which clears the port, drops it.
-- Software requests are levels taken once and re-armed when they fall; requests
+- Software requests are levels taken once and re-armed when they fall or in the
+  cycle after their own done pulse, so a CTRL bit set again in its done cycle
+  runs a second sequence. Requests
   present together share one sequence, and a different one that arrives during
   a sequence runs afterwards. ``abort_frame_in`` and ``abort_cell_in`` pulse
   together once per software sequence, after the FIFOs are released, and never

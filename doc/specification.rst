@@ -140,10 +140,14 @@ scan_clk   the if_clk pad in shift mode, driving both trees            40 ns
 ``core_clk`` clocks the datapath, every SRAM, the SPI slave and the BIST
 controller. ``if_clk`` clocks only the four port units and their halves of the
 staging FIFOs. Every crossing goes through one of the four staging FIFOs, whose
-Gray pointers cross through two-flop synchronizers, or is a static or
-synchronized level (PHY address, port timeout, the close request and its
-acknowledgement, the cell error event). The SPI pins are oversampled in the
-core domain.
+Gray pointers cross through two-flop synchronizers, or is a synchronized level
+(the close request and its acknowledgement, the cell error event). The PHY
+address and port timeout registers cross bit by bit through two-flop
+synchronizers, and each port takes a new value only when two consecutive
+synchronized samples agree. Every bit is launched on one core edge and reaches
+its first stage within one core period (the crossing's 11.43 ns bound), so a
+mix of old and new bits shows in at most one 20 ns interface sample, and the
+port never uses it. The SPI pins are oversampled in the core domain.
 
 ========  ==============================================  ==============================
 Mode      Clocks                                          Set by
@@ -166,6 +170,11 @@ minimum lengths follow from what each must clear:
 - A software reset holds both FIFO halves and the chosen domain for 16 core
   cycles (183 ns, more than nine interface cycles), so both synchronizers see it
   and both halves of every FIFO are empty before either is released.
+- The cell ports' selection, their poll answers, the PHY address and port
+  timeout crossings, and the record of a PDU left open on ``cell_out`` are
+  cleared by ``rst_n`` alone, through their own synchronizer in the interface
+  domain. The ATM layer cannot see an interface reset, so these must survive
+  it.
 
 The sequence is: close the ports (a transfer in flight finishes or is cut after
 ``PORT_TIMEOUT``), wait for every port's acknowledgement, assert the resets,
