@@ -787,12 +787,14 @@ def close():
     # 2: frame in stalls mid-frame while an interface reset runs
     case.frame(plain_frame(generator, left.dlci, 300), hold=True, hold_at=120, must=False)
 
-    # 3: cell out stalls mid-cell while a datapath reset runs
-    case.frame(plain_frame(generator, right.dlci, 500), hold=True, must=False)
+    # 3: cell out stalls mid-cell while a datapath reset runs. Two cells and part of the third
+    # have left, so the port sends an abort cell on that VC before anything else once it reopens.
+    cut = case.frame(plain_frame(generator, right.dlci, 500), hold=True, must=False)
+    case.expect_cells([m.abort_cell(cut[0])])
 
     # 4: cell in stalls mid-cell while an interface reset runs, twice, with PORT_TIMEOUT four
-    # cycles longer the second time. The first leaves a partial PDU on left, the second cuts a
-    # cell that is being dropped, on a VC with no connection.
+    # cycles longer the second time. The first cuts a PDU on left, which the reset gives up, and
+    # the second cuts a cell that is being dropped, on a VC with no connection.
     for vpi in (left.vpi, left.vpi ^ 0x01):
         cells = m.segment(payload_bytes(generator, 200), vpi, left.vci)
         case.cell(cells[0], hold=True, model=False)

@@ -211,6 +211,17 @@ def segment(payload, vpi, vci, clp=0, efci=0, length=None, bad_crc=False, clp_ce
     return cells
 
 
+def abort_cell(cell):
+    """AAL5 abort on the VC of a cell, sent when a software reset cut its PDU on cell_out.
+
+    It keeps the header with the last-cell bit set, and its zero trailer length marks
+    the abort (ITU-T I.363.5). CELLS_OUT does not count it.
+    """
+    header = bytearray(cell[:4])
+    header[3] |= 0x02
+    return bytes(header) + bytes(49)
+
+
 # Policer, RFC 2697 colour-aware with byte tokens
 
 class Bucket:
