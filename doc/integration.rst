@@ -226,6 +226,17 @@ Both bits clear themselves when the sequence ends, ``STATUS`` bit 1 shows the
 sequence busy, and ``IRQ_STATUS`` bit 0 is set when it is done. In test mode the
 software resets are held off.
 
+The ATM layer cannot see a software reset, so the cell ports keep their
+selection through it and answer every poll of ``PHY_ADDR``, with clav low while
+the ports are closed. When a reset leaves a PDU open on ``cell_out`` (its first
+cells sent, its last one not), the first cell after the reopen is an AAL5 abort
+for it: the PDU's header with PTI bit 0 set and a CPCS-PDU length field of 0
+(ITU-T I.363.5), which the ATM layer's reassembly drops. On ``cell_in`` an
+interface reset gives up every PDU in reassembly, and cells offered in the
+following 2,560 core cycles or so (29 us) wait while ``cell_in_clav`` holds
+the ATM layer off. ``PHY_ADDR`` may be written while the ports are open, which
+the bring-up after ``rst_n`` does, since each port takes the new address whole.
+
 Pin timing
 ----------
 

@@ -85,7 +85,17 @@ run11 (the BIST compare stages of the eleven SRAM wrappers, worst path -4.55 ns
 on run10, and the sweep flag that nine units read, -0.90 ns on run11), and
 dbb4caa holds the cell and frame writers while their FIFO is in reset, for the
 failing bench test of an interface reset with cells backed up (now step 6 of
-the bench run `close`). The outline
+the bench run `close`). 809f87e mends defects of release 1.1, each shown
+by a legal input that broke a rule of the interface specification, the
+microarchitecture or UTOPIA Level 2, and each with a unit bench case that fails
+on 1.1's RTL (aa494a7): a PDU left open on `cell_out` by a software reset (now
+ended by an AAL5 abort cell), the cell-in close that dropped a cell's last word
+and a promised cell, PDUs in reassembly that cost the next PDU after an
+interface reset (now given up by a purge), cell port selection and poll answers
+cleared by the interface reset, SPI read side effects applied to a word the
+master never clocked, a CTRL bit set for good when written in its done cycle,
+the policer's refresh skipping invalid connections, and `PHY_ADDR` and
+`PORT_TIMEOUT` crossing bit by bit. The outline
 that 52% gives, for the limits' die-area goal: die 3400 x 3400 um
 (11,560,000 um2), core 2683.68 x 2683.80 um (7,202,460 um2), 52.1% utilization
 after placement (flow run3, on the RTL two fixes before the freeze; the
