@@ -15,7 +15,10 @@ measured figures are run26's: ``make signoff`` in a fresh clone of release
 1.1's commit with nothing pulled, whose sign-off verdict is OPEN with only the
 mutation score and the routing tool row open, and the project's own checks on
 its final layout and netlist. The pinout and the hand-off views are built from
-run26's final database.
+run26's final database. The RTL has since been mended (interface
+specification, Resets and Cell ports), and its layout, run28, reached the
+sealed and filled GDS but had not finished sign-off when these notes were
+written, so its pin timing, power and pinout are not given here yet.
 
 Hand-off views
 --------------
@@ -384,6 +387,9 @@ Open items
   terminals counted as routing above Metal5) stay open. The targets table at
   the front of the repository and the sign-off pending list keep every miss
   with its figure.
+- The mended RTL's layout (run28) has no sign-off verdict in these notes, and
+  the figures here are release 1.1's, whose RTL still has the defects that the
+  mends remove.
 - Release 1.1 is declared from run26 and run27 and is not signed off, since
   the same two rows stay open. The two clean runs of its commit gave the same
   database at every stage and the same GDS, on one machine; another machine

@@ -39,6 +39,7 @@ e26      2026-12-28  ECO trial          +0.509           0           +0.043    .
 t90      2026-12-28  hold round trial   +0.509           0           +0.061    .         .      .            .
 run26    2026-12-28  GDS, sign-off      +0.497           0           +0.061    0         0      53.0%        55,085
 run27    2026-12-28  GDS, sign-off      +0.497           0           +0.061    0         0      53.0%        55,085
+run28    2026-12-29  GDS, sign-off      +0.655 (ECO)     .           +0.024    0         .      53.3%        .
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -137,6 +138,11 @@ with ``env -i``, beside run26, taking the record commit 731d02d before its
 sign-off step: the same stage fingerprints, final database and GDS as run26,
 record check 16 of 16, SIGNOFF OPEN on the same two rows
 (``runs/signoff_run27.rst``).
+run28 is ``make gds NUM_CORES=10`` in a fresh clone of 809f87e, the RTL that
+mends release 1.1's defects, with ``env -i``, and then the recipe of ``make
+signoff`` by hand. Its timing figures are sign-off's extraction before the
+ECO's hold round, and the row is filled in from its sign-off
+(``runs/signoff_run28.rst``).
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.
@@ -148,7 +154,7 @@ trials on run7's placement), ``signoff_run7.rst`` (run7), ``eco_run8.rst`` (run8
 ``signoff_run9.rst`` (run9 and run9b), ``signoff_run10.rst`` (run10 and run11),
 ``rc_correlation_run10.rst`` (the wire estimates against run10's extraction),
 ``power_integrity_run10.rst``, ``power_integrity_run12.rst`` and
-``bist_netlist_run10.rst``, ``signoff_run12.rst`` (run12), ``eco_run15.rst`` (trials on run15's ECO databases), ``eco_run17.rst`` (run17), ``signoff_run18.rst`` and ``power_integrity_run18.rst`` (run18), ``eco_run19.rst`` (run19's setup miss and the detour trial on its copy), ``signoff_run21.rst`` and ``power_integrity_run21.rst`` (run21), ``repeat_run22.rst``, ``signoff_run22.rst``, ``power_integrity_run22.rst`` and ``clock_power_run22.rst`` (run22 and run23), ``signoff_run26.rst`` and ``power_integrity_run26.rst`` (run26), ``signoff_run27.rst`` (run27), ``clock_power_release11.rst`` (release 1.1's trials, run24, e26, t90 and run26), ``handoff_checks_run21.rst`` (run21's unannotated drivers and worst current density), ``eco_run13.rst`` (run13 and the ECO trials on
+``bist_netlist_run10.rst``, ``signoff_run12.rst`` (run12), ``eco_run15.rst`` (trials on run15's ECO databases), ``eco_run17.rst`` (run17), ``signoff_run18.rst`` and ``power_integrity_run18.rst`` (run18), ``eco_run19.rst`` (run19's setup miss and the detour trial on its copy), ``signoff_run21.rst`` and ``power_integrity_run21.rst`` (run21), ``repeat_run22.rst``, ``signoff_run22.rst``, ``power_integrity_run22.rst`` and ``clock_power_run22.rst`` (run22 and run23), ``signoff_run26.rst`` and ``power_integrity_run26.rst`` (run26), ``signoff_run27.rst`` (run27), ``signoff_run28.rst`` (run28, the mended RTL), ``clock_power_release11.rst`` (release 1.1's trials, run24, e26, t90 and run26), ``handoff_checks_run21.rst`` (run21's unannotated drivers and worst current density), ``eco_run13.rst`` (run13 and the ECO trials on
 its routed copy) and ``signoff_run14.rst`` (run14). ``signoff.csv`` holds the figures that
 ``signoff run --record`` wrote on run26, against which the sign-off's record
 check compares later runs. ``power_integrity_run18.rst`` is run18's.

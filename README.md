@@ -10,26 +10,39 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run26's final layout (`make layout-image`).
+The picture is run28's final layout (`make layout-image`).
 
-**Status: not signed off; sign-off verdict OPEN on the two pending rows.**
-run26 (`make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a fresh clone at
-97e404a, empty environment, nothing pulled, `runs/signoff_run26.rst`), the first
-clean run of release 1.1's flow, ended `SIGNOFF OPEN southerly_iwf (not signed
-off): 27 passed; open: mutants, routing`. Setup (+0.497 ns), hold (+0.061 ns),
-both clocks (skew, insertion and clock pin slew), the electrical limits,
-antennas, power (36.29 mW against the 40 mW goal, 11.04 mW in the clock trees),
-IR drop, DRC, LVS and the lock all pass. The two open items are the rows of
-`signoff/pending`: the mutation score, 25 of 30 against 85% after three rounds
-of aimed tests, and the routing tool row, where the check counts the signal
-ports' terminals on the bond pads as routing above Metal5. The project's own
-layout and netlist checks on run26 pass (clock insertion and skew in every mode
-and corner, scan_clk in shift included; current density; power integrity from
-the pads; floorplan and scan chains; scan shift on all 8 chains; memory BIST;
-four-state run). run27, a second fresh clone of the same commit, gave the same
-stage fingerprints, final database and GDS, passed the record check against
-run26 and ended with the same verdict (`runs/signoff_run27.rst`), and release
-1.1 is declared from the two (see Release).
+**Status: not signed off.** The RTL at 809f87e mends the defects of release
+1.1 listed under RTL freeze, with a unit bench case for each that fails on
+1.1's RTL; `make units` passes 19 of 19 and the top-level bench 12 of 12 runs
+(tb/run.sh, frame interval 185.51 core cycles). run28, a fresh clone of
+809f87e with an empty environment, took the mended RTL through release 1.1's
+unchanged flow to the sealed and filled GDS: setup +0.655 ns and hold +0.024 ns
+on sign-off's extraction before the ECO's hold round, which then added 19 delay
+cells at 37 endpoints short of 0.060 ns (`runs/signoff_run28.rst`). Its own
+floorplan check and scan shift simulation pass on the final database and
+netlist. Its sign-off command had not finished when this was written, so
+run28 has no verdict here and the mended chip's power, timing, DRC and LVS are
+not yet measured. The table below gives release 1.1's layout (run26), which
+has the RTL before the mends.
+
+The function checks of the mended RTL (`signoff run --only
+lock,design,bench,coverage,mutants` on a fresh clone of 45938e3) passed the
+lock, design, bench and coverage groups, and the mutation draw of the changed
+RTL caught 26 of 30 (control 15 of 20), above the bars, so the pending row of
+the mutation score is removed. CI (ci22, `.ci/run` in a fresh clone of
+2cccba1, empty environment, 5 cores) passed 6 of 6 in 1,389 s.
+
+For release 1.1 (run26, `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a
+fresh clone at 97e404a, `runs/signoff_run26.rst`) the verdict was `SIGNOFF
+OPEN southerly_iwf (not signed off): 27 passed; open: mutants, routing`. Setup
+(+0.497 ns), hold (+0.061 ns), both clocks, the electrical limits, antennas,
+power (36.29 mW against the 40 mW goal, 11.04 mW in the clock trees), IR drop,
+DRC, LVS and the lock passed there. The routing tool row of `signoff/pending`
+stays open, where the check counts the signal ports' terminals on the bond
+pads as routing above Metal5. run27, a second fresh clone of the same commit,
+gave the same stage fingerprints, final database and GDS
+(`runs/signoff_run27.rst`).
 
 ## Targets and results
 
@@ -58,18 +71,21 @@ run26 and ended with the same verdict (`runs/signoff_run27.rst`), and release
 | Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run26, `scripts/bist_netlist_sim.sh` |
 | No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run26, `scripts/xcheck_sim.sh` |
 | RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run26 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | **83%** (25 of 30) and control passed (75%) | run26 sign-off (the same draw and survivors as run18, run21, run22 and the mutants-only run at e8e194c) |
+| Mutants: 85% of 30, 70% of 20 in control | mended RTL: 87% (26 of 30), control 75% (15 of 20), met; release 1.1: **83%** (25 of 30) | mended RTL: `signoff run --only lock,design,bench,coverage,mutants` at 45938e3; 1.1: run26 sign-off |
 
-Figures in bold miss their target; the other rows are met on run26. Still
-open: the mutation score (three rounds of aimed tests, listed as a missed
-target in `signoff/pending`) and the top-layer tool row.
+Figures in bold miss their target; the other rows are met on run26 (release
+1.1's layout, RTL before the mends). Still open: the top-layer tool row. The
+mutation score of release 1.1 missed its bar; the mended RTL's draw meets it.
 
 The commits behind the figures: run26 is `make signoff NUM_CORES=7
 SIGNOFF_FLAGS=--record` in a fresh clone at 97e404a with `env -i` (an empty
 environment and HOME) and nothing pulled (`runs/signoff_run26.rst`). The
-commits after 97e404a add records and do not change a flow step. run27, a
+commits from 809f87e on change the RTL, so the table's layout figures are
+release 1.1's and not those of the current RTL. run27, a
 second fresh clone of 97e404a, gave the same figures (`runs/signoff_run27.rst`).
-The earlier runs are in `runs/runs.rst`. CI: ci21 (`.ci/run` in a fresh clone
+The earlier runs are in `runs/runs.rst`. CI: ci22 (`.ci/run` in a fresh clone
+of 2cccba1, empty environment, 5 cores, beside run28's flow) passed 6 of 6 in
+1,389 s; ci21 (`.ci/run` in a fresh clone
 of 0493973, empty environment, 8 cores) passed 6 of 6 in 770 s; ci20 (bab003f,
 one core, `NUM_CORES=2`) took 3,972 s.
 
