@@ -105,8 +105,8 @@ reason = "The SPI pins have no clock relation to the chip and each enters the co
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_fifo_*.rd_gray", "u_core.u_fifo_*.wr_gray", "u_core.u_fifo_*.wr_bin[3]"]
-reason = "Gray read and write pointers of the four staging FIFOs, one bit changing a step, each bit through sync_2ff. Synthesis merges the top bit of the binary write count with the equal top bit of its Gray code, so that register carries the crossing under its binary name."
+from = ["u_core.u_fifo_*.rd_gray", "u_core.u_fifo_*.wr_gray", "u_core.u_fifo_*.rd_bin[3]", "u_core.u_fifo_*.wr_bin[3]"]
+reason = "Gray read and write pointers of the four staging FIFOs, one bit changing a step, each bit through sync_2ff. Synthesis merges the top bit of a binary count with the equal top bit of its Gray code, so that register carries the crossing under its binary name (the write count's, and on the mended RTL's netlist the read count's too)."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -120,7 +120,7 @@ reason = "FIFO words are held in the writing domain. A row is written before the
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_reset.hold_fifo", "u_core.u_reset.hold_if", "u_core.u_reset.u_fifo_if_sync.q", "u_core.u_reset.u_if_chip_sync.q", "u_core.u_reset.u_if_sync.q"]
+from = ["rst_n", "u_core.u_reset.hold_fifo", "u_core.u_reset.hold_if", "u_core.u_reset.u_fifo_if_sync.q", "u_core.u_reset.u_if_sync.q"]
 modes = ["func", "mbist"]
 reason = "The chip reset and the sequenced domain resets are asserted asynchronously and released through each domain's reset synchronizer."
 
