@@ -11,14 +11,13 @@ protocols and registers in the interface specification.
 
 The design is not signed off (see Open items). Every measured figure below
 names the run it comes from, and the others are the specification's. The
-measured figures are run26's: ``make signoff`` in a fresh clone of release
-1.1's commit with nothing pulled, whose sign-off verdict is OPEN with only the
-mutation score and the routing tool row open, and the project's own checks on
-its final layout and netlist. The pinout and the hand-off views are built from
-run26's final database. The RTL has since been mended (interface
-specification, Resets and Cell ports), and its layout, run28, reached the
-sealed and filled GDS but had not finished sign-off when these notes were
-written, so its pin timing, power and pinout are not given here yet.
+supply, power, pin timing, pinout and scan figures are run28's, the layout of
+the mended RTL (interface specification, Resets and Cell ports): a fresh clone
+of 809f87e taken to the sealed and filled GDS, whose sign-off failed only two
+crossing entries of the configuration (since corrected) with the routing tool
+row open. The hand-off views, the timing models' figures and the IOVDD current
+are still run26's (release 1.1, the RTL before the mends) and were not rebuilt
+from run28.
 
 Hand-off views
 --------------
@@ -70,7 +69,7 @@ two pairs on each of the north and south edges and one on each of the east and
 west edges, and the I/O pads in one IOVDD and IOVSS pair on each edge:
 
 =======  =====================  ==========================
-Net      Pad cell               Pads (run26 pinout)
+Net      Pad cell               Pads (run28 pinout)
 =======  =====================  ==========================
 VDD      sg13g2_IOPadVdd        9, 21, 42, 60, 66, 82
 VSS      sg13g2_IOPadVss        10, 22, 41, 59, 65, 83
@@ -78,13 +77,12 @@ IOVDD    sg13g2_IOPadIOVdd      19, 28, 62, 75
 IOVSS    sg13g2_IOPadIOVss      20, 27, 61, 76
 =======  =====================  ==========================
 
-run26's sign-off gave 36.3 mW on the testbench's sustained full-duplex
-workload, of which 2.5 mW is in the pad cells and 11.0 mW in the clock trees,
-and a static drop of 0.30% of the supply at that power against the
-specification's 1.6%. Fed only at the supply pads, the drop at 1.25 times that
-power is 0.38% on VDD and 0.31% on VSS, and the worst current density is 23.3%
-of the technology limit, on a Metal1 rail of VDD (run26, own checks). Release
-1.0.1 (run22) drew 49.9 mW.
+run28's sign-off gave 36.8 mW on the testbench's sustained full-duplex
+workload, of which 2.5 mW is in the pad cells and 11.2 mW in the clock trees,
+and a static drop of 0.29% of the supply at that power against the
+specification's 1.6%. At 1.25 times that power the worst current density is
+18.7% of the technology limit, on a Metal1 rail of VDD (run28, own check).
+Release 1.1 (run26) drew 36.3 mW and release 1.0.1 (run22) 49.9 mW.
 
 IOVDD current
 ~~~~~~~~~~~~~
@@ -191,9 +189,8 @@ Sign-off allows 340 ps of setup uncertainty on core_clk and 600 ps on if_clk,
 and 50 ps of hold uncertainty on both, so each source's jitter has to stay
 within that. The constraints assume a 1 ns edge at every input, clock pads
 included. Both trees start at their pads in the middle of the north edge. On
-run26 the insertion delay from the pad was at most 3.07 ns (scan_clk in shift
-and if_clk in the functional mode, slow corner, from the project's clock
-check), and the port timing below already contains it.
+run28 the insertion delay from the pad was at most 3.02 ns (scan_clk in shift,
+slow corner, from the project's clock check), and the port timing below already contains it.
 
 Resets
 ------
@@ -248,7 +245,7 @@ neighbours see them. The neighbours' outputs reach the chip's inputs at most
 10 ns (frame ports) or 9 ns (cell ports) after the rising edge and can change
 as soon as the edge has passed, and the neighbours need the chip's outputs
 within 12 ns of the edge and held for 2 ns after it. The constraints put 8 pF on every output. The margins are
-sign-off's extraction of run26's final layout in the functional mode, setup at
+sign-off's extraction of run28's final layout in the functional mode, setup at
 the slow corner and hold at the fast one, with the specification's uncertainty
 and 5% OCV included. ``make pin-timing`` (``scripts/pin_timing.tcl``) writes the
 table from the final database: for each port it reports the worst constrained
@@ -262,23 +259,23 @@ inputs ``cell_in_data``, ``soc``, ``enb_n``, ``addr``, ``cell_out_enb_n`` and
 ``val`` and ``frame_in_enb``, and the cell outputs ``cell_out_data``, ``soc``,
 ``clav`` and ``cell_in_clav``.
 
-=============  ==========================  ================================  ==============================
-Pins           Budget at the pins          Setup slack, slow (run26)         Hold slack, fast (run26)
-=============  ==========================  ================================  ==============================
-frame inputs   valid 10 ns after the edge  +0.82 ns (``frame_in_sop``)       +0.07 ns (``frame_in_sop``)
-cell inputs    valid 9 ns after the edge   +0.60 ns (``cell_in_enb_n``)      +0.07 ns (``cell_in_data[7]``)
-frame outputs  from 2 ns to 12 ns          +2.38 ns (``frame_out_data[1]``)  +0.61 ns (``frame_out_eop``)
-cell outputs   from 2 ns to 12 ns          +2.85 ns (``cell_out_soc``)       +0.18 ns (``cell_in_clav``)
-=============  ==========================  ================================  ==============================
+=============  ==========================  ================================  ===============================
+Pins           Budget at the pins          Setup slack, slow (run28)         Hold slack, fast (run28)
+=============  ==========================  ================================  ===============================
+frame inputs   valid 10 ns after the edge  +0.78 ns (``frame_in_sop``)       +0.07 ns (``frame_in_data[5]``)
+cell inputs    valid 9 ns after the edge   +0.75 ns (``cell_in_enb_n``)      +0.06 ns (``cell_in_addr[3]``)
+frame outputs  from 2 ns to 12 ns          +3.10 ns (``frame_out_data[1]``)  +0.48 ns (``frame_out_eop``)
+cell outputs   from 2 ns to 12 ns          +2.19 ns (``cell_out_soc``)       +0.13 ns (``cell_in_clav``)
+=============  ==========================  ================================  ===============================
 
-For the outputs, the clock-to-out at the pins measured as arrival time is 2.66
-to 9.02 ns on the frame port and 2.23 to 8.55 ns on the cell port (run26). The
+For the outputs, the clock-to-out at the pins measured as arrival time is 2.54
+to 8.29 ns on the frame port and 2.18 to 9.21 ns on the cell port (run28). The
 setup slack counts against 11.4 ns (20 ns less the 8 ns left to the neighbour
 and the 0.6 ns uncertainty) and the hold slack against 2.05 ns, and both give
-the same ranges. The inputs have 0.60 ns of setup margin at the slow corner on
-the cell port (``cell_in_enb_n``) and 0.82 ns on the frame port, and the hold
-margin of the inputs is under 0.1 ns at the fast corner (0.07 ns on both
-ports), so a board that adds
+the same ranges. The inputs have 0.75 ns of setup margin at the slow corner on
+the cell port (``cell_in_enb_n``) and 0.78 ns on the frame port, and the hold
+margin of the inputs is under 0.1 ns at the fast corner (0.06 ns on the cell
+port and 0.07 ns on the frame port), so a board that adds
 skew between the chip's and the neighbours' clocks eats directly into it.
 
 The SPI pins, ``rst_n`` and ``irq_n`` have no clock relation to the board. The
@@ -323,24 +320,24 @@ count and stitched by clock domain and place, so no chain needs a lockup
 latch:
 
 =====  ================  =======  ===========================  ===========================
-Chain  Functional clock  Flops    Scan in (pad, run26)         Scan out (pad, run26)
+Chain  Functional clock  Flops    Scan in (pad, run28)         Scan out (pad, run28)
 =====  ================  =======  ===========================  ===========================
-0      core_clk          1,102    ``frame_in_data[0]`` (1)     ``frame_out_data[0]`` (67)
+0      core_clk          1,103    ``frame_in_data[0]`` (1)     ``frame_out_data[0]`` (67)
 1      core_clk          1,103    ``frame_in_data[1]`` (2)     ``frame_out_data[1]`` (68)
 2      core_clk          1,104    ``frame_in_data[2]`` (3)     ``frame_out_data[2]`` (69)
-3      core_clk          1,100    ``frame_in_data[3]`` (4)     ``frame_out_data[3]`` (70)
+3      core_clk          1,103    ``frame_in_data[3]`` (4)     ``frame_out_data[3]`` (70)
 4      core_clk          1,103    ``frame_in_data[4]`` (5)     ``frame_out_data[4]`` (71)
-5      core_clk          1,102    ``frame_in_data[5]`` (6)     ``frame_out_data[5]`` (72)
-6      if_clk            851      ``frame_in_data[6]`` (7)     ``frame_out_data[6]`` (73)
+5      core_clk          1,103    ``frame_in_data[5]`` (6)     ``frame_out_data[5]`` (72)
+6      if_clk            892      ``frame_in_data[6]`` (7)     ``frame_out_data[6]`` (73)
 7      if_clk            851      ``frame_in_data[7]`` (8)     ``frame_out_data[7]`` (74)
 =====  ================  =======  ===========================  ===========================
 
-The chains hold 8,316 flops (run26's scan chain report). A full load of the
+The chains hold 8,402 flops (run28's scan chain report). A full load of the
 longest chain takes 1,104 shift cycles, 44.2 us at 25 MHz. The scan shift
-simulation of run26's final netlist passed on each of the eight chains. The
-floorplan check traced every chain from pad to pad on run26's final database,
-with the heads 251 to 837 um from their scan-in pads and the tails 264 to
-1,041 um from their scan-out pads (15 to 46 um from the scan-out muxes). In shift the
+simulation of run28's final netlist passed on each of the eight chains. The
+floorplan check traced every chain from pad to pad on run28's final database,
+with the heads 264 to 768 um from their scan-in pads and the tails 238 to 998
+um from their scan-out pads. In shift the
 tester's budgets match the frame ports' (inputs valid 10 ns after the edge,
 outputs at 8 ns before the next one, 1.2 ns of setup uncertainty at the 40 ns
 period). On run26 sign-off's endpoint lists in the shift mode give scan in
@@ -373,23 +370,22 @@ time, and is started and read back through SPI alone:
 5. Software loads every table again (the connection map and the DLCI index),
    because the sweep after BIST cleared them.
 
-The memory BIST simulation of run26's final netlist saw 102,205 core cycles
+The memory BIST simulation of run28's final netlist saw 102,205 core cycles
 from the ``CTRL`` write to a ``STATUS`` read that showed BIST done and the ports
 open, reading ``STATUS`` every 20 us, and all 11 SRAMs passed.
 
 Open items
 ----------
 
-- The chip is not signed off. run26 ends SIGNOFF OPEN: setup +0.497 ns, hold
-  +0.061 ns, clocks, electrical limits, antennas, power, IR drop, DRC and LVS
-  pass, and the
-  mutation score (25 of 30 against 85%) and the routing tool row (bond pad
-  terminals counted as routing above Metal5) stay open. The targets table at
-  the front of the repository and the sign-off pending list keep every miss
-  with its figure.
-- The mended RTL's layout (run28) has no sign-off verdict in these notes, and
-  the figures here are release 1.1's, whose RTL still has the defects that the
-  mends remove.
+- The chip is not signed off. run28 ends SIGNOFF FAIL on two entries of the
+  crossing configuration, which b6eaaf3 corrects (the crossings group alone
+  then passes on run28's build; a whole sign-off with it was not run). Setup
+  +0.655 ns, hold +0.061 ns, clocks, electrical limits, antennas, power, IR
+  drop, DRC, LVS and the mutation score (26 of 30) pass, and the routing tool
+  row (bond pad terminals counted as routing above Metal5) stays open.
+- The hand-off views, the timing models' figures, the shift-mode port margins
+  and the IOVDD current are run26's (release 1.1) and were not rebuilt from
+  run28.
 - Release 1.1 is declared from run26 and run27 and is not signed off, since
   the same two rows stay open. The two clean runs of its commit gave the same
   database at every stage and the same GDS, on one machine; another machine

@@ -39,7 +39,7 @@ e26      2026-12-28  ECO trial          +0.509           0           +0.043    .
 t90      2026-12-28  hold round trial   +0.509           0           +0.061    .         .      .            .
 run26    2026-12-28  GDS, sign-off      +0.497           0           +0.061    0         0      53.0%        55,085
 run27    2026-12-28  GDS, sign-off      +0.497           0           +0.061    0         0      53.0%        55,085
-run28    2026-12-29  GDS, sign-off      +0.655 (ECO)     .           +0.024    0         .      53.3%        .
+run28    2026-12-29  GDS, sign-off      +0.655           0           +0.061    0         0      53.3%        56,217
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -140,8 +140,8 @@ record check 16 of 16, SIGNOFF OPEN on the same two rows
 (``runs/signoff_run27.rst``).
 run28 is ``make gds NUM_CORES=10`` in a fresh clone of 809f87e, the RTL that
 mends release 1.1's defects, with ``env -i``, and then the recipe of ``make
-signoff`` by hand. Its timing figures are sign-off's extraction before the
-ECO's hold round, and the row is filled in from its sign-off
+signoff`` by hand: SIGNOFF FAIL on two crossing entries of the configuration
+(corrected in b6eaaf3), the routing tool row open, everything else passed
 (``runs/signoff_run28.rst``).
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``

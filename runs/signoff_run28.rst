@@ -69,4 +69,52 @@ the final netlist ran beside the sign-off command (results below).
 Sign-off
 --------
 
-The sign-off command was still running when these results were recorded.
+The sign-off command ran from 01:47 to 03:31 with the configuration of
+2a22c98 and ended::
+
+    SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: crossings; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_frame_interval_cycles=185.51 synth_cells=53121 die_area_um2=1.156e+07 core_area_um2=7.2025e+06 cell_area_um2=9.7596e+05 wire_length_um=5.033e+06 power_mw=36.78 period_ns=11.428 setup_slack_ns=0.65462 hold_slack_ns=0.060629 timed_endpoints=87702 exceptions=18 excepted_endpoints=20118 max_delays_ns=11.428
+
+The crossings group failed three of its twelve items::
+
+    fail unlisted/func: 4 crossings with no [[crossing]] entry: u_core.u_fifo_cell_in.rd_bin[3] (core_clk) to u_core.u_fifo_cell_in.g_sync[3].u_rd_to_wr.stage1 (if_clk), ...
+    fail unlisted/mbist: 4 crossings with no [[crossing]] entry: ...
+    fail reset/rst_n: u_core.u_reset.u_if_chip_sync.q: matches no crossing that an earlier entry has not taken
+
+Synthesis of the mended RTL merged each FIFO's top binary read-count bit with
+the equal top bit of its Gray code, as it already did for the write count, so
+that register carries the Gray pointer crossing under its binary name. The
+interface-domain reset synchronizer added with the mends feeds only its own
+domain and is no crossing. b6eaaf3 adds ``u_core.u_fifo_*.rd_bin[3]`` to the
+Gray pointer entry and takes the synchronizer out of the reset entry; ``signoff
+run --only crossings`` with it on run28's build passed 12 of 12. A whole
+sign-off with b6eaaf3 was not run.
+
+The routing group stays open on its pending tool row, with the same 68 signal
+ports whose terminals sit on the bond pads. Every other group passed:
+
+============================  =======================  =======================
+Figure                        run28 (mended RTL)       run26 (release 1.1)
+============================  =======================  =======================
+Setup, func slow              +0.655 ns                +0.497 ns
+Hold, fast                    +0.061 ns                +0.061 ns
+Power on the workload         36.78 mW                 36.29 mW
+Clock network                 11.25 mW                 11.04 mW
+IR drop, VDD                  0.288%                   0.301%
+Worst clock pin slew          107.3 ps                 110.0 ps
+Clock skew (sign-off)         0.498 ns                 0.488 ns
+Placed cells                  56,217                   55,085
+Utilization                   53.3%                    53.0%
+Mutants caught                26/30, control 15/20     25/30, control 15/20
+Line and branch coverage      97.3%, 95.1%             97.5%, 95.3%
+============================  =======================  =======================
+
+DRC found 0 markers and LVS passed 26 of 26 items on the sealed and filled GDS.
+The mutation draw and its survivors equal those of the function-check run at
+45938e3, so the pending row of the mutation score is removed (2cccba1).
+
+``make pinout PINOUT_RUN=run28``, ``make pin-timing PIN_TIMING_RUN=run28`` and
+``make clock-power CLOCK_POWER_RUN=run28`` ran on the final database and the
+sign-off's outputs. The pin timing: frame inputs +0.78 ns setup and +0.07 ns
+hold, cell inputs +0.75 and +0.06 ns, frame outputs +3.10 and +0.48 ns, cell
+outputs +2.19 and +0.13 ns. The hand-off views were not rebuilt from run28.

@@ -14,74 +14,67 @@ The picture is run28's final layout (`make layout-image`).
 
 **Status: not signed off.** The RTL at 809f87e mends the defects of release
 1.1 listed under RTL freeze, with a unit bench case for each that fails on
-1.1's RTL; `make units` passes 19 of 19 and the top-level bench 12 of 12 runs
-(tb/run.sh, frame interval 185.51 core cycles). run28, a fresh clone of
-809f87e with an empty environment, took the mended RTL through release 1.1's
-unchanged flow to the sealed and filled GDS: setup +0.655 ns and hold +0.024 ns
-on sign-off's extraction before the ECO's hold round, which then added 19 delay
-cells at 37 endpoints short of 0.060 ns (`runs/signoff_run28.rst`). Its own
-floorplan check and scan shift simulation pass on the final database and
-netlist. Its sign-off command had not finished when this was written, so
-run28 has no verdict here and the mended chip's power, timing, DRC and LVS are
-not yet measured. The table below gives release 1.1's layout (run26), which
-has the RTL before the mends.
+1.1's RTL; `make units` passes 19 of 19 and the top-level bench 12 of 12 runs.
+run28, a fresh clone of 809f87e with an empty environment, took the mended RTL
+through release 1.1's unchanged flow to the sealed and filled GDS, and its
+sign-off (the `make signoff` recipe, with the clone at 2a22c98) ended:
 
-The function checks of the mended RTL (`signoff run --only
-lock,design,bench,coverage,mutants` on a fresh clone of 45938e3) passed the
-lock, design, bench and coverage groups, and the mutation draw of the changed
-RTL caught 26 of 30 (control 15 of 20), above the bars, so the pending row of
-the mutation score is removed. CI (ci22, `.ci/run` in a fresh clone of
-2cccba1, empty environment, 5 cores) passed 6 of 6 in 1,389 s.
+    SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: crossings; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-For release 1.1 (run26, `make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record` in a
-fresh clone at 97e404a, `runs/signoff_run26.rst`) the verdict was `SIGNOFF
-OPEN southerly_iwf (not signed off): 27 passed; open: mutants, routing`. Setup
-(+0.497 ns), hold (+0.061 ns), both clocks, the electrical limits, antennas,
-power (36.29 mW against the 40 mW goal, 11.04 mW in the clock trees), IR drop,
-DRC, LVS and the lock passed there. The routing tool row of `signoff/pending`
-stays open, where the check counts the signal ports' terminals on the bond
-pads as routing above Metal5. run27, a second fresh clone of the same commit,
-gave the same stage fingerprints, final database and GDS
-(`runs/signoff_run27.rst`).
+Setup (+0.655 ns), hold (+0.061 ns), both clocks, the electrical limits,
+antennas, power (36.78 mW against the 40 mW goal, 11.25 mW in the clock trees),
+IR drop, DRC, LVS, the bench, coverage and the mutation score (26 of 30, so its
+pending row is gone) all pass (`runs/signoff_run28.rst`). The crossings group
+failed on the configuration, not the design: synthesis of the mended RTL
+merged each FIFO's top read-count bit with its Gray bit, as it already did on
+the write side, and the reset list named the new interface-domain reset
+synchronizer, which is no crossing. b6eaaf3 corrects both entries, and
+`signoff run --only crossings` with it on run28's build passes 12 of 12; a
+whole sign-off with b6eaaf3 has not been run. The routing tool row of
+`signoff/pending` stays open (the check counts the signal ports' terminals on
+the bond pads as routing above Metal5). The project's own checks on run28's
+final layout and netlist pass (clock insertion and skew, floorplan and scan
+chains, scan shift, memory BIST, four-state run).
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run26 sign-off (goals) |
-| Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance on back-to-back records, half of them on 16 hot connections, each verdict against the bucket model | `tests/unit/policer` (CI at 4b7e4fd); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.497 ns (func and mbist, slow, `u_core.u_reassembler.ras_bank_wdata[52]` to `crc[11]`; +2.918 ns shift); release 1.0: +0.423 ns, 1.0.1: +0.181 ns | run26 sign-off (`runs/signoff_run26.rst`) |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.597 ns | run26 sign-off |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.108 typical, +0.164 slow); release 1.0: +0.051 ns, 1.0.1: +0.050 ns; output hold met | run26 sign-off |
-| Recovery | met in every mode and corner | run26 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.533 to 2.972 ns (skew 0.439 ns), if_clk 2.561 to 3.073 ns (0.512 ns), scan_clk in shift 2.561 to 3.073 ns (0.512 ns); inside the limits at every corner in func, shift and mbist | run26, `scripts/check_clocks.tcl`; sign-off clocks group |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 110.0 ps; port register skew met | run26 sign-off |
-| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run26 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.301% (VDD, 3.61 mV; VSS 0.252%); fed only at the supply pads, VDD 0.38% and VSS 0.31% at 1.25 times (0.30% and 0.25% at the workload) | run26 sign-off and `make pi-report` (`runs/power_integrity_run26.rst`) |
-| Release 1.1: chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`) | 36.29 mW (release 1.0.1: 49.90 mW on run22); goal met | run26 sign-off (power, goals) |
-| Release 1.1: clock trees at most 12 mW | 11.04 mW (release 1.0.1: 24.29 mW on run22); by tree level in `runs/clock_power_release11.rst` | run26 sign-off (power), `make clock-power` |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 23.3% on the worst Metal1 rail (run22 30.8%) | run26, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 markers (1,032 inside the pads' black boxes not counted) and LVS clean, on the sealed and filled GDS | run26 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run26, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run26 sign-off and `scripts/check_floorplan.tcl` |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.0% on the routed database without filler; die 3400 x 3400 um, goal met | run26, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run26, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
-| About 32,000 placed cells | 52,376 cells after synthesis (8,316 flops), 55,085 placed; the planned size is corrected, see the specification | run26 sign-off |
-| Full scan and clock gating | 8 chains of 851 to 1,104 flops, all 8,316 flops scanned and traced from pad to pad; heads 251 to 837 um from their scan-in pads, tails 264 to 1,041 um from their scan-out pads; shift simulation passes on the final netlist | run26, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run26, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run26, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.5% of lines, 95.3% of branches | run26 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | mended RTL: 87% (26 of 30), control 75% (15 of 20), met; release 1.1: **83%** (25 of 30) | mended RTL: `signoff run --only lock,design,bench,coverage,mutants` at 45938e3; 1.1: run26 sign-off |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run28 sign-off (goals) |
+| Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance, each verdict against the bucket model | `tests/unit/policer` (`make units` at aa494a7); bench run `police` |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.655 ns (func, slow; mbist +0.746, shift +2.928); release 1.1: +0.497 ns | run28 sign-off (`runs/signoff_run28.rst`) |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.75 ns | run28 sign-off, `make pin-timing` |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.113 typical, +0.167 slow); release 1.1: +0.061 ns | run28 sign-off |
+| Recovery | met in every mode and corner | run28 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.434 to 2.933 ns (skew 0.499 ns), if_clk 2.491 to 2.914 ns (0.423 ns), scan_clk in shift 2.491 to 3.016 ns (0.525 ns) | run28, `scripts/check_clocks.tcl`; sign-off clocks group |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 107.3 ps; port register skew met | run28 sign-off |
+| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run28 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.288% (VDD, 3.45 mV) | run28 sign-off |
+| Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.78 mW (release 1.1: 36.29 mW); goal met | run28 sign-off (power, goals) |
+| Clock trees at most 12 mW (release 1.1) | 11.25 mW (release 1.1: 11.04 mW); by tree level from `make clock-power` | run28 sign-off (power) |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 18.7% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run28, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run28 sign-off |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run28, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run28 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.3% on the routed database without filler; die 3400 x 3400 um, goal met | run28, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run28, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
+| About 32,000 placed cells | 53,121 cells after synthesis (8,402 flops), 56,217 placed; the planned size is corrected, see the specification | run28 sign-off |
+| Full scan and clock gating | 8 chains of 891 to 1,104 flops, all 8,402 flops scanned and traced from pad to pad; shift simulation passes on the final netlist | run28, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run28, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run28, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.3% of lines, 95.1% of branches | run28 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run28 sign-off (the same draw and survivors as the function-check run at 45938e3) |
 
-Figures in bold miss their target; the other rows are met on run26 (release
-1.1's layout, RTL before the mends). Still open: the top-layer tool row. The
-mutation score of release 1.1 missed its bar; the mended RTL's draw meets it.
+Every row is met on run28. The routing tool row stays open, and run28's
+sign-off failed its crossings group on two configuration entries that b6eaaf3
+corrects (see Status).
 
-The commits behind the figures: run26 is `make signoff NUM_CORES=7
-SIGNOFF_FLAGS=--record` in a fresh clone at 97e404a with `env -i` (an empty
-environment and HOME) and nothing pulled (`runs/signoff_run26.rst`). The
-commits from 809f87e on change the RTL, so the table's layout figures are
-release 1.1's and not those of the current RTL. run27, a
+The commits behind the figures: run28 is `make gds NUM_CORES=10` in a fresh
+clone of 809f87e with `env -i` (an empty environment and HOME), then the
+recipe of `make signoff` by hand with `-j 9 --record` after the clone took
+2a22c98, which changes no flow input (`runs/signoff_run28.rst`); its record
+row is `runs/signoff.csv`. Release 1.1's figures are run26's
+(`runs/signoff_run26.rst`). run27, a
 second fresh clone of 97e404a, gave the same figures (`runs/signoff_run27.rst`).
 The earlier runs are in `runs/runs.rst`. CI: ci22 (`.ci/run` in a fresh clone
 of 2cccba1, empty environment, 5 cores, beside run28's flow) passed 6 of 6 in
@@ -169,6 +162,11 @@ typical, fast, with the latest clock-to-out into 8 pF 8.587, 5.294 and 3.580 ns
 slow and typical) and 2.816 ns (`frame_out_eop`, fast).
 
 ## Release
+
+The mended RTL (809f87e, laid out as run28) is not declared as a release: its
+only whole sign-off ran before the crossing entries were corrected (b6eaaf3),
+and it has been built once. Releases 1.1, 1.0.1 and 1.0 below have the RTL
+before the mends.
 
 **Release 1.1 (clock trees sized for their load) is declared from run26 and
 run27, and it is not signed off.** Its commit is 97e404a, with run26's
