@@ -64,7 +64,17 @@ Own checks on the final database and netlist
 ``make check-floorplan CHECK_ODB=.../6_final.odb`` passed: utilization 53.3%,
 every macro placed and firm, no signal wire above Metal5, and 8 scan chains of
 891 to 1,104 flops. The scan shift, memory BIST and four-state simulations of
-the final netlist ran beside the sign-off command (results below).
+the final netlist ran beside the sign-off command and passed: 8 chains shifted,
+all 11 SRAMs pass BIST through SPI (102,205 core cycles from the CTRL write to
+ready), and 0 errors in 9,030 samples on the RTL and the netlist.
+
+``make check-clocks`` after the sign-off passed at every corner and mode. At
+the slow corner core_clk reaches its 6,643 sinks in 2.434 to 2.933 ns (skew
+0.499 ns), if_clk 2.491 to 2.914 ns (0.423 ns) and scan_clk in shift 2.491 to
+3.016 ns (0.525 ns), against 3.5 and 0.6 ns. ``make check-current-density``
+passed, with the worst piece at 18.7% of its limit at 1.25 times the
+workload's power (a VDD Metal1 rail; release 1.1: 23.3%). ``make pi-report``
+was still running when this record was written.
 
 Sign-off
 --------
