@@ -80,7 +80,8 @@ IOVSS    sg13g2_IOPadIOVss      20, 27, 61, 76
 run28's sign-off gave 36.8 mW on the testbench's sustained full-duplex
 workload, of which 2.5 mW is in the pad cells and 11.2 mW in the clock trees,
 and a static drop of 0.29% of the supply at that power against the
-specification's 1.6%. At 1.25 times that power the worst current density is
+specification's 1.6%. Fed only at the supply pads, the drop at 1.25 times that
+power is 0.36% on VDD and 0.33% on VSS, and the worst current density is
 18.7% of the technology limit, on a Metal1 rail of VDD (run28, own check).
 Release 1.1 (run26) drew 36.3 mW and release 1.0.1 (run22) 49.9 mW.
 

@@ -73,8 +73,10 @@ the slow corner core_clk reaches its 6,643 sinks in 2.434 to 2.933 ns (skew
 0.499 ns), if_clk 2.491 to 2.914 ns (0.423 ns) and scan_clk in shift 2.491 to
 3.016 ns (0.525 ns), against 3.5 and 0.6 ns. ``make check-current-density``
 passed, with the worst piece at 18.7% of its limit at 1.25 times the
-workload's power (a VDD Metal1 rail; release 1.1: 23.3%). ``make pi-report``
-was still running when this record was written.
+workload's power (a VDD Metal1 rail; release 1.1: 23.3%). ``make pi-report`` passed:
+fed only at the supply pads, the drop is 0.36% on VDD and 0.33% on VSS at 1.25
+times the workload's power (limit 2.0%), and 0.29% and 0.26% at the workload's
+(limit 1.6%); release 1.1 gave 0.38% and 0.31% at 1.25 times.
 
 Sign-off
 --------

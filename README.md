@@ -49,7 +49,7 @@ chains, scan shift, memory BIST, four-state run).
 | Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.434 to 2.933 ns (skew 0.499 ns), if_clk 2.491 to 2.914 ns (0.423 ns), scan_clk in shift 2.491 to 3.016 ns (0.525 ns) | run28, `scripts/check_clocks.tcl`; sign-off clocks group |
 | Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 107.3 ps; port register skew met | run28 sign-off |
 | Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run28 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.288% (VDD, 3.45 mV) | run28 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.288% (VDD, 3.45 mV); fed only at the supply pads, VDD 0.36% and VSS 0.33% at 1.25 times (0.29% and 0.26% at the workload) | run28 sign-off and `make pi-report` |
 | Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.78 mW (release 1.1: 36.29 mW); goal met | run28 sign-off (power, goals) |
 | Clock trees at most 12 mW (release 1.1) | 11.25 mW (release 1.1: 11.04 mW); by tree level from `make clock-power` | run28 sign-off (power) |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 18.7% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run28, `scripts/check_current_density.py` |
