@@ -76,9 +76,9 @@ recipe of `make signoff` by hand with `-j 9 --record` after the clone took
 row is `runs/signoff.csv`. Release 1.1's figures are run26's
 (`runs/signoff_run26.rst`). run27, a
 second fresh clone of 97e404a, gave the same figures (`runs/signoff_run27.rst`).
-The earlier runs are in `runs/runs.rst`. CI: ci22 (`.ci/run` in a fresh clone
-of 2cccba1, empty environment, 5 cores, beside run28's flow) passed 6 of 6 in
-1,389 s; ci21 (`.ci/run` in a fresh clone
+The earlier runs are in `runs/runs.rst`. CI: ci23 (`.ci/run` in a fresh clone
+of ade147d, empty environment, 12 cores) passed 6 of 6 in 897 s, and ci22
+(2cccba1, 5 cores, beside run28's flow) in 1,389 s; ci21 (`.ci/run` in a fresh clone
 of 0493973, empty environment, 8 cores) passed 6 of 6 in 770 s; ci20 (bab003f,
 one core, `NUM_CORES=2`) took 3,972 s.
 
