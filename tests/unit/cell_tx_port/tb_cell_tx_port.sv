@@ -175,8 +175,11 @@ module tb_cell_tx_port;
     bit     check_closed_clav = 0;
     bit     close_hist = 0;
 
-    // The data bus may go undriven while the port's domain is in reset
+    // Selection made on the bus, and the port's domain in reset since the last edge
+    bit     selected_seen = 0;
     bit     reset_since_edge = 0;
+    integer reset_driven = 0;
+    integer reset_released = 0;
 
     always @(negedge if_rst_n)
         reset_since_edge = 1;
@@ -211,9 +214,22 @@ module tb_cell_tx_port;
             $display("ERROR: clav %0d for a poll while closed, edge %0d", cell_out_clav, edge_count);
             errors = errors + 1;
         end
-        if (cell_out_oe !== drive_seen && !(reset_since_edge && !cell_out_oe)) begin
-            $display("ERROR: cell_out_oe %0d, expected %0d", cell_out_oe, drive_seen);
+        // An interface reset changes neither the drive nor the selection, and
+        // the bus carries 0x00 with soc low while the port's domain is in reset
+        if (cell_out_oe !== drive_seen) begin
+            $display("ERROR: cell_out_oe %0d, expected %0d, at edge %0d%s", cell_out_oe, drive_seen, edge_count,
+                     reset_since_edge ? " with if_rst_n low since the last edge" : "");
             errors = errors + 1;
+        end
+        if (reset_since_edge && cell_out_oe && (cell_out_data !== 8'h00 || cell_out_soc !== 1'b0)) begin
+            $display("ERROR: data %h soc %0d in reset at edge %0d", cell_out_data, cell_out_soc, edge_count);
+            errors = errors + 1;
+        end
+        if (reset_since_edge && !cell_out_enb_n) begin
+            if (selected_seen)
+                reset_driven = reset_driven + 1;
+            else
+                reset_released = reset_released + 1;
         end
         sampled_valid = (addr_seen == PHY);
         if (sampled_valid && in_cell_hist[0])
@@ -342,10 +358,10 @@ module tb_cell_tx_port;
             endcase
         end
 
-        // Selection as the port sees it: the address of the last enb_n-high edge
-        drive_seen = dut.selected && !cell_out_enb_n;
+        // Selection: the address of the last enb_n-high edge
         if (cell_out_enb_n)
-            drive_seen = 0;
+            selected_seen = (cell_out_addr == answering) && (answering != 5'd31);
+        drive_seen = selected_seen && !cell_out_enb_n;
         addr_seen = cell_out_addr;
         close_hist = ports_close_if;
         reset_since_edge = !if_rst_n;
@@ -686,6 +702,7 @@ module tb_cell_tx_port;
 
         // Selection through an interface reset with enb_n held low
         e0 = errors;
+        a0 = reset_driven;
         n = cells_got;
         queue_cell();
         queue_cell();
@@ -722,10 +739,38 @@ module tb_cell_tx_port;
             $display("ERROR: %0d of 3 cells after the reopen", cells_got - n);
             errors = errors + 1;
         end
+        if (reset_driven - a0 < 10) begin
+            $display("ERROR: %0d selected edges in reset", reset_driven - a0);
+            errors = errors + 1;
+        end
         atm_edge();
         atm_set(1, 5'd4);
         repeat (10) @(posedge if_clk);
         check("selection kept through an interface reset, enb_n low throughout", e0);
+        clean_up();
+
+        // Another PHY selected and enabled through an interface reset
+        e0 = errors;
+        a0 = reset_released;
+        atm_edge();
+        atm_set(1, 5'd4);
+        for (t = 0; t < 50; t = t + 1) begin
+            atm_edge();
+            atm_set(0, (t % 2) ? PHY : 5'd4);
+            if (t == 5)
+                ports_close_if <= 1;
+            if (t == 15)
+                hold_reset(1);
+        end
+        ports_close_if <= 0;
+        atm_edge();
+        atm_set(1, 5'd4);
+        repeat (10) @(posedge if_clk);
+        if (reset_released - a0 < 10) begin
+            $display("ERROR: %0d deselected edges in reset", reset_released - a0);
+            errors = errors + 1;
+        end
+        check("bus left undriven through an interface reset while another PHY is selected", e0);
         clean_up();
 
         // PDU open on the wire when a reset flushes its last cell

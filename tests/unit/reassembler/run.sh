@@ -5,7 +5,7 @@ ROOT=$(cd "$HERE/../../.." && pwd)
 RTL=${RTL_DIR:-$ROOT/rtl}
 BUILD=${BUILD_DIR:-${1:-$ROOT/build/unit/reassembler}}
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-TESTS="random errors resource timeout abort reset rate"
+TESTS="random errors resource timeout abort reset sweep_abort rate"
 SEEDS="1 2"
 
 mkdir -p "$BUILD"

@@ -350,8 +350,11 @@ module tb_reassembler;
     // Source pops, flushes and cuts
     bit   do_cut = 0;
     bit   cut_with_abort = 0;
+    logic cut_abort;
+    logic sweep_abort;
+    assign abort_cell_in = cut_abort | sweep_abort;
     always @(posedge clk) begin
-        abort_cell_in <= 0;
+        cut_abort <= 0;
         if (rst_n) begin
             if (fifo_valid && fifo_ready) begin
                 if (source_cell_pos == 0 && source_owner[0] != null)
@@ -369,7 +372,7 @@ module tb_reassembler;
                 end
                 source_cell_pos = 0;
                 if (cut_with_abort)
-                    abort_cell_in <= 1;
+                    cut_abort <= 1;
                 do_cut = 0;
                 if (owner != null)
                     cut_cell(owner);
@@ -663,6 +666,12 @@ module tb_reassembler;
         stop_cycle = cycle + 3000 + $urandom % 3000;
         run_traffic(400, 64, 0, 0, 0);
         stop_cycle = 0;
+        datapath_reset();
+        run_sweep();
+        run_traffic(400, 512, 0, 0, 0);
+    endtask
+
+    task automatic datapath_reset();
         rst_n <= 0;
         repeat (4) step();
         source.delete();
@@ -685,20 +694,81 @@ module tb_reassembler;
         n_no_resource = 0;
         x_cells_in = 0;
         rst_n <= 1;
-        run_sweep();
-        run_traffic(400, 512, 0, 0, 0);
     endtask
 
-    task automatic run_sweep();
+    // The abort pulse goes with sweep index pulse_index, none for -1
+    task automatic run_sweep(int pulse_index = -1);
         sweep_active <= 1;
         for (int i = 0; i < 1024; i++) begin
             sweep_index <= 10'(i);
+            sweep_abort <= i == pulse_index;
             step();
         end
         sweep_active <= 0;
         sweep_index <= 0;
+        sweep_abort <= 0;
         step();
     endtask
+
+    // Datapath reset with PDUs in progress and the abort pulse in the sweep.
+    // We queue the rest of those PDUs before the sweep and count the cycles
+    // from its end to the first cell start, which a purge walk would delay.
+    task automatic reset_with_pulse(int pulse_index, output int wait_cycles);
+        Pdu rest[$];
+        int queued;
+
+        stop_cycle = cycle + 3000 + $urandom % 3000;
+        run_traffic(400, 64, 0, 0, 0);
+        stop_cycle = 0;
+
+        // PDUs in progress
+        for (int c = 0; c < 512; c++)
+            if (last_taken[c] != null && last_taken[c].taken < last_taken[c].ncells)
+                rest.push_back(last_taken[c]);
+        if (rest.size() < 4) begin
+            $display("ERROR only %0d PDUs in progress at the reset", rest.size());
+            errors++;
+        end
+
+        source_pct = 100;
+        datapath_reset();
+
+        // Their remaining cells form PDUs of their own once the state is cleared
+        foreach (rest[i]) begin
+            restart_pdu(rest[i]);
+            rest[i].sent = 0;
+        end
+        do begin
+            queued = 0;
+            foreach (rest[i])
+                if (rest[i].sent < rest[i].ncells) begin
+                    send_cell(rest[i]);
+                    queued++;
+                end
+        end while (queued > 0);
+        run_sweep(pulse_index);
+
+        wait_cycles = 0;
+        while (!ev_cells_in && wait_cycles < 5000) begin
+            step();
+            wait_cycles++;
+        end
+        $display("sweep pulse at %0d: %0d PDUs in progress, first cell start %0d cycles after the sweep",
+                 pulse_index, rest.size(), wait_cycles);
+        source_pct = 80;
+        drain();
+        run_traffic(200, 64, 0, 0, 0);
+        drain();
+    endtask
+
+    // No event while the sweep runs
+    always @(posedge clk) begin
+        if (rst_n && sweep_active && (ev_cells_in | ev_cell_unknown | ev_cell_oam | ev_pdu_crc_err | ev_pdu_len_err |
+                                      ev_pdu_no_buffer | ev_pdu_timeout | ev_a2f_no_resource)) begin
+            $display("ERROR event at sweep index %0d", sweep_index);
+            errors++;
+        end
+    end
 
     task automatic drain();
         int quiet = 0;
@@ -734,6 +804,7 @@ module tb_reassembler;
         bist_sel = 0;
         sweep_active = 0;
         sweep_index = 0;
+        sweep_abort = 0;
         for (int b = 0; b < 1024; b++) begin
             pool.push_back(b);
             held[b] = 0;
@@ -844,6 +915,24 @@ module tb_reassembler;
                         send_cell(open_pdu);
                         send_cell(cut_pdu);
                         send_cell(discarding);
+                    end
+                end else if (test_name == "sweep_abort") begin
+                    int bound;
+                    int waited;
+                    int pulses[3];
+
+                    // The bound comes from a sweep without the pulse
+                    reset_with_pulse(-1, bound);
+                    pulses[0] = 0;
+                    pulses[1] = 1 + $urandom % 1022;
+                    pulses[2] = 1023;
+                    foreach (pulses[i]) begin
+                        reset_with_pulse(pulses[i], waited);
+                        if (waited > bound) begin
+                            $display("ERROR first cell start %0d cycles after a sweep with the pulse at index %0d, %0d without",
+                                     waited, pulses[i], bound);
+                            errors++;
+                        end
                     end
                 end else if (test_name == "abort") begin
                     cutting = 1;
