@@ -285,6 +285,48 @@ of the release:
 
 Release 1.0 stays at 513f86e with run21's figures (`runs/signoff_run21.rst`).
 
+## Known weaknesses
+
+These were found by reading the RTL and the benches against the
+specifications, and none has a failing test. The tests of the mends leave
+these gaps:
+
+- The locked top-level bench compares the abort cell byte for byte only in step
+  3 of the run `close`. In the runs `resets` and `bist` the model cannot know
+  when the reset lands, so the bench counts the abort cell with its cut PDU as
+  damage.
+- No test reads `CELLS_OUT` around an abort cell. The count comes from the
+  segmenter, which the abort cell never passes, since `cell_tx_port` makes it.
+- The model keeps frames and PDUs offered after a reset optional, so no
+  top-level run fails when one of them is lost. Only the unit benches of the
+  ports and the reassembler check that the first transfer after a reset
+  arrives.
+- The reassembler's test of an abort pulse during the sweep follows a datapath
+  reset only, not a BIST session.
+
+These are behaviours that the specifications allow or do not rule out, left
+as they are:
+
+- With a record reaching the policer every 7 core cycles, its refresh slows
+  from 7 to about 15 cycles a connection. That is still inside the 64 cycles a
+  connection that 2,048 ticks give at a `PRESCALE` of 15.
+- Header buffers that the reassembler takes are not counted against
+  `QUOTA_A2F`.
+- A port close lasts up to `PORT_TIMEOUT` when the ATM layer never starts a
+  cell that `cell_in_clav` promised.
+- Setting `REASM_TIMEOUT` to 0 stops the walk from the next period on, but does
+  not cancel a walk that is already due.
+- `TBL_SEL` decodes bit 0 only, so values 2 and 3 select like 0 and 1.
+- The `cell_in_clav` answer on the edge where a cell starts does not yet count
+  the starting cell.
+- A frame cut by an interface reset while the controller holds `frame_out_enb`
+  low gets no closing byte (the interface specification, Resets, states this).
+- OpenROAD-flow-scripts' finish stage writes `6_final.gds` again on every
+  `make` call, and the sealed and filled GDS follows the file's date, so a
+  second `make` after `make gds` repeats the seal ring and fill on an unchanged
+  database. Sign-off runs after `make gds` ran the `make signoff` recipe's
+  steps by hand for that reason.
+
 ## Documents
 
 - `doc/specification.rst`: the device specification (data flow, sizes, clocks,
