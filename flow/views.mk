@@ -125,3 +125,9 @@ IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 iovdd-current:
 	python3 scripts/iovdd_current.py $(SIGNOFF_OUT)/activity/activity.tcl \
 		$(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+# Shift-mode margins of the scan pins (scan in, scan out, scan_en) from sign-off's endpoint
+# tables, for the integration notes
+.PHONY: shift-margins
+shift-margins:
+	bash scripts/shift_margins.sh $(SIGNOFF_OUT)
