@@ -10,14 +10,12 @@ package engineers. The pads themselves are listed in the pinout, and the
 protocols and registers in the interface specification.
 
 The design is not signed off (see Open items). Every measured figure below
-names the run it comes from, and the others are the specification's. The
-supply, power, pin timing, pinout and scan figures are run28's, the layout of
-the mended RTL (interface specification, Resets and Cell ports): a fresh clone
-of 809f87e taken to the sealed and filled GDS, whose sign-off failed only two
-crossing entries of the configuration (since corrected) with the routing tool
-row open. The hand-off views, the timing models' figures and the IOVDD current
-are still run26's (release 1.1, the RTL before the mends) and were not rebuilt
-from run28.
+names the run it comes from, and the others are the specification's. They all
+come from the layout of the mended RTL (interface specification, Resets and
+Cell ports). run28 took a fresh clone of 809f87e to the sealed and filled GDS,
+and run29 is the whole sign-off of that layout with the corrected crossing
+entries, which left only the routing tool row open. The hand-off views and
+timing models are built from run28's final database and run29's extraction.
 
 Hand-off views
 --------------
@@ -52,11 +50,11 @@ corner's Liberty and SPEF loaded, because with several corners loaded the fast
 model gets the slow delays. The check times the three models on a board of
 their own and fails unless the slow model's latest clock-to-out exceeds the
 typical one's, and the typical one's exceeds the fast one's. The models hold
-one delay per arc without the 5% OCV derates of sign-off. On run26 the slow
-model gives 8.587 ns as the latest clock-to-out into 8 pF (``frame_out_data[1]``),
-where the late path on sign-off's extraction with the derates reads 9.02 ns at
-the same pin. Timing the chip from the models
-therefore needs a derate of its own.
+one delay per arc without the 5% OCV derates of sign-off. On run29 the slow
+model gives 8.743 ns as the latest clock-to-out into 8 pF (``cell_out_soc``),
+where the late path on sign-off's extraction with the derates reads 9.21 ns at
+the same pin. Timing the chip from the models therefore needs a derate of its
+own.
 
 Supplies and power-up
 ---------------------
@@ -77,19 +75,19 @@ IOVDD    sg13g2_IOPadIOVdd      19, 28, 62, 75
 IOVSS    sg13g2_IOPadIOVss      20, 27, 61, 76
 =======  =====================  ==========================
 
-run28's sign-off gave 36.8 mW on the testbench's sustained full-duplex
+run29's sign-off gave 36.8 mW on the testbench's sustained full-duplex
 workload, of which 2.5 mW is in the pad cells and 11.2 mW in the clock trees,
 and a static drop of 0.29% of the supply at that power against the
 specification's 1.6%. Fed only at the supply pads, the drop at 1.25 times that
 power is 0.36% on VDD and 0.33% on VSS, and the worst current density is
-18.7% of the technology limit, on a Metal1 rail of VDD (run28, own check).
+18.7% of the technology limit, on a Metal1 rail of VDD (run29, own check).
 Release 1.1 (run26) drew 36.3 mW and release 1.0.1 (run22) 49.9 mW.
 
 IOVDD current
 ~~~~~~~~~~~~~
 
 Almost all of the pad ring's current is the charge that the output pads put
-into the board load. We estimate it from the activity that run26's sign-off
+into the board load. We estimate it from the activity that run29's sign-off
 computed its power with, which is the testbench's sustained full-duplex
 workload on the final netlist over 6.42 ms of simulated time (561,907 core
 clock cycles), given as toggles per second at every port. Each output draws an
@@ -101,8 +99,8 @@ because IOVDD supplies one charge per rising edge. The pads' internal energy on
 IOVDD for each transition at that load, from the same Liberty, is added. The
 load of ``irq_n`` is charged by the board's pull-up because the pad is used as
 open drain, and it did not toggle in the workload anyway. The figures come from
-``make iovdd-current`` (``scripts/iovdd_current.py``) on run26's build
-(run21's and run22's gave the same figures),
+``make iovdd-current`` (``scripts/iovdd_current.py``) on run29's outputs
+(run22's and run26's gave the same figures),
 which takes the pad cells from the chip top and the load from the functional
 constraints, and stops with a message when a file, a port or a Liberty figure
 is missing or a line cannot be parsed. All figures in this table are estimates:
@@ -341,11 +339,11 @@ with the heads 264 to 768 um from their scan-in pads and the tails 238 to 998
 um from their scan-out pads. In shift the
 tester's budgets match the frame ports' (inputs valid 10 ns after the edge,
 outputs at 8 ns before the next one, 1.2 ns of setup uncertainty at the 40 ns
-period). On run26 sign-off's endpoint lists in the shift mode give scan in
-(``frame_in_data``) +25.30 ns setup at the slow corner and +0.08 ns hold at the
-fast one, scan out (``frame_out_data``) +21.66 ns and +0.68 ns, and
-``scan_en`` +20.91 ns and +0.18 ns, each the worst of the endpoints whose worst
-path starts or ends at those pins.
+period). On run29 sign-off's endpoint lists in the shift mode give scan in
+(``frame_in_data``) +25.18 ns setup at the slow corner and +0.07 ns hold at the
+fast one, scan out (``frame_out_data``) +22.22 ns and +0.61 ns, and
+``scan_en`` +22.28 ns and +0.18 ns, each the worst of the endpoints whose worst
+path starts or ends at those pins (``make shift-margins``).
 
 Memory BIST through SPI
 -----------------------
@@ -378,15 +376,14 @@ open, reading ``STATUS`` every 20 us, and all 11 SRAMs passed.
 Open items
 ----------
 
-- The chip is not signed off. run28 ends SIGNOFF FAIL on two entries of the
-  crossing configuration, which b6eaaf3 corrects (the crossings group alone
-  then passes on run28's build; a whole sign-off with it was not run). Setup
-  +0.655 ns, hold +0.061 ns, clocks, electrical limits, antennas, power, IR
-  drop, DRC, LVS and the mutation score (26 of 30) pass, and the routing tool
-  row (bond pad terminals counted as routing above Metal5) stays open.
-- The hand-off views, the timing models' figures, the shift-mode port margins
-  and the IOVDD current are run26's (release 1.1) and were not rebuilt from
-  run28.
+- The chip is not signed off. run29, the whole sign-off of run28's layout,
+  ends SIGNOFF OPEN on the routing tool row alone (the check counts the bond
+  pad terminals as routing above Metal5). Setup +0.655 ns, hold +0.061 ns,
+  clocks, crossings, electrical limits, antennas, power, IR drop, DRC, LVS and
+  the mutation score (26 of 30) pass.
+- Hold at the fast corner is thin, +0.061 ns against the routed ECO's aim of
+  0.06 ns, and so is the input hold at the pins (+0.06 ns on the cell port).
+- The mended RTL has been laid out once, and no release is declared from it.
 - Release 1.1 is declared from run26 and run27 and is not signed off, since
   the same two rows stay open. The two clean runs of its commit gave the same
   database at every stage and the same GDS, on one machine; another machine
@@ -399,7 +396,7 @@ Open items
   simulated.
 - No test patterns or fault coverage exist yet. Only the shift of every chain
   is simulated.
-- The IOVDD current into the board load is an estimate from run26's activity
+- The IOVDD current into the board load is an estimate from run29's activity
   and the kit's Liberty. The instantaneous peak within an edge is not
   estimated.
 - The timing models cover the functional mode only, with nominal delays (see

@@ -16,71 +16,69 @@ The picture is run28's final layout (`make layout-image`).
 1.1 listed under RTL freeze, with a unit bench case for each that fails on
 1.1's RTL; `make units` passes 19 of 19 and the top-level bench 12 of 12 runs.
 run28, a fresh clone of 809f87e with an empty environment, took the mended RTL
-through release 1.1's unchanged flow to the sealed and filled GDS, and its
-sign-off (the `make signoff` recipe, with the clone at 2a22c98) ended:
+through release 1.1's unchanged flow to the sealed and filled GDS. run29 is the
+whole sign-off of that layout (the `make signoff` recipe in run28's clone at
+09c5454, with the crossing entries that b6eaaf3 corrected), and it ended:
 
-    SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: crossings; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN southerly_iwf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup (+0.655 ns), hold (+0.061 ns), both clocks, the electrical limits,
-antennas, power (36.78 mW against the 40 mW goal, 11.25 mW in the clock trees),
-IR drop, DRC, LVS, the bench, coverage and the mutation score (26 of 30, so its
-pending row is gone) all pass (`runs/signoff_run28.rst`). The crossings group
-failed on the configuration, not the design: synthesis of the mended RTL
-merged each FIFO's top read-count bit with its Gray bit, as it already did on
-the write side, and the reset list named the new interface-domain reset
-synchronizer, which is no crossing. b6eaaf3 corrects both entries, and
-`signoff run --only crossings` with it on run28's build passes 12 of 12; a
-whole sign-off with b6eaaf3 has not been run. The routing tool row of
-`signoff/pending` stays open (the check counts the signal ports' terminals on
-the bond pads as routing above Metal5). The project's own checks on run28's
-final layout and netlist pass (clock insertion and skew, floorplan and scan
-chains, scan shift, memory BIST, four-state run).
+Setup (+0.655 ns), hold (+0.061 ns), both clocks, crossings, the electrical
+limits, antennas, power (36.78 mW against the 40 mW goal, 11.25 mW in the clock
+trees), IR drop, DRC, LVS, the bench, coverage and the mutation score (26 of
+30) all pass (`runs/signoff_run29.rst`). The routing tool row of
+`signoff/pending` stays open: the check counts the signal ports' terminals on
+the bond pads as routing above Metal5. The project's own checks on run28's
+final layout and netlist pass (clock insertion and skew, current density,
+supply drop from the pads, floorplan and scan chains, scan shift, memory BIST,
+four-state run).
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run28 sign-off (goals) |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run29 sign-off (goals) |
 | Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance, each verdict against the bucket model | `tests/unit/policer` (`make units` at aa494a7); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.655 ns (func, slow; mbist +0.746, shift +2.928); release 1.1: +0.497 ns | run28 sign-off (`runs/signoff_run28.rst`) |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.75 ns | run28 sign-off, `make pin-timing` |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.113 typical, +0.167 slow); release 1.1: +0.061 ns | run28 sign-off |
-| Recovery | met in every mode and corner | run28 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.434 to 2.933 ns (skew 0.499 ns), if_clk 2.491 to 2.914 ns (0.423 ns), scan_clk in shift 2.491 to 3.016 ns (0.525 ns) | run28, `scripts/check_clocks.tcl`; sign-off clocks group |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 107.3 ps; port register skew met | run28 sign-off |
-| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run28 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.288% (VDD, 3.45 mV); fed only at the supply pads, VDD 0.36% and VSS 0.33% at 1.25 times (0.29% and 0.26% at the workload) | run28 sign-off and `make pi-report` |
-| Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.78 mW (release 1.1: 36.29 mW); goal met | run28 sign-off (power, goals) |
-| Clock trees at most 12 mW (release 1.1) | 11.25 mW (release 1.1: 11.04 mW); by tree level from `make clock-power` | run28 sign-off (power) |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 18.7% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run28, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run28 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run28, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run28 sign-off and `scripts/check_floorplan.tcl` |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.3% on the routed database without filler; die 3400 x 3400 um, goal met | run28, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run28, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
-| About 32,000 placed cells | 53,121 cells after synthesis (8,402 flops), 56,217 placed; the planned size is corrected, see the specification | run28 sign-off |
-| Full scan and clock gating | 8 chains of 891 to 1,104 flops, all 8,402 flops scanned and traced from pad to pad; shift simulation passes on the final netlist | run28, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run28, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run28, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.3% of lines, 95.1% of branches | run28 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run28 sign-off (the same draw and survivors as the function-check run at 45938e3) |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.655 ns (func, slow; mbist +0.746, shift +2.928); release 1.1: +0.497 ns | run29 sign-off (`runs/signoff_run29.rst`) |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.75 ns | run29 sign-off, `make pin-timing` |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.113 typical, +0.167 slow); release 1.1: +0.061 ns | run29 sign-off |
+| Recovery | met in every mode and corner | run29 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.434 to 2.933 ns (skew 0.499 ns), if_clk 2.491 to 2.914 ns (0.423 ns), scan_clk in shift 2.491 to 3.016 ns (0.525 ns) | run28 and run29, `scripts/check_clocks.tcl`; sign-off clocks group |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 107.3 ps; port register skew met | run29 sign-off |
+| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run29 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.288% (VDD, 3.45 mV); fed only at the supply pads, VDD 0.36% and VSS 0.33% at 1.25 times (0.29% and 0.26% at the workload) | run29 sign-off and `make pi-report` |
+| Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.78 mW (release 1.1: 36.29 mW); goal met | run29 sign-off (power, goals) |
+| Clock trees at most 12 mW (release 1.1) | 11.25 mW (release 1.1: 11.04 mW); by tree level from `make clock-power` | run29 sign-off (power) |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 18.7% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run28 and run29, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run29 sign-off |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run28 and run29, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run29 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.3% on the routed database without filler; die 3400 x 3400 um, goal met | run28 and run29, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run28 and run29, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
+| About 32,000 placed cells | 53,121 cells after synthesis (8,402 flops), 56,217 placed; the planned size is corrected, see the specification | run29 sign-off |
+| Full scan and clock gating | 8 chains of 891 to 1,104 flops, all 8,402 flops scanned and traced from pad to pad; shift simulation passes on the final netlist | run28 and run29, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run28 and run29, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run28 and run29, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.3% of lines, 95.1% of branches | run29 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run29 sign-off (the same draw and survivors as run28's and the function-check run's at 45938e3) |
 
-Every row is met on run28. The routing tool row stays open, and run28's
-sign-off failed its crossings group on two configuration entries that b6eaaf3
-corrects (see Status).
+Every row is met on run28's layout, and run29's sign-off of it passes every
+group except the routing tool row (see Status). The own checks ran on run28's
+database in both runs, with the same figures.
 
 The commits behind the figures: run28 is `make gds NUM_CORES=10` in a fresh
-clone of 809f87e with `env -i` (an empty environment and HOME), then the
-recipe of `make signoff` by hand with `-j 9 --record` after the clone took
-2a22c98, which changes no flow input (`runs/signoff_run28.rst`); its record
-row is `runs/signoff.csv`. Release 1.1's figures are run26's
-(`runs/signoff_run26.rst`). run27, a
-second fresh clone of 97e404a, gave the same figures (`runs/signoff_run27.rst`).
-The earlier runs are in `runs/runs.rst`. CI: ci23 (`.ci/run` in a fresh clone
-of ade147d, empty environment, 12 cores) passed 6 of 6 in 897 s, and ci22
-(2cccba1, 5 cores, beside run28's flow) in 1,389 s; ci21 (`.ci/run` in a fresh clone
-of 0493973, empty environment, 8 cores) passed 6 of 6 in 770 s; ci20 (bab003f,
-one core, `NUM_CORES=2`) took 3,972 s.
+clone of 809f87e with `env -i` (an empty environment and HOME), and its
+sign-off, with the clone at 2a22c98, failed two crossing entries of the
+configuration (`runs/signoff_run28.rst`). run29 is the recipe of `make
+signoff` by hand with `-j 9 --record` on run28's build after the clone took
+09c5454, which changes no flow input, and its record row equals run28's in
+`runs/signoff.csv` (`runs/signoff_run29.rst`). Release 1.1's figures are
+run26's (`runs/signoff_run26.rst`). run27, a second fresh clone of 97e404a,
+gave the same figures (`runs/signoff_run27.rst`). The earlier runs are in
+`runs/runs.rst`. CI: ci23 (`.ci/run` in a fresh clone of ade147d, empty
+environment, 12 cores) passed 6 of 6 in 897 s, and ci22 (2cccba1, 5 cores,
+beside run28's flow) in 1,389 s; ci21 (`.ci/run` in a fresh clone of 0493973,
+empty environment, 8 cores) passed 6 of 6 in 770 s; ci20 (bab003f, one core,
+`NUM_CORES=2`) took 3,972 s.
 
 ## RTL freeze
 
@@ -129,6 +127,7 @@ freeze's changes move a few hundred cells).
 | `make views` | The hand-off views from the final database and sign-off's parasitics, without running the flow again (see below) |
 | `make views-check` | Reads each view back once with the tool that uses it; `make views` ends with it |
 | `make pinout PINOUT_RUN=NAME` | Writes `doc/pinout.rst` from the final database and the scan chain report |
+| `make shift-margins` | The shift-mode setup and hold margins of scan in, scan out and `scan_en`, from sign-off's endpoint tables |
 | `make pi-report` | Static drop and DC current density at 1.25 times the workload's power, fed only at the supply pads, with a drop map of each rail (`make signoff` runs it) |
 
 Tools the project needs, all on the machine image: the installed `signoff`
@@ -147,26 +146,24 @@ pins, and a Liberty timing model at the slow, typical and fast corners
 `build/views` (`VIEWS_OUT` moves it). It needs the database of a finished
 `make signoff` and fails when an input is missing. Each timing model is written
 in a session with only its own corner loaded, and the models hold nominal
-delays without the OCV derates. The views are built, never committed. On run26's
-final database and its sign-off SPEF, `make views` and `make views-check` read
-them all back. The GDS has one top cell, `southerly_iwf`, 3400 x 3400 um, with
-24 seal ring shapes and 2,470,003 fill shapes on 9 layers. The abstract's 72
-pins equal the netlist's ports, with obstructions on Metal1 to TopMetal2; both
-netlists link (55,184 logical and 279,982 physical instances); and each SPEF
-leaves no driver partly annotated. The 68 drivers without parasitics are the
-port and pad nets joined by overlap on the bond pads, none on routed wire (the
-dummy loads and idle clock buffers of run22 are gone); the check fails on an
-unannotated driver with routed wire. The three models come in the order slow,
-typical, fast, with the latest clock-to-out into 8 pF 8.587, 5.294 and 3.580 ns
-(`frame_out_data[1]`) and the earliest 6.989 and 4.168 ns (`frame_out_err`,
-slow and typical) and 2.816 ns (`frame_out_eop`, fast).
+delays without the OCV derates. The views are built, never committed. On run28's
+final database and run29's sign-off SPEF, `make views` and `make views-check`
+read them all back. The GDS has one top cell, `southerly_iwf`, 3400 x 3400 um,
+with 24 seal ring shapes and 2,468,065 fill shapes on 9 layers. The abstract's
+72 pins equal the netlist's ports, with obstructions on Metal1 to TopMetal2;
+both netlists link (56,316 logical and 280,933 physical instances); and each
+SPEF leaves no driver partly annotated. The 68 drivers without parasitics are
+the port and pad nets joined by overlap on the bond pads, none on routed wire;
+the check fails on an unannotated driver with routed wire. The three models
+come in the order slow, typical, fast, with the latest clock-to-out into 8 pF
+8.743, 5.443 and 3.707 ns (`cell_out_soc`) and the earliest 6.726, 3.998 and
+2.684 ns (`frame_out_eop`).
 
 ## Release
 
-The mended RTL (809f87e, laid out as run28) is not declared as a release: its
-only whole sign-off ran before the crossing entries were corrected (b6eaaf3),
-and it has been built once. Releases 1.1, 1.0.1 and 1.0 below have the RTL
-before the mends.
+The mended RTL (809f87e, laid out as run28 and signed off as run29) is not
+declared as a release, because it has been built only once. Releases 1.1,
+1.0.1 and 1.0 below have the RTL before the mends.
 
 **Release 1.1 (clock trees sized for their load) is declared from run26 and
 run27, and it is not signed off.** Its commit is 97e404a, with run26's
@@ -238,7 +235,7 @@ run22's record row in `runs/signoff.csv`, and the export of `PDK_ROOT` from
 the Makefile. Every stage input is that of 60e0970. Every figure in this README
 names its run, and the release's are run22's (`runs/signoff_run22.rst`,
 `runs/power_integrity_run22.rst`, `runs/clock_power_run22.rst`). The pinout,
-the layout picture and the views described above now come from run26's final
+the layout picture and the views described above now come from run28's final
 database.
 
 1.0.1 mends what 1.0 left open on repeatability. A clean-checkout rebuild of
