@@ -363,8 +363,9 @@ connection map entry and, for a valid entry, applies the same update without a
 frame. For an invalid entry it writes the bucket state as the init sweep leaves
 it (``valid`` 0, both buckets empty) with the current tick as stamp, and never
 uses that entry's sizes. The next update takes such a state as full buckets at
-the sizes the entry then carries, so a connection made valid, the first time or
-again, starts full. The refresh gives way to a record at every step, and
+the sizes the entry then carries, so a connection made valid starts full once
+the refresh has passed it while invalid; made valid again sooner, it keeps its
+tokens, clamped to its new sizes, and is credited as usual. The refresh gives way to a record at every step, and
 without records a complete walk takes 7 cycles a connection. With ``PRESCALE``
 of 15 or more, 2,048 ticks last 32,768 cycles (64 a connection), so no bucket
 goes 2,048 ticks without an update and the 12-bit stamp never wraps unseen.
