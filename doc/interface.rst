@@ -117,12 +117,18 @@ driven low.
   only then. With ``enb_n`` kept low after a cell, the next cell starts as soon
   as it is ready, even after a poll that answered 0, and the ATM layer sees it
   by ``cell_out_soc`` (UTOPIA Level 2 allows this).
-- After a reset: when the ports close with a PDU whose first cells have left
-  and whose last cell has not, the first cell after they reopen is an AAL5
-  abort for it (ITU-T I.363.5). The abort cell carries that PDU's header with
-  PTI bit 0 set, HEC 0x00 and 48 zero bytes, so its CPCS-PDU length field is 0.
-  It is polled, selected and sent like any other cell, and ``CELLS_OUT`` does
-  not count it.
+- Cut cell: of a cell that a closing port cuts, the ATM layer receives the
+  bytes sent before the cut and then, whenever it enables the device, 0x00
+  bytes with ``soc`` low until the next cell starts. It either fills the cell
+  out with those bytes or drops it at the next ``soc``.
+- After a reset: when the ports reopen, AAL5 abort cells (ITU-T I.363.5) go
+  out before any other cell. Each carries a header with PTI bit 0 set, HEC
+  0x00 and 48 zero bytes, so its CPCS-PDU length field is 0. One goes on the
+  VC of a PDU whose first cells had left and whose last cell had not, a cut
+  cell counting as sent. When the cut fell within a cell's four header bytes,
+  one more goes on the header that the bytes sent and 0x00 bytes make, which
+  can name another VC. Abort cells are polled, selected and sent like any other
+  cell, and ``CELLS_OUT`` does not count them.
 
 ATM cells leave with GFC 0, the connection's VPI and VCI, PTI ``{0, EFCI,
 last}``, CLP from the frame's DE bit, and HEC 0x00.
@@ -328,24 +334,23 @@ A software reset runs as a sequence. The ports close first: a frame or cell in
 flight finishes, a cell that ``cell_in_clav`` promised for back to back is
 taken whole too, an incoming frame that cannot be stored is taken and dropped,
 and a transfer stalled for ``PORT_TIMEOUT`` cycles is cut. A cut outgoing frame
-ends with a byte 0x00 carrying ``frame_out_eop`` and ``frame_out_err``. When the
-controller is holding ``frame_out_enb`` low at the cut, that byte goes out as
-soon as ``enb`` returns and before any new frame. An interface reset clears the
-frame-out port itself, so a frame cut by an interface reset while ``enb`` is low
-has no closing byte and the controller sees the next ``sop`` first. While
-closed, ``frame_in_enb`` and ``cell_in_clav`` are low and no cell or frame
-starts outward. Then the chosen domain and all FIFOs are held in reset for 16
-core cycles, released through each domain's synchronizer, the sweep runs for a
-datapath reset, and the ports reopen. After reopening, the frame-in port ignores
-bytes until the next ``sop``. The first transfer accepted after any reset is
-taken normally.
+ends with a byte 0x00 carrying ``frame_out_eop`` and ``frame_out_err``. When
+the controller is holding ``frame_out_enb`` low at the cut, that byte goes out
+as soon as ``enb`` returns and before any new frame. While closed,
+``frame_in_enb`` and ``cell_in_clav`` are low and no cell or frame starts
+outward. Then the chosen domain and all FIFOs are held in reset for 16 core
+cycles, released through each domain's synchronizer, the sweep runs for a
+datapath reset, and the ports reopen. After reopening, the frame-in port
+ignores bytes until the next ``sop``. The first transfer accepted after any
+reset is taken normally.
 
 A reset costs the frames and cells in the FIFOs and the frame or PDU that was
 being built from them. Nothing offered after the sequence has ended is lost:
 
-- On ``cell_out``, a PDU whose first cells had left is ended by the abort cell
-  (cell ports). After an interface reset the segmenter resumes that PDU at its
-  next cell, and those cells reach the ATM receiver as a PDU that fails its CRC.
+- On ``cell_out``, a PDU whose first cells had left, and a header that a cut
+  left short, are ended by abort cells (cell ports). After an interface reset
+  the segmenter resumes that PDU at its next cell, and those cells reach the
+  ATM receiver as a PDU that fails its CRC.
 - On ``cell_in``, an interface reset gives up every PDU in reassembly, and the
   first cell of a connection after the reset starts a new PDU. The rest of a
   PDU that the ATM layer was sending then arrives as a PDU of its own and is

@@ -106,9 +106,7 @@ module cell_rx_port (
 
     // Words still owed to the FIFO, and room for one more cell on top
     wire [2:0] cell_owed = in_cell ? 3'd7 - words_done : 3'd0;
-    wire [4:0] owed = {4'd0, out_valid} + {2'd0, pad_left} + {2'd0, cell_owed};
     wire [4:0] owed_at_soc = {4'd0, out_valid & ~drop_waiting} + {2'd0, pad_left} + {2'd0, new_pads};
-    wire       room = (wr_free >= owed + CELL_WORDS);
     wire       room_at_soc = (wr_free >= owed_at_soc + CELL_WORDS);
 
     // A closing port still takes a cell that clav has promised
@@ -116,6 +114,12 @@ module cell_rx_port (
     wire start = take & cell_in_soc & accept & room_at_soc;
     wire refuse = take & cell_in_soc & accept & ~room_at_soc;
     wire in_cell_next = start | (in_cell & ~cut & ~cell_end);
+
+    // A cell whose soc is taken on this edge already counts, because the poll
+    // answer decided here is seen during that cell
+    wire [2:0] start_owed = start ? CELL_WORDS[2:0] : 3'd0;
+    wire [4:0] owed = {4'd0, out_valid} + {2'd0, pad_left} + {2'd0, cell_owed} + {2'd0, start_owed};
+    wire       room = (wr_free >= owed + CELL_WORDS);
 
     wire [1:0] err_events = {1'b0, cut} + {1'b0, refuse} + {1'b0, orphan} + {1'b0, err_owed};
 

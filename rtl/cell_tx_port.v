@@ -4,9 +4,11 @@
 // transfer. Each word is popped with its first byte and sent from a local
 // register, which frees its slot seven cycles early for the next cell. On
 // ports_close_if the cell in flight is finished, or abandoned after
-// port_timeout stalled cycles, and an AAL5 PDU left open on the wire gets an
-// abort cell (its header with last set, HEC 0x00 and a zero payload, so length
-// 0) ahead of the FIFO's cells after reopening.
+// port_timeout stalled cycles. After reopening, abort cells (a header with last
+// set, HEC 0x00 and a zero payload, so length 0) go ahead of the FIFO's cells:
+// one for an AAL5 PDU that may be open at the receiver, and one for each header
+// that a cut left short, on the VC the header names once the receiver fills it
+// out with 0x00 bytes.
 module cell_tx_port (
     input         if_clk,
     input         if_rst_n,
@@ -79,13 +81,34 @@ module cell_tx_port (
     reg         pdu_open;
     reg  [31:0] pdu_header;
     reg         abort_owed;
+    reg  [3:1]  stub_owed;
+    reg  [1:0]  abort_kind;
+
+    // Abort cells owed, the PDU's own first, then the short headers longest first
+    wire        abort_any = abort_owed | (stub_owed != 3'd0);
+    wire [1:0]  owed_kind = abort_owed   ? 2'd0 :
+                            stub_owed[3] ? 2'd3 :
+                            stub_owed[2] ? 2'd2 : 2'd1;
+    wire [2:0]  abort_count = {2'd0, abort_owed} + {2'd0, stub_owed[1]} + {2'd0, stub_owed[2]}
+                            + {2'd0, stub_owed[3]};
+
+    reg  [31:0] abort_header;
+
+    always @* begin
+        case (owed_kind)
+            2'd1: abort_header = {pdu_header[31:24], 24'd0};
+            2'd2: abort_header = {pdu_header[31:16], 16'd0};
+            2'd3: abort_header = {pdu_header[31:8], 8'd0};
+            default: abort_header = pdu_header;
+        endcase
+    end
 
     // Abort cell words
-    wire [71:0] abort_header_word = {1'b0, 4'd5, 1'b0, 1'b0, 1'b1, pdu_header | 32'h2, 32'd0};
+    wire [71:0] abort_header_word = {1'b0, 4'd5, 1'b0, 1'b0, 1'b1, abort_header | 32'h2, 32'd0};
     wire [71:0] abort_payload_word = {1'b0, 4'd8, 1'b0, (words_taken == 3'd6), 1'b0, 64'd0};
 
     // Next word, from the FIFO head or made here for the abort cell
-    wire        abort_next = in_cell ? sending_abort : abort_owed;
+    wire        abort_next = in_cell ? sending_abort : abort_any;
     wire [71:0] next_word = ~abort_next ? rd_data : (in_cell ? abort_payload_word : abort_header_word);
     wire        next_user = ~next_word[35];
 
@@ -115,7 +138,7 @@ module cell_tx_port (
 
     // Byte decisions for this edge. The first byte of each word comes
     // straight from the FIFO head as the word is popped.
-    wire cell_here = abort_owed | (rd_valid & head_start & (rd_count >= CELL_WORDS));
+    wire cell_here = abort_any | (rd_valid & head_start & (rd_count >= CELL_WORDS));
     wire start = send & ~in_cell & open_state & ~ports_close_if & cell_here;
     wire next_byte = send & in_cell;
     wire word_over = (byte_index >= word_count);
@@ -125,12 +148,20 @@ module cell_tx_port (
     wire drop_head = ~in_cell & rd_valid & ~head_start & open_state;
     wire in_cell_next = (in_cell | start) & ~cell_done;
 
-    // Whole cells waiting behind the one in transfer
-    wire [2:0] cell_left = (in_cell & ~sending_abort) ? 3'd7 - words_taken : 3'd0;
-    wire       ready_beyond = (~in_cell & abort_owed) | (rd_count >= {2'd0, cell_left} + CELL_WORDS);
+    // Whole cells waiting behind the one in transfer. A cell starting on this
+    // edge is in transfer for the poll answer, which the ATM layer sees next cycle.
+    wire       abort_moving = in_cell ? sending_abort : (start & abort_any);
+    wire [2:0] cell_left = (in_cell & ~sending_abort) ? 3'd7 - words_taken :
+                           (start & ~abort_any)       ? 3'd7 : 3'd0;
+    wire       abort_beyond = abort_moving ? (abort_count >= 3'd2) : abort_any;
+    wire       ready_beyond = abort_beyond | (rd_count >= {2'd0, cell_left} + CELL_WORDS);
 
-    // Closing: a cell stalled for port_timeout cycles is abandoned
+    // Closing: a cell stalled for port_timeout cycles is abandoned. A cut inside
+    // the four header bytes leaves the first ones on the wire.
     wire stall_out = closing & ~next_byte & (stall_count == timeout_limit);
+    wire header_cut = stall_out & (words_taken == 3'd1) & (byte_index < 4'd4);
+    wire [1:0] stub_kind = (sending_abort & (abort_kind != 2'd0) & (abort_kind < byte_index[1:0])) ?
+                           abort_kind : byte_index[1:0];
     reg  [1:0] state_next;
 
     always @* begin
@@ -166,20 +197,35 @@ module cell_tx_port (
 
     // PDU open on the wire. A software reset flushes the FIFO, which can hold
     // that PDU's last cell, so we keep this through it and owe an abort cell.
+    // A cut cell may have been filled out or dropped by the receiver, so its
+    // PDU counts as open either way.
     always @(posedge if_clk or negedge if_chip_rst_n) begin
         if (!if_chip_rst_n) begin
             pdu_open <= 1'b0;
             pdu_header <= 32'd0;
             abort_owed <= 1'b0;
+            stub_owed <= 3'd0;
         end else begin
-            if (start & next_user)
+            if (start & ~abort_next & next_user)
                 pdu_header <= next_word[63:32];
-            if (cell_done & cell_user)
+
+            if (cell_done & ~sending_abort & cell_user)
                 pdu_open <= ~pdu_header[1];
+            else if (cell_done & sending_abort & (abort_kind == 2'd0))
+                pdu_open <= 1'b0;
+            else if (stall_out & ~header_cut & ~sending_abort & cell_user)
+                pdu_open <= 1'b1;
+
             if ((state == CLOSED) & pdu_open)
                 abort_owed <= 1'b1;
-            else if (cell_done & sending_abort)
+            else if (cell_done & sending_abort & (abort_kind == 2'd0))
                 abort_owed <= 1'b0;
+
+            // Short headers still owed an abort
+            if (header_cut)
+                stub_owed[stub_kind] <= 1'b1;
+            else if (cell_done & sending_abort & (abort_kind != 2'd0))
+                stub_owed[abort_kind] <= 1'b0;
         end
     end
 
@@ -188,6 +234,7 @@ module cell_tx_port (
             state <= CLOSED;
             in_cell <= 1'b0;
             sending_abort <= 1'b0;
+            abort_kind <= 2'd0;
             cell_user <= 1'b0;
             word <= 72'd0;
             byte_index <= 4'd0;
@@ -218,7 +265,8 @@ module cell_tx_port (
             end else begin
                 in_cell <= in_cell_next;
                 if (start) begin
-                    sending_abort <= abort_owed;
+                    sending_abort <= abort_any;
+                    abort_kind <= owed_kind;
                     cell_user <= next_user;
                 end else if (cell_done) begin
                     sending_abort <= 1'b0;

@@ -114,11 +114,19 @@ module frame_tx_port (
         endcase
     end
 
+    // The closing byte owed stays through an interface reset, which the
+    // controller cannot see
+    always @(posedge if_clk or negedge if_chip_rst_n) begin
+        if (!if_chip_rst_n)
+            owe_end <= 1'b0;
+        else
+            owe_end <= (owe_end & ~send_owed) | (time_out & ~enb_seen);
+    end
+
     always @(posedge if_clk or negedge if_rst_n) begin
         if (!if_rst_n) begin
             state <= CLOSED;
             enb_seen <= 1'b0;
-            owe_end <= 1'b0;
             in_frame <= 1'b0;
             byte_index <= 3'd0;
             stall_count <= 16'd0;
@@ -139,7 +147,6 @@ module frame_tx_port (
             sop_q <= send & start_ok;
             eop_q <= frame_done | end_byte;
             err_q <= (frame_done & head_error) | end_byte;
-            owe_end <= (owe_end & ~send_owed) | (time_out & ~enb_seen);
 
             // Position in the head word and the frame
             if (state_next == CLOSED) begin
