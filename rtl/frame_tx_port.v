@@ -47,6 +47,7 @@ module frame_tx_port (
     reg  [1:0]  state;
     reg         enb_seen;
     reg         owe_end;
+    reg         owed_out;
     reg         in_frame;
     reg  [2:0]  byte_index;
     reg  [15:0] stall_count;
@@ -94,7 +95,7 @@ module frame_tx_port (
 
     // A frame cut while enb is low still owes its closing byte, which goes out
     // as soon as the controller takes bytes again and before any new frame.
-    wire send_owed = owe_end & enb_seen;
+    wire send_owed = owe_end & enb_seen & ~owed_out;
     wire end_byte = cut_byte | send_owed;
 
     reg [1:0] state_next;
@@ -115,18 +116,21 @@ module frame_tx_port (
     end
 
     // The closing byte owed stays through an interface reset, which the
-    // controller cannot see
+    // controller cannot see. It is cleared only once the byte has been on the
+    // pins for a whole cycle, because an interface reset that lands meanwhile
+    // takes it off them again.
     always @(posedge if_clk or negedge if_chip_rst_n) begin
         if (!if_chip_rst_n)
             owe_end <= 1'b0;
         else
-            owe_end <= (owe_end & ~send_owed) | (time_out & ~enb_seen);
+            owe_end <= (owe_end & ~owed_out) | (time_out & ~enb_seen);
     end
 
     always @(posedge if_clk or negedge if_rst_n) begin
         if (!if_rst_n) begin
             state <= CLOSED;
             enb_seen <= 1'b0;
+            owed_out <= 1'b0;
             in_frame <= 1'b0;
             byte_index <= 3'd0;
             stall_count <= 16'd0;
@@ -140,6 +144,7 @@ module frame_tx_port (
             state <= state_next;
             closed <= (state_next == CLOSED);
             enb_seen <= frame_out_enb;
+            owed_out <= send_owed;
 
             // Output byte
             val_q <= send | end_byte;
