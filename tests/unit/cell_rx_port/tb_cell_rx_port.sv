@@ -170,6 +170,11 @@ module tb_cell_rx_port;
     integer refusals = 0;
     bit     cuts_allowed = 0;
 
+    // Polls of our address on byte 0's edge alone, and on late_poll's if set.
+    // The answer to the poll on byte 0's edge then counts for the next cell.
+    bit     soc_polls = 0;
+    integer late_poll = 0;
+
     // Address the port should answer, and polls made while the close request was up
     logic [4:0] answering = PHY;
     bit     check_closed_clav = 0;
@@ -188,7 +193,9 @@ module tb_cell_rx_port;
             cell_in_enb_n <= 0;
             cell_in_soc <= (n == 0);
             cell_in_data <= current.bytes[n];
-            if (!mix_polls || n >= 47 || (n % 4) == 0)
+            if (soc_polls)
+                cell_in_addr <= (n == 0 || n == late_poll) ? PHY : (n % 3 == 0) ? 5'd31 : (n % 3 == 1) ? 5'd3 : 5'd17;
+            else if (!mix_polls || n >= 47 || (n % 4) == 0)
                 cell_in_addr <= PHY;
             else
                 cell_in_addr <= (n % 4 == 1) ? 5'd31 : (n % 4 == 2) ? 5'd3 : 5'd17;
@@ -283,7 +290,7 @@ module tb_cell_rx_port;
         addr_hist[0] = cell_in_addr;
         close_hist = ports_close_if;
         in_cell_hist[0] = in_cell_hist[1];
-        in_cell_hist[1] = (mode == M_XFER) && (position >= 2);
+        in_cell_hist[1] = (mode == M_XFER) && (position >= (soc_polls ? 1 : 2));
     end
 
     // Core reader
@@ -345,6 +352,31 @@ module tb_cell_rx_port;
             words_pushed = words_pushed + 1;
         if (watch_close && port_closed && words_at_close < 0)
             words_at_close = words_pushed;
+    end
+
+    // Answer to a poll on the edge that takes a soc. The port must then hold
+    // the starting cell and a whole cell after it, 14 words.
+    localparam integer FIFO_WORDS = 8;
+
+    bit     soc_polled = 0;
+    integer soc_free = 0;
+    integer soc_answers = 0;
+    integer soc_high = 0;
+    bit     soc_room_check = 0;
+
+    always @(posedge if_clk) begin
+        if (soc_polled) begin
+            soc_answers = soc_answers + 1;
+            if (cell_in_clav_oe && cell_in_clav) begin
+                soc_high = soc_high + 1;
+                if (soc_room_check && soc_free < 2 * 7) begin
+                    $display("ERROR: clav high for the poll with a soc, %0d words free, edge %0d", soc_free, edge_count);
+                    errors = errors + 1;
+                end
+            end
+        end
+        soc_polled = dut.selected && !cell_in_enb_n && cell_in_soc && cell_in_addr == PHY;
+        soc_free = FIFO_WORDS - (words_pushed - words_read);
     end
 
     // Direct ATM-layer drive, one call of atm_edge and one of atm_set per edge.
@@ -864,6 +896,77 @@ module tb_cell_rx_port;
         $display("stalled closes cut after %0d to %0d cycles", cut_first, cut_last);
         check("PORT_TIMEOUT change with skewed bits never shortens a close", e0);
 
+        // Polls on the soc edge alone while cells wait in the FIFO. A high
+        // answer there is a promise for the next cell, which must be taken whole.
+        e0 = errors;
+        ev0 = err_events;
+        refusals = 0;
+        fallbacks = 0;
+        soc_answers = 0;
+        soc_high = 0;
+        soc_polls = 1;
+        late_poll = 0;
+        soc_room_check = 1;
+        mode = M_IDLE;
+        bfm_on = 1;
+        read_pct = 4;
+        for (n = 0; n < 12; n = n + 1)
+            queue_cell(53);
+        wait_sent();
+
+        // Stop-and-go reader, a few words every 100 cycles
+        for (n = 0; n < 12; n = n + 1)
+            queue_cell(53);
+        t = 0;
+        while ((to_send.size() != 0 || mode == M_XFER || mode == M_POLL) && t < 40000) begin
+            read_pct = (t % 100 < 3) ? 100 : 0;
+            @(posedge if_clk);
+            t = t + 1;
+        end
+        read_pct = 100;
+        repeat (100) @(posedge if_clk);
+        soc_room_check = 0;
+        if (err_events != ev0) begin
+            $display("ERROR: %0d error events for whole cells", err_events - ev0);
+            errors = errors + 1;
+        end
+        $display("%0d polls on a soc edge, %0d answered high, %0d refused, %0d cells waited for a poll",
+                 soc_answers, soc_high, refusals, fallbacks);
+        cell_cycles.delete();
+        check("poll on the soc edge with cells waiting: high only with room for the next cell", e0);
+        refusals = 0;
+
+        // FIFO drained: a poll on the soc edge and one late in the cell keep
+        // cells back to back
+        e0 = errors;
+        ev0 = err_events;
+        soc_answers = 0;
+        soc_high = 0;
+        late_poll = 50;
+        require_back_to_back = 1;
+        cell_cycles.delete();
+        for (n = 0; n < 30; n = n + 1)
+            queue_cell(53);
+        wait_sent();
+        require_back_to_back = 0;
+        repeat (20) @(posedge core_clk);
+        bad = 0;
+        foreach (cell_cycles[k])
+            if (cell_cycles[k] != 53)
+                bad = bad + 1;
+        if (bad != 0 || cell_cycles.size() != 29) begin
+            $display("ERROR: %0d of %0d cells not at 53 cycles", bad, cell_cycles.size());
+            errors = errors + 1;
+        end
+        if (err_events != ev0) begin
+            $display("ERROR: %0d error events for whole cells", err_events - ev0);
+            errors = errors + 1;
+        end
+        $display("%0d polls on a soc edge, %0d answered high", soc_answers, soc_high);
+        soc_polls = 0;
+        late_poll = 0;
+        cell_cycles.delete();
+        check("FIFO drained, polls on the soc edge and byte 50: back to back at 53 cycles", e0);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -170,6 +170,97 @@ module tb_cell_tx_port;
     bit     abort_due = 0;
     integer aborts_got = 0;
 
+    // AAL5 receiver. Every PDU queued goes into the ledger, and a PDU that
+    // arrives must be exactly the cells of one ledger entry, which stands for
+    // its CRC check. A last cell with CPCS length 0 discards its PDU.
+    bit     reassembly = 0;
+    cell_t  ledger_cells[$];
+    integer ledger_start[$];
+    integer ledger_size[$];
+    bit     ledger_required[$];
+    integer ledger_arrivals[$];
+    cell_t  rx_cell;
+    integer rx_count = 0;
+    cell_t  rx_open[$];
+    logic [27:0] rx_open_vc[$];
+    integer rx_runts = 0;
+    integer rx_intact = 0;
+    integer rx_zero_length = 0;
+    integer rx_crc_failed = 0;
+
+    task automatic atm_cell_done;
+        cell_t pdu[$];
+        logic [27:0] vc;
+        integer k;
+        integer p;
+        integer c;
+        bit     same;
+        bit     found;
+        begin
+            vc = {rx_cell[0], rx_cell[1], rx_cell[2], rx_cell[3][7:4]};
+            rx_open.push_back(rx_cell);
+            rx_open_vc.push_back(vc);
+            if (rx_cell[3][1]) begin
+                k = 0;
+                while (k < rx_open.size()) begin
+                    if (rx_open_vc[k] == vc) begin
+                        pdu.push_back(rx_open[k]);
+                        rx_open.delete(k);
+                        rx_open_vc.delete(k);
+                    end else begin
+                        k = k + 1;
+                    end
+                end
+
+                if (rx_cell[51] == 8'h00 && rx_cell[52] == 8'h00) begin
+                    rx_zero_length = rx_zero_length + 1;
+                end else begin
+                    found = 0;
+                    for (p = 0; p < ledger_size.size() && !found; p = p + 1) begin
+                        if (ledger_size[p] != pdu.size())
+                            continue;
+                        same = 1;
+                        for (c = 0; c < pdu.size(); c = c + 1)
+                            for (k = 0; k < 53; k = k + 1)
+                                if (pdu[c][k] !== ledger_cells[ledger_start[p] + c][k])
+                                    same = 0;
+                        if (same) begin
+                            found = 1;
+                            ledger_arrivals[p] = ledger_arrivals[p] + 1;
+                            if (ledger_arrivals[p] > 1) begin
+                                $display("ERROR: PDU %0d on VC %h delivered twice", p, vc);
+                                errors = errors + 1;
+                            end
+                        end
+                    end
+                    if (found)
+                        rx_intact = rx_intact + 1;
+                    else
+                        rx_crc_failed = rx_crc_failed + 1;
+                end
+            end
+        end
+    endtask
+
+    // 53 enabled bytes from each soc; a soc before byte 53 drops a runt
+    task automatic atm_receive(input bit soc, input logic [7:0] data);
+        begin
+            if (soc) begin
+                if (rx_count != 0)
+                    rx_runts = rx_runts + 1;
+                rx_count = 0;
+            end
+            if (soc || rx_count != 0) begin
+                rx_cell[rx_count] = data;
+                rx_count = rx_count + 1;
+                if (rx_count == 53) begin
+                    rx_count = 0;
+                    atm_cell_done();
+                end
+            end
+        end
+    endtask
+
     // Address the port should answer, and polls made while the close request was up
     logic [4:0] answering = PHY;
     bit     check_closed_clav = 0;
@@ -236,7 +327,9 @@ module tb_cell_tx_port;
             next_ok = cell_out_clav;
 
         // Bytes arriving
-        if (cell_out_oe && cell_out_soc) begin
+        if (reassembly && cell_out_oe)
+            atm_receive(cell_out_soc, cell_out_data);
+        if (!reassembly && cell_out_oe && cell_out_soc) begin
             if (receiving) begin
                 $display("ERROR: soc inside a cell after %0d bytes", got.size());
                 errors = errors + 1;
@@ -247,7 +340,7 @@ module tb_cell_tx_port;
                 cell_cycles.push_back(edge_count - last_soc_edge);
             last_soc_edge = edge_count;
         end
-        if (cell_out_oe && receiving) begin
+        if (!reassembly && cell_out_oe && receiving) begin
             got.push_back(cell_out_data);
             if (got.size() == 53) begin
                 integer k;
@@ -387,9 +480,9 @@ module tb_cell_tx_port;
         begin
             for (n = 0; n < count; n = n + 1)
                 queue_cell();
-            cells_wanted = count;
+            cells_wanted = count + abort_due;
             t = 0;
-            while ((cells_wanted != 0 || mode != M_IDLE) && t < 400000) begin
+            while ((cells_wanted != 0 || mode != M_IDLE) && t < 20000) begin
                 @(posedge if_clk);
                 t = t + 1;
             end
@@ -460,6 +553,147 @@ module tb_cell_tx_port;
                 atm_set(1, 5'd4);
             end
             repeat (4) @(posedge if_clk);
+        end
+    endtask
+
+    // Poll for a cell, take its first bytes and stop with the device still selected
+    task automatic atm_take_bytes(input integer count);
+        integer k;
+        bit     ready;
+        begin
+            atm_edge();
+            atm_set(1, 5'd4);
+            atm_wait_clav(1, 300, ready);
+            if (!ready) begin
+                $display("ERROR: no cell shown by clav");
+                errors = errors + 1;
+            end
+            for (k = 0; k < count; k = k + 1) begin
+                if (k > 0)
+                    atm_edge();
+                atm_set(0, PHY);
+            end
+            atm_edge();
+            atm_set(1, PHY);
+        end
+    endtask
+
+    task automatic atm_hold(input bit enb_n, input integer count);
+        repeat (count) begin
+            atm_edge();
+            atm_set(enb_n, PHY);
+        end
+    endtask
+
+    // PDU of count cells on the connection in header, with a CPCS length that fits
+    task automatic queue_pdu(input logic [31:0] header, input integer count, input bit required);
+        cell_t  c;
+        integer k;
+        integer length;
+        begin
+            ledger_start.push_back(ledger_cells.size());
+            ledger_size.push_back(count);
+            ledger_required.push_back(required);
+            ledger_arrivals.push_back(0);
+            for (k = 0; k < count; k = k + 1) begin
+                queue_pdu_cell(header, k == count - 1);
+                c = expected[expected.size() - 1];
+                void'(expected.pop_back());
+                void'(to_write.pop_back());
+                if (k == count - 1) begin
+                    length = 48 * count - 8 - $urandom_range(39);
+                    c[51] = length[15:8];
+                    c[52] = length[7:0];
+                end
+                to_write.push_back(c);
+                expected.push_back(c);
+                ledger_cells.push_back(c);
+            end
+        end
+    endtask
+
+    function automatic integer pdus_missing;
+        integer p;
+        begin
+            pdus_missing = 0;
+            for (p = 0; p < ledger_size.size(); p = p + 1)
+                if (ledger_required[p] && ledger_arrivals[p] == 0)
+                    pdus_missing = pdus_missing + 1;
+        end
+    endfunction
+
+    task automatic start_reassembly;
+        begin
+            reassembly = 1;
+            rx_count = 0;
+            rx_open.delete();
+            rx_open_vc.delete();
+            rx_runts = 0;
+            rx_intact = 0;
+            rx_zero_length = 0;
+            rx_crc_failed = 0;
+        end
+    endtask
+
+    // Every PDU queued after the reset sequence must have arrived
+    task automatic finish_reassembly;
+        integer p;
+        begin
+            for (p = 0; p < ledger_size.size(); p = p + 1)
+                if (ledger_required[p] && ledger_arrivals[p] == 0) begin
+                    $display("ERROR: PDU %0d (%0d cells, header %h %h %h %h) lost", p, ledger_size[p],
+                             ledger_cells[ledger_start[p]][0], ledger_cells[ledger_start[p]][1],
+                             ledger_cells[ledger_start[p]][2], ledger_cells[ledger_start[p]][3]);
+                    errors = errors + 1;
+                end
+            $display("receiver: %0d PDUs intact, %0d with length 0, %0d failed CRC, %0d runts", rx_intact,
+                     rx_zero_length, rx_crc_failed, rx_runts);
+            ledger_cells.delete();
+            ledger_start.delete();
+            ledger_size.delete();
+            ledger_required.delete();
+            ledger_arrivals.delete();
+            expected.delete();
+            reassembly = 0;
+            receiving = 0;
+            pdu_open = 0;
+            abort_due = 0;
+        end
+    endtask
+
+    // Close with the ATM layer stalled, the device still selected; the cut
+    // must come PORT_TIMEOUT cycles on
+    task automatic close_stalled(input integer timeout);
+        integer k;
+        begin
+            ports_close_if <= 1;
+            k = 0;
+            while (!port_closed && k < timeout + 100) begin
+                atm_edge();
+                atm_set(1, PHY);
+                k = k + 1;
+            end
+            if (k < timeout || k > timeout + 10) begin
+                $display("ERROR: stalled cell cut after %0d cycles, PORT_TIMEOUT %0d", k, timeout);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // The receiver holds the first bytes of a cell on the connection in header
+    task automatic check_cut(input logic [31:0] header, input integer count);
+        integer k;
+        bit     same;
+        begin
+            same = (rx_count == count);
+            for (k = 0; k < count && k < 4; k = k + 1)
+                if (rx_cell[k] !== header[31 - 8*k -: 8])
+                    same = 0;
+            if (!same) begin
+                $display("ERROR: cut cell has %0d bytes, header %h %h %h %h, expected %0d bytes of %h", rx_count,
+                         rx_cell[0], rx_cell[1], rx_cell[2], rx_cell[3], count, header);
+                errors = errors + 1;
+            end
         end
     endtask
 
@@ -562,6 +796,37 @@ module tb_cell_tx_port;
         $finish;
     end
 
+    localparam [15:0] CUT_TIMEOUT = 16'd63;
+    localparam [31:0] CONNECTION_X = 32'h0246_8AC0;
+    localparam [31:0] CONNECTION_A = 32'h015A_1FF0;
+
+    // Lower enb_n with a poll of PHY_ADDR on the same edge. The answer to that
+    // poll is driven in the cycle of byte 0, so we read it next to the soc.
+    task automatic atm_start_poll(input bit ready, input bit expected_clav);
+        integer k;
+        begin
+            if (!ready) begin
+                $display("ERROR: no cell shown by clav");
+                errors = errors + 1;
+            end
+            atm_set(0, PHY);
+            for (k = 0; k < 4 && !(cell_out_oe && cell_out_soc); k = k + 1) begin
+                atm_edge();
+                if (!(cell_out_oe && cell_out_soc))
+                    atm_set(0, PHY);
+            end
+            if (!(cell_out_oe && cell_out_soc)) begin
+                $display("ERROR: no soc after enb_n went low");
+                errors = errors + 1;
+            end else if (!cell_out_clav_oe || cell_out_clav !== expected_clav) begin
+                $display("ERROR: clav %0d for the poll on the start edge, expected %0d", cell_out_clav,
+                         expected_clav);
+                errors = errors + 1;
+            end
+            atm_set(0, PHY);
+        end
+    endtask
+
     integer e0;
     integer cut_first;
     integer cut_last;
@@ -571,6 +836,7 @@ module tb_cell_tx_port;
     integer m;
     integer a0;
     bit     ok;
+    logic [31:0] stub;
     logic [4:0] mixes[7] = '{5'd7, 5'd13, 5'd15, 5'd21, 5'd23, 5'd29, 5'd31};
     logic [4:0] first_bits[7] = '{5'b11000, 5'b10010, 5'b10000, 5'b01010, 5'b01000, 5'b00010, 5'b11000};
 
@@ -649,6 +915,16 @@ module tb_cell_tx_port;
         end
         bfm_on = 0;
         stall_now = 0;
+
+        // The cut cell counts as sent, so an abort cell is owed on its VC
+        if (receiving && got.size() >= 4) begin
+            pdu_open = 1;
+            for (n = 0; n < 4; n = n + 1)
+                open_header[n] = got[n];
+        end else begin
+            $display("ERROR: cell not cut after its header (%0d bytes)", got.size());
+            errors = errors + 1;
+        end
         receiving = 0;
         cell_out_addr <= PHY;
         cell_out_enb_n <= 1;
@@ -914,6 +1190,155 @@ module tb_cell_tx_port;
         $display("stalled closes cut after %0d to %0d cycles", cut_first, cut_last);
         check("PORT_TIMEOUT change with skewed bits never shortens a close", e0);
 
+
+        // Cut cells, with PDUs checked by the AAL5 receiver
+        @(negedge if_clk);
+        port_timeout = CUT_TIMEOUT;
+        repeat (8) @(posedge if_clk);
+        check_closed_clav = 1;
+
+        // The stalled closes above leave an abort cell owed
+        start_reassembly();
+        atm_edge();
+        atm_set(1, PHY);
+        atm_hold(1, 2);
+        atm_hold(0, 110);
+        atm_edge();
+        atm_set(1, 5'd4);
+
+        // Cut 12 bytes into a PDU's first cell
+        for (n = 0; n < 2; n = n + 1) begin
+            e0 = errors;
+            start_reassembly();
+            queue_pdu(CONNECTION_X, 3, 0);
+            atm_take_bytes(12);
+            close_stalled(int'(CUT_TIMEOUT));
+            check_cut(CONNECTION_X, 12);
+
+            // Either fill the cut cell out while closed, or enable only after the reopen
+            if (n == 1)
+                atm_hold(0, 60);
+            hold_reset(0);
+            atm_hold(n == 0, 14);
+            ports_close_if <= 0;
+            if (n == 0)
+                atm_hold(0, 60);
+
+            queue_pdu(CONNECTION_X, 1, 1);
+            queue_pdu(CONNECTION_X, 2, 1);
+            queue_pdu(CONNECTION_X, 3, 1);
+            queue_pdu(CONNECTION_X, 2, 1);
+            for (t = 0; t < 1500 && pdus_missing() != 0; t = t + 1)
+                atm_hold(0, 1);
+            atm_edge();
+            atm_set(1, 5'd4);
+            repeat (4) @(posedge if_clk);
+            finish_reassembly();
+            check(n == 0 ? "cut after the header, enabled again after the reopen"
+                         : "cut after the header, filled out with 0x00 while closed", e0);
+            clean_up();
+        end
+
+        // Cut inside the header, filled out to a cell on the VC its bytes name
+        for (n = 0; n < 4; n = n + 1) begin
+            e0 = errors;
+            m = (n == 3) ? 2 : n + 1;
+            stub = CONNECTION_A & ~(32'hFFFF_FFFF >> (8 * m));
+            start_reassembly();
+            queue_pdu(CONNECTION_A, 3, 0);
+            if (n == 3)
+                atm_take_cells(1);
+            atm_take_bytes(m);
+            close_stalled(int'(CUT_TIMEOUT));
+            check_cut(CONNECTION_A, m);
+
+            atm_hold(0, 60);
+            hold_reset(0);
+            atm_hold(0, 14);
+            ports_close_if <= 0;
+
+            queue_pdu(stub, 2, 1);
+            queue_pdu(CONNECTION_A, 1, 1);
+            queue_pdu(stub, 3, 1);
+            queue_pdu(CONNECTION_A, 2, 1);
+            for (t = 0; t < 1500 && pdus_missing() != 0; t = t + 1)
+                atm_hold(0, 1);
+            atm_edge();
+            atm_set(1, 5'd4);
+            repeat (4) @(posedge if_clk);
+            finish_reassembly();
+            case (n)
+                0: check("cut after 1 header byte of a PDU's first cell, filled out to VPI 0x10 VCI 0", e0);
+                1: check("cut after 2 header bytes of a PDU's first cell, filled out to VCI 0xA000", e0);
+                2: check("cut after 3 header bytes of a PDU's first cell, filled out to VCI 0xA1F0", e0);
+                default: check("cut after 2 header bytes of a PDU's middle cell, filled out to VCI 0xA000", e0);
+            endcase
+            clean_up();
+        end
+
+        check_closed_clav = 0;
+        @(negedge if_clk);
+        port_timeout = 16'd40;
+        repeat (8) @(posedge if_clk);
+
+        // Poll on the edge where a cell starts
+        e0 = errors;
+        for (n = 0; n < 4; n = n + 1) begin
+            queue_pdu_cell(32'h0135_7900 + 16 * n, 1);
+            atm_edge();
+            atm_set(1, 5'd4);
+            atm_wait_clav(1, 300, ok);
+            atm_start_poll(ok, 0);
+            atm_hold(0, 53);
+            atm_edge();
+            atm_set(1, 5'd4);
+        end
+
+        // Two cells from the core. The FIFO holds eight words, so the second is
+        // not whole when the first starts.
+        cell_cycles.delete();
+        last_soc_edge = -1;
+        queue_pdu_cell(32'h0135_7A00, 1);
+        queue_pdu_cell(32'h0135_7A10, 1);
+        atm_edge();
+        atm_set(1, 5'd4);
+        atm_wait_clav(1, 300, ok);
+        atm_set(1, PHY);
+        atm_hold(1, 20);
+        atm_start_poll(ok, 0);
+        atm_hold(0, 120);
+        atm_edge();
+        atm_set(1, 5'd4);
+        if (cell_cycles.size() != 1 || cell_cycles[0] != 53) begin
+            $display("ERROR: second cell not back to back at 53 cycles");
+            errors = errors + 1;
+        end
+        cell_cycles.delete();
+
+        // An abort cell with a whole cell behind it in the FIFO
+        queue_pdu_cell(32'h0135_7B00, 0);
+        queue_pdu_cell(32'h0135_7B00, 1);
+        atm_take_cells(1);
+        repeat (60) @(posedge if_clk);
+        close_and_reset(0);
+        m = cells_got;
+        queue_pdu_cell(32'h0135_7C00, 1);
+        for (t = 0; t < 200 && rd_count < 7; t = t + 1)
+            @(posedge if_clk);
+        atm_edge();
+        atm_set(1, 5'd4);
+        atm_wait_clav(1, 300, ok);
+        atm_start_poll(ok, 1);
+        atm_hold(0, 120);
+        atm_edge();
+        atm_set(1, 5'd4);
+        if (cells_got != m + 2) begin
+            $display("ERROR: %0d of 2 cells after the reopen", cells_got - m);
+            errors = errors + 1;
+        end
+        repeat (4) @(posedge if_clk);
+        check("poll on the edge where a cell starts", e0);
+        clean_up();
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
