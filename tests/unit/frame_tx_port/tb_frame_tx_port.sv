@@ -244,6 +244,183 @@ module tb_frame_tx_port;
         join_none
     endtask
 
+    // First byte after a frame is cut while enb is low
+    integer edge_count = 0;
+    bit     await_closing = 0;
+    bit     closing_seen = 0;
+    integer closing_edge = 0;
+
+    // The frame model pops the cut frame at this edge, so the next frames are
+    // checked whole from the edge after
+    always @(posedge if_clk) begin
+        edge_count = edge_count + 1;
+        if (closing_seen) begin
+            closing_seen = 0;
+            expect_cut = 0;
+        end
+        if (await_closing && frame_out_val) begin
+            await_closing = 0;
+            closing_seen = 1;
+            closing_edge = edge_count;
+            if (frame_out_data !== 8'h00 || frame_out_sop || !frame_out_eop || !frame_out_err) begin
+                $display("ERROR: first byte after the cut is %h with sop %0d eop %0d err %0d",
+                         frame_out_data, frame_out_sop, frame_out_eop, frame_out_err);
+                errors = errors + 1;
+                closing_edge = -1;
+            end
+        end
+    end
+
+    // Frame in flight cut while the controller holds enb low, so its closing
+    // byte is owed
+    task automatic cut_with_enb_low(input integer timeout);
+        integer k;
+        begin
+            @(negedge if_clk);
+            port_timeout = timeout;
+            repeat (8) @(posedge if_clk);
+
+            // Frame in flight, enb low after 24 bytes
+            enb_pct = 100;
+            queue_frame(60, 0);
+            k = 0;
+            while (!(in_frame && got.size() >= 24) && k < 500) begin
+                @(posedge if_clk);
+                k = k + 1;
+            end
+            enb_pct = 0;
+            ports_close_if <= 1;
+            k = 0;
+            while (!port_closed && k < 400) begin
+                @(posedge if_clk);
+                k = k + 1;
+            end
+            if (!port_closed || k < timeout) begin
+                $display("ERROR: stalled frame closed after %0d cycles, PORT_TIMEOUT %0d", k, timeout);
+                errors = errors + 1;
+            end
+            repeat (4) @(posedge if_clk);
+            if (!in_frame) begin
+                $display("ERROR: cut frame ended while enb was low");
+                errors = errors + 1;
+            end
+            $display("PORT_TIMEOUT %0d, frame cut after %0d bytes", timeout, got.size());
+            expect_cut = 1;
+            await_closing = 1;
+        end
+    endtask
+
+    // Release the reset, reopen and queue a new frame, then raise enb. With
+    // check_window set, the closing byte must come within 4 edges of the
+    // release.
+    task automatic release_and_reopen(input bit check_window);
+        integer k;
+        integer release_edge;
+        begin
+            #1000;
+            if_rst_n = 1;
+            fifo_rst_n = 1;
+            release_edge = edge_count;
+
+            // Reopen with a new frame in the FIFO, then enb returns
+            repeat (2) @(posedge if_clk);
+            ports_close_if <= 0;
+            queue_frame(40, 0);
+            repeat (20) @(posedge if_clk);
+            enb_pct = 100;
+            k = 0;
+            while (in_frame && k < 100) begin
+                @(posedge if_clk);
+                k = k + 1;
+            end
+            expect_cut = 0;
+            if (await_closing) begin
+                $display("ERROR: no closing byte for the cut frame");
+                errors = errors + 1;
+                await_closing = 0;
+            end else if (check_window && closing_edge >= 0) begin
+                $display("closing byte %0d edges after the reset ended", closing_edge - release_edge);
+                if (closing_edge <= release_edge || closing_edge > release_edge + 4) begin
+                    $display("ERROR: closing byte outside the 4 edges after the reset");
+                    errors = errors + 1;
+                end
+            end
+            k = 0;
+            while (expected.size() != 0 && k < 500) begin
+                @(posedge if_clk);
+                k = k + 1;
+            end
+
+            // Leave a clean controller model for the next round
+            if (expected.size() != 0) begin
+                $display("ERROR: %0d frames not received", expected.size());
+                errors = errors + 1;
+                expected.delete();
+            end
+            in_frame = 0;
+        end
+    endtask
+
+    // Cut a frame while the controller holds enb low, reset as the reset
+    // sequence does, reopen and queue a new frame, then raise enb. A datapath
+    // reset flushes the FIFO alone. With enb_in_hold set, enb returns while
+    // if_rst_n is still low.
+    task automatic cut_then_reset(input integer timeout, input bit interface_reset, input bit enb_in_hold);
+        begin
+            cut_with_enb_low(timeout);
+
+            // Reset hold with the FIFO flushed
+            #1000;
+            if (interface_reset)
+                if_rst_n = 0;
+            fifo_rst_n = 0;
+            to_write.delete();
+            word_pos = 0;
+            wr_valid <= 0;
+            repeat (4) @(posedge if_clk);
+            if (enb_in_hold)
+                enb_pct = 100;
+            repeat (6) @(posedge if_clk);
+            release_and_reopen(enb_in_hold);
+        end
+    endtask
+
+    // Cut with enb low, let enb return while the port is still closed, and
+    // assert if_rst_n offset ps after the edge that drives the closing byte.
+    // That edge comes 2.5 cycles after the negedge that raises enb_pct, and
+    // the controller samples the byte one cycle later.
+    task automatic reset_on_closing_byte(input integer offset);
+        bit on_pins;
+        bit sampled;
+        begin
+            cut_with_enb_low(30);
+
+            // enb back with the port closed
+            @(negedge if_clk);
+            enb_pct = 100;
+            #(50000 + offset);
+
+            // Check the reset point before using it
+            on_pins = (offset > 0 && offset < 20000);
+            sampled = (offset > 20000);
+            if (frame_out_val !== on_pins || await_closing === sampled
+                || (on_pins && (frame_out_data !== 8'h00 || !frame_out_eop || !frame_out_err))) begin
+                $display("ERROR: reset at %0d ps finds frame_out_val %0d, closing byte sampled %0d",
+                         offset, frame_out_val, !await_closing);
+                errors = errors + 1;
+            end
+
+            // Interface reset hold with the FIFO flushed
+            if_rst_n = 0;
+            fifo_rst_n = 0;
+            to_write.delete();
+            word_pos = 0;
+            wr_valid <= 0;
+            repeat (10) @(posedge if_clk);
+            release_and_reopen(!sampled);
+        end
+    endtask
+
     initial begin
         #(5_000_000_000);
         $display("ERROR: bench timed out");
@@ -256,6 +433,7 @@ module tb_frame_tx_port;
     integer cut_last;
     integer n;
     integer t;
+    integer reset_offsets[8] = '{-15000, -1000, 1, 6000, 13000, 19999, 21000, 35000};
 
     initial begin
         repeat (3) @(posedge if_clk);
@@ -429,6 +607,39 @@ module tb_frame_tx_port;
         drain();
         $display("stalled closes cut after %0d to %0d cycles", cut_first, cut_last);
         check("PORT_TIMEOUT change with skewed bits never shortens a close", e0);
+
+        // Cut with enb low, then an interface reset
+        e0 = errors;
+        cut_then_reset(30, 1, 0);
+        cut_then_reset($urandom_range(31, 199), 1, 0);
+        cut_then_reset(200, 1, 0);
+        check("frame cut with enb low, interface reset: closing byte before the next frame", e0);
+
+        // Same with a datapath reset, so if_rst_n stays high
+        e0 = errors;
+        cut_then_reset(30, 0, 0);
+        cut_then_reset($urandom_range(31, 199), 0, 0);
+        cut_then_reset(200, 0, 0);
+        check("frame cut with enb low, datapath reset: closing byte before the next frame", e0);
+
+        // enb returns while if_rst_n is held low
+        e0 = errors;
+        cut_then_reset(30, 1, 1);
+        cut_then_reset($urandom_range(31, 199), 1, 1);
+        cut_then_reset(200, 1, 1);
+        check("frame cut with enb low, enb back during the interface reset: closing byte first", e0);
+
+        // Interface reset around the edge that drives the owed closing byte
+        e0 = errors;
+        for (n = 0; n < 8; n = n + 1) begin
+            $display("interface reset %0d ps from the closing byte's edge", reset_offsets[n]);
+            reset_on_closing_byte(reset_offsets[n]);
+        end
+        check("closing byte taken off the pins by an interface reset: sent again once, before the next frame", e0);
+
+        @(negedge if_clk);
+        port_timeout = 16'd40;
+        repeat (8) @(posedge if_clk);
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
