@@ -188,6 +188,10 @@ module tb_cell_tx_port;
     integer rx_zero_length = 0;
     integer rx_crc_failed = 0;
 
+    // Headers of the cells received, each marked when it is an abort cell
+    logic [31:0] rx_headers[$];
+    bit     rx_aborts[$];
+
     task automatic atm_cell_done;
         cell_t pdu[$];
         logic [27:0] vc;
@@ -196,7 +200,15 @@ module tb_cell_tx_port;
         integer c;
         bit     same;
         bit     found;
+        bit     is_abort;
         begin
+            is_abort = rx_cell[3][1];
+            for (k = 4; k < 53; k = k + 1)
+                if (rx_cell[k] !== 8'h00)
+                    is_abort = 0;
+            rx_headers.push_back({rx_cell[0], rx_cell[1], rx_cell[2], rx_cell[3]});
+            rx_aborts.push_back(is_abort);
+
             vc = {rx_cell[0], rx_cell[1], rx_cell[2], rx_cell[3][7:4]};
             rx_open.push_back(rx_cell);
             rx_open_vc.push_back(vc);
@@ -827,6 +839,132 @@ module tb_cell_tx_port;
         end
     endtask
 
+    // Queue a PDU of three cells, take whole cells of it and the first bytes of
+    // the next, and let a stalled close cut that cell
+    task automatic cut_pdu(input logic [31:0] header, input integer whole, input integer bytes);
+        begin
+            queue_pdu(header, 3, 0);
+            if (whole != 0)
+                atm_take_cells(whole);
+            atm_take_bytes(bytes);
+            close_stalled(int'(CUT_TIMEOUT));
+            check_cut(header, bytes);
+        end
+    endtask
+
+    // Reset the closed port and reopen it, the ATM layer enabling throughout or not at all
+    task automatic reset_closed(input bit interface_too, input bit enable);
+        begin
+            hold_reset(interface_too);
+            atm_hold(!enable, 14);
+            ports_close_if <= 0;
+        end
+    endtask
+
+    task automatic deliver_pdus;
+        integer k;
+        begin
+            for (k = 0; k < 1500 && pdus_missing() != 0; k = k + 1)
+                atm_hold(0, 1);
+            atm_edge();
+            atm_set(1, 5'd4);
+            repeat (4) @(posedge if_clk);
+            finish_reassembly();
+        end
+    endtask
+
+    // Enable at every edge with PHY_ADDR on the address lines, so that each
+    // edge is a poll too. After every second cell enb_n goes high for eight
+    // polls and low again once clav shows a cell. From the first start to the
+    // start of the cell after the aborts, every answer must show whether an
+    // abort cell, or with cells_waiting a whole cell, is beyond the one in
+    // transfer. A cell that starts on the polled edge is the one in transfer.
+    task automatic atm_take_aborts(input integer aborts, input bit cells_waiting, output integer starts);
+        integer left;
+        integer gap;
+        integer k;
+        integer wrong;
+        bit     enabling;
+        bit     want;
+        begin
+            starts = 0;
+            wrong = 0;
+            left = 0;
+            gap = 0;
+            enabling = 1;
+            for (k = 0; k < 1500 && starts <= aborts; k = k + 1) begin
+                atm_edge();
+                if (cell_out_oe && cell_out_soc) begin
+                    starts = starts + 1;
+                    left = 51;
+                end
+                want = starts < aborts || cells_waiting;
+                if (starts >= 1 && starts <= aborts && poll_answered && poll_clav !== want) begin
+                    if (wrong == 0)
+                        $display("ERROR: clav %0d after %0d of %0d abort cells started, %0d words in the FIFO, edge %0d",
+                                 poll_clav, starts, aborts, rd_count, edge_count);
+                    wrong = wrong + 1;
+                end
+
+                if (left > 0) begin
+                    atm_set(0, PHY);
+                    left = left - 1;
+                    if (left == 0 && starts % 2 == 0) begin
+                        gap = 8;
+                        enabling = 0;
+                    end
+                end else if (gap > 0) begin
+                    atm_set(1, PHY);
+                    gap = gap - 1;
+                end else if (enabling || (poll_answered && poll_clav)) begin
+                    enabling = 1;
+                    atm_set(0, PHY);
+                end else begin
+                    atm_set(1, PHY);
+                    if (!cells_waiting && starts >= aborts)
+                        break;
+                end
+            end
+            if (wrong != 0) begin
+                $display("ERROR: %0d wrong poll answers", wrong);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // The first cells since the log was cleared are abort cells on exactly the
+    // headers owed, in any order, and no later cell is one
+    task automatic check_aborts_first(input logic [31:0] owed[$]);
+        integer k;
+        integer j;
+        integer count;
+        bit     found;
+        begin
+            count = owed.size();
+            if (rx_headers.size() < count) begin
+                $display("ERROR: %0d cells after the reopen, %0d abort cells owed", rx_headers.size(), count);
+                errors = errors + 1;
+            end
+            for (k = 0; k < rx_headers.size(); k = k + 1) begin
+                found = 0;
+                if (k < count && rx_aborts[k])
+                    for (j = 0; j < owed.size() && !found; j = j + 1)
+                        if (owed[j] == rx_headers[k]) begin
+                            found = 1;
+                            owed.delete(j);
+                        end
+                if (k < count && !found) begin
+                    $display("ERROR: cell %0d after the reopen (header %h) is not an owed abort cell", k, rx_headers[k]);
+                    errors = errors + 1;
+                end
+                if (k >= count && rx_aborts[k]) begin
+                    $display("ERROR: abort cell %h after the first %0d cells", rx_headers[k], count);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
     integer e0;
     integer cut_first;
     integer cut_last;
@@ -837,6 +975,10 @@ module tb_cell_tx_port;
     integer a0;
     bit     ok;
     logic [31:0] stub;
+    logic [31:0] owed_headers[$];
+    bit     fill;
+    string  label;
+    string  stub_names[4] = '{"", "VPI 0x20 VCI 0", "VPI 0x24 VCI 0x6000", "VCI 0x68A0"};
     logic [4:0] mixes[7] = '{5'd7, 5'd13, 5'd15, 5'd21, 5'd23, 5'd29, 5'd31};
     logic [4:0] first_bits[7] = '{5'b11000, 5'b10010, 5'b10000, 5'b01010, 5'b01000, 5'b00010, 5'b11000};
 
@@ -1273,6 +1415,133 @@ module tb_cell_tx_port;
                 2: check("cut after 3 header bytes of a PDU's first cell, filled out to VCI 0xA1F0", e0);
                 default: check("cut after 2 header bytes of a PDU's middle cell, filled out to VCI 0xA000", e0);
             endcase
+            clean_up();
+        end
+
+        // The same cuts with an interface reset in place of the FIFO flush
+        for (n = 0; n < 4; n = n + 1) begin
+            e0 = errors;
+            fill = (n % 2) == 1;
+            start_reassembly();
+            if (n < 2)
+                cut_pdu(CONNECTION_X, 0, 12);
+            else
+                cut_pdu(CONNECTION_A, 1, 2);
+            if (fill)
+                atm_hold(0, 60);
+            reset_closed(1, fill);
+
+            if (n < 2) begin
+                queue_pdu(CONNECTION_X, 2, 1);
+                queue_pdu(CONNECTION_X, 1, 1);
+                queue_pdu(CONNECTION_X, 3, 1);
+            end else begin
+                stub = CONNECTION_A & 32'hFFFF_0000;
+                queue_pdu(stub, 2, 1);
+                queue_pdu(CONNECTION_A, 1, 1);
+                queue_pdu(stub, 1, 1);
+                queue_pdu(CONNECTION_A, 2, 1);
+            end
+            deliver_pdus();
+            case (n)
+                0: check("cut after the header, interface reset, enabled again after the reopen", e0);
+                1: check("cut after the header, filled out with 0x00 through an interface reset", e0);
+                2: check("cut after 2 header bytes of a PDU's middle cell, interface reset, dropped at the next soc", e0);
+                default: check("cut after 2 header bytes of a PDU's middle cell, filled out through an interface reset", e0);
+            endcase
+            clean_up();
+        end
+
+        // Abort cell cut by a second close, then filled out or dropped. The
+        // first cut is filled out, so the PDU stays open at the receiver.
+        for (n = 0; n < 8; n = n + 1) begin
+            e0 = errors;
+            m = (n % 4 == 3) ? 20 : n % 4 + 1;
+            fill = n >= 4;
+            stub = (m < 4) ? CONNECTION_X & ~(32'hFFFF_FFFF >> (8 * m)) : CONNECTION_X;
+            start_reassembly();
+            cut_pdu(CONNECTION_X, 0, 12);
+            atm_hold(0, 60);
+            reset_closed(0, 0);
+
+            atm_take_bytes(m);
+            close_stalled(int'(CUT_TIMEOUT));
+            check_cut(CONNECTION_X | 32'h2, m);
+            if (fill)
+                atm_hold(0, 60);
+            reset_closed(1, fill);
+
+            queue_pdu(stub, 2, 1);
+            queue_pdu(CONNECTION_X, 1, 1);
+            queue_pdu(stub, 1, 1);
+            queue_pdu(CONNECTION_X, 2, 1);
+            deliver_pdus();
+            if (m >= 4)
+                label = $sformatf("abort cell cut after %0d bytes", m);
+            else if (m == 1)
+                label = "abort cell cut after 1 header byte";
+            else
+                label = $sformatf("abort cell cut after %0d header bytes", m);
+            if (fill)
+                label = {label, ", filled out with 0x00"};
+            else
+                label = {label, ", dropped at the next soc"};
+            if (m < 4)
+                label = {label, ", short header on ", stub_names[m]};
+            check(label, e0);
+            clean_up();
+        end
+
+        // Four abort cells owed: the PDU's own and headers cut after 1, 2 and
+        // 3 bytes. The PDU's abort cell goes first, so we cut it twice more.
+        owed_headers = '{CONNECTION_A | 32'h2, CONNECTION_A & 32'hFFFF_FF00 | 32'h2,
+                         CONNECTION_A & 32'hFFFF_0000 | 32'h2, CONNECTION_A & 32'hFF00_0000 | 32'h2};
+        for (n = 0; n < 2; n = n + 1) begin
+            e0 = errors;
+            start_reassembly();
+            cut_pdu(CONNECTION_A, 1, 2);
+            atm_hold(0, 60);
+            reset_closed(0, 0);
+            atm_take_bytes(3);
+            close_stalled(int'(CUT_TIMEOUT));
+            check_cut(CONNECTION_A | 32'h2, 3);
+            atm_hold(0, 60);
+            reset_closed(1, 0);
+            atm_take_bytes(1);
+            close_stalled(int'(CUT_TIMEOUT));
+            check_cut(CONNECTION_A | 32'h2, 1);
+            atm_hold(0, 60);
+            hold_reset(1);
+            atm_hold(1, 14);
+
+            // Either an empty FIFO at the reopen, or a whole cell waiting behind the aborts
+            if (n == 1) begin
+                queue_pdu(CONNECTION_A & 32'hFF00_0000, 1, 1);
+                queue_pdu(CONNECTION_A, 2, 1);
+                queue_pdu(CONNECTION_A & 32'hFFFF_0000, 2, 1);
+                queue_pdu(CONNECTION_A & 32'hFFFF_FF00, 1, 1);
+                for (t = 0; t < 200 && rd_count < 7; t = t + 1)
+                    atm_hold(1, 1);
+            end
+            rx_headers.delete();
+            rx_aborts.delete();
+            ports_close_if <= 0;
+            atm_take_aborts(4, n == 1, m);
+            if (m != 4 + n) begin
+                $display("ERROR: %0d cells started, expected %0d", m, 4 + n);
+                errors = errors + 1;
+            end
+
+            if (n == 0) begin
+                queue_pdu(CONNECTION_A & 32'hFF00_0000, 1, 1);
+                queue_pdu(CONNECTION_A, 2, 1);
+                queue_pdu(CONNECTION_A & 32'hFFFF_0000, 2, 1);
+                queue_pdu(CONNECTION_A & 32'hFFFF_FF00, 1, 1);
+            end
+            deliver_pdus();
+            check_aborts_first(owed_headers);
+            check(n == 0 ? "four abort cells owed, poll answers with the FIFO empty"
+                         : "four abort cells owed ahead of a whole cell in the FIFO", e0);
             clean_up();
         end
 
