@@ -11,11 +11,13 @@ protocols and registers in the interface specification.
 
 The design is not signed off (see Open items). Every measured figure below
 names the run it comes from, and the others are the specification's. They all
-come from the layout of the mended RTL (interface specification, Resets and
-Cell ports). run28 took a fresh clone of 809f87e to the sealed and filled GDS,
-and run29 is the whole sign-off of that layout with the corrected crossing
-entries, which left only the routing tool row open. The hand-off views and
-timing models are built from run28's final database and run29's extraction.
+come from the layout of the RTL at 809f87e. run28 took a fresh clone of it to
+the sealed and filled GDS, and run29 is the whole sign-off of that layout with
+the corrected crossing entries, which left only the routing tool row open. The
+hand-off views and timing models are built from run28's final database and
+run29's extraction. The RTL at 3b1a1bd changes the cell and frame ports'
+behaviour after a reset and their poll answers, as the text below describes,
+and its layout has not been signed off.
 
 Hand-off views
 --------------
@@ -227,10 +229,15 @@ software resets are held off.
 
 The ATM layer cannot see a software reset, so the cell ports keep their
 selection through it and answer every poll of ``PHY_ADDR``, with clav low while
-the ports are closed. When a reset leaves a PDU open on ``cell_out`` (its first
-cells sent, its last one not), the first cell after the reopen is an AAL5 abort
-for it: the PDU's header with PTI bit 0 set and a CPCS-PDU length field of 0
-(ITU-T I.363.5), which the ATM layer's reassembly drops. On ``cell_in`` an
+the ports are closed. When a reset may leave a PDU open on ``cell_out`` (its
+first cells sent and its last one not, or a cell cut by ``PORT_TIMEOUT``), the
+first cells after the reopen are AAL5 aborts: a header with PTI bit 0 set and a
+CPCS-PDU length field of 0 (ITU-T I.363.5), which the ATM layer's reassembly
+drops. A cut within a cell's header also gets an abort on the header that the
+ATM layer makes of it with 0x00 bytes, which may be a VC the device does not
+carry, so the ATM layer may count it as an unknown cell. A frame cut on
+``frame_out`` while the controller holds ``frame_out_enb`` low gets its closing
+byte when ``enb`` returns, after either software reset. On ``cell_in`` an
 interface reset gives up every PDU in reassembly, and cells offered in the
 following 2,560 core cycles or so (29 us) wait while ``cell_in_clav`` holds
 the ATM layer off. ``PHY_ADDR`` may be written while the ports are open, which
@@ -383,7 +390,8 @@ Open items
   the mutation score (26 of 30) pass.
 - Hold at the fast corner is thin, +0.061 ns against the routed ECO's aim of
   0.06 ns, and so is the input hold at the pins (+0.06 ns on the cell port).
-- The mended RTL has been laid out once, and no release is declared from it.
+- The RTL at 3b1a1bd has not been signed off on a layout, and no release is
+  declared from it or from 809f87e.
 - Release 1.1 is declared from run26 and run27 and is not signed off, since
   the same two rows stay open. The two clean runs of its commit gave the same
   database at every stage and the same GDS, on one machine; another machine

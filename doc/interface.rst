@@ -124,11 +124,13 @@ driven low.
 - After a reset: when the ports reopen, AAL5 abort cells (ITU-T I.363.5) go
   out before any other cell. Each carries a header with PTI bit 0 set, HEC
   0x00 and 48 zero bytes, so its CPCS-PDU length field is 0. One goes on the
-  VC of a PDU whose first cells had left and whose last cell had not, a cut
-  cell counting as sent. When the cut fell within a cell's four header bytes,
-  one more goes on the header that the bytes sent and 0x00 bytes make, which
-  can name another VC. Abort cells are polled, selected and sent like any other
-  cell, and ``CELLS_OUT`` does not count them.
+  VC of a PDU that may be open at the ATM layer: a PDU whose first cells had
+  left and whose last cell had not, or the PDU of a cut cell, last or not,
+  since the ATM layer may have filled that cell out or dropped it. When the cut
+  fell within a cell's four header bytes, one more goes on the header that the
+  bytes sent and 0x00 bytes make, which can name another VC. Abort cells are
+  polled, selected and sent like any other cell, and ``CELLS_OUT`` does not
+  count them.
 
 ATM cells leave with GFC 0, the connection's VPI and VCI, PTI ``{0, EFCI,
 last}``, CLP from the frame's DE bit, and HEC 0x00.

@@ -428,8 +428,9 @@ A reader of a flushed FIFO drops the frame or cell in progress and frees its
 buffers. A writer of a flushed FIFO (``frame_egress``, ``segmenter``) drops the
 rest of the frame or cell it was writing: ``frame_egress`` frees the rest of its
 frame and resumes with the next descriptor, and the segmenter resumes at the
-next cell boundary of its PDU. The cell-out port ends a PDU left open on the
-wire with an abort cell when it reopens, so only that PDU is lost at the
+next cell boundary of its PDU. When it reopens, the cell-out port sends abort
+cells for a PDU that may be open at the receiver, a cut cell's PDU included,
+and for a header that a cut left short, so only that PDU is lost at the
 receiver. On ``abort_cell_in`` the reassembler gives up every PDU in progress
 (see the reassembler notes below).
 

@@ -12,13 +12,19 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 The picture is run28's final layout (`make layout-image`).
 
-**Status: not signed off.** The RTL at 809f87e mends the defects of release
-1.1 listed under RTL freeze, with a unit bench case for each that fails on
-1.1's RTL; `make units` passes 19 of 19 and the top-level bench 12 of 12 runs.
-run28, a fresh clone of 809f87e with an empty environment, took the mended RTL
-through release 1.1's unchanged flow to the sealed and filled GDS. run29 is the
-whole sign-off of that layout (the `make signoff` recipe in run28's clone at
-09c5454, with the crossing entries that b6eaaf3 corrected), and it ended:
+**Status: not signed off.** The RTL at 3b1a1bd mends the defects listed under
+RTL freeze, each with a unit bench case that fails on the RTL before it.
+`make units` passes 19 of 19, and the sign-off command's function checks on
+c807d49 (func1) pass: the top-level bench 12 of 12 runs, 96.99% of lines and
+94.51% of branches covered, 26 of 30 mutants killed and 15 of 20 in control.
+This RTL has not been signed off on a layout yet. run31, `make gds` in a fresh
+clone of 3b1a1bd, is its first layout (`runs/runs.rst`).
+
+The figures below are those of the RTL before these mends, at 809f87e. run28,
+a fresh clone of 809f87e with an empty environment, took it through the same
+flow to the sealed and filled GDS, and run29 is the whole sign-off of that
+layout (the `make signoff` recipe in run28's clone at 09c5454, with the
+crossing entries that b6eaaf3 corrected), which ended:
 
     SIGNOFF OPEN southerly_iwf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -102,7 +108,14 @@ interface reset (now given up by a purge), cell port selection and poll answers
 cleared by the interface reset, SPI read side effects applied to a word the
 master never clocked, a CTRL bit set for good when written in its done cycle,
 the policer's refresh skipping invalid connections, and `PHY_ADDR` and
-`PORT_TIMEOUT` crossing bit by bit. The outline
+`PORT_TIMEOUT` crossing bit by bit. 46b8607 mends three defects of 809f87e in
+the same way, each with a unit bench case that fails on 809f87e's RTL: a cell
+that a closing port cut on `cell_out` left a PDU open at the ATM receiver, and
+a cut within the header left a header that named another VC (both are now
+ended by abort cells), a frame cut on `frame_out` while the controller held
+`frame_out_enb` low lost its closing byte to the interface reset, and both cell
+ports answered a poll on the edge where a cell started as if that cell were not
+in transfer. The outline
 that 52% gives, for the limits' die-area goal: die 3400 x 3400 um
 (11,560,000 um2), core 2683.68 x 2683.80 um (7,202,460 um2), 52.1% utilization
 after placement (flow run3, on the RTL two fixes before the freeze; the
@@ -161,9 +174,10 @@ come in the order slow, typical, fast, with the latest clock-to-out into 8 pF
 
 ## Release
 
-The mended RTL (809f87e, laid out as run28 and signed off as run29) is not
-declared as a release, because it has been built only once. Releases 1.1,
-1.0.1 and 1.0 below have the RTL before the mends.
+No release is declared from the mended RTL. 809f87e was laid out as run28 and
+signed off as run29, and its cell and frame ports have the defects that
+46b8607 and 3b1a1bd mend. Releases 1.1, 1.0.1 and 1.0 below have the RTL
+before all of these mends.
 
 **Release 1.1 (clock trees sized for their load) is declared from run26 and
 run27, and it is not signed off.** Its commit is 97e404a, with run26's
@@ -314,10 +328,11 @@ as they are:
 - Setting `REASM_TIMEOUT` to 0 stops the walk from the next period on, but does
   not cancel a walk that is already due.
 - `TBL_SEL` decodes bit 0 only, so values 2 and 3 select like 0 and 1.
-- The `cell_in_clav` answer on the edge where a cell starts does not yet count
-  the starting cell.
-- A frame cut by an interface reset while the controller holds `frame_out_enb`
-  low gets no closing byte (the interface specification, Resets, states this).
+- An abort cell for a header that a cut left short goes on whatever VC that
+  header names once completed with 0x00 bytes, which need not be one of the
+  device's connections, and an abort cell for a PDU whose cut first cell the
+  ATM layer dropped arrives alone. An ITU-T I.363.5 receiver discards both as
+  CPCS-PDUs of length 0, and it may count them.
 - OpenROAD-flow-scripts' finish stage writes `6_final.gds` again on every
   `make` call, and the sealed and filled GDS follows the file's date, so a
   second `make` after `make gds` repeats the seal ring and fill on an unchanged
