@@ -16,8 +16,10 @@ the sealed and filled GDS, and run29 is the whole sign-off of that layout with
 the corrected crossing entries, which left only the routing tool row open. The
 hand-off views and timing models are built from run28's final database and
 run29's extraction. The RTL at 3b1a1bd changes the cell and frame ports'
-behaviour after a reset and their poll answers, as the text below describes,
-and its layout has not been signed off.
+behaviour after a reset and their poll answers, as the text below describes.
+run31 laid it out, and its sign-off is open on the same routing tool row,
+with setup at +0.140 ns, hold at +0.061 ns and 36.71 mW on the workload. The
+views, pin timing and current figures below were not rebuilt on run31.
 
 Hand-off views
 --------------
@@ -390,8 +392,11 @@ Open items
   the mutation score (26 of 30) pass.
 - Hold at the fast corner is thin, +0.061 ns against the routed ECO's aim of
   0.06 ns, and so is the input hold at the pins (+0.06 ns on the cell port).
-- The RTL at 3b1a1bd has not been signed off on a layout, and no release is
-  declared from it or from 809f87e.
+- The RTL at 3b1a1bd was laid out once, as run31. Its sign-off is open on
+  the routing tool row, and the project's clock check finds 0.624 ns of skew
+  on ``scan_clk`` in shift at the slow corner, against the specification's
+  0.6 ns. No release is declared from it or from 809f87e, and its hand-off
+  views are not built.
 - Release 1.1 is declared from run26 and run27 and is not signed off, since
   the same two rows stay open. The two clean runs of its commit gave the same
   database at every stage and the same GDS, on one machine; another machine

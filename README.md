@@ -10,81 +10,71 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run28's final layout (`make layout-image`).
+The picture is run31's final layout (`make layout-image`).
 
 **Status: not signed off.** The RTL at 3b1a1bd mends the defects listed under
-RTL freeze, each with a unit bench case that fails on the RTL before it.
-`make units` passes 19 of 19, and the sign-off command's function checks on
-c807d49 (func1) pass: the top-level bench 12 of 12 runs, 96.99% of lines and
-94.51% of branches covered, 26 of 30 mutants killed and 15 of 20 in control.
-This RTL has not been signed off on a layout yet. run31, `make gds` in a fresh
-clone of 3b1a1bd, is its first layout (`runs/runs.rst`).
-
-The figures below are those of the RTL before these mends, at 809f87e. run28,
-a fresh clone of 809f87e with an empty environment, took it through the same
-flow to the sealed and filled GDS, and run29 is the whole sign-off of that
-layout (the `make signoff` recipe in run28's clone at 09c5454, with the
-crossing entries that b6eaaf3 corrected), which ended:
+RTL freeze, each with a unit bench case that fails on the RTL before it;
+`make units` passes 19 of 19. run31, a fresh clone of 3b1a1bd with an empty
+environment, took it through the unchanged flow to the sealed and filled GDS,
+and its sign-off (the `make signoff` recipe by hand in the same clone) ended:
 
     SIGNOFF OPEN southerly_iwf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup (+0.655 ns), hold (+0.061 ns), both clocks, crossings, the electrical
-limits, antennas, power (36.78 mW against the 40 mW goal, 11.25 mW in the clock
+Setup (+0.140 ns), hold (+0.061 ns), both clocks, crossings, the electrical
+limits, antennas, power (36.71 mW against the 40 mW goal, 11.16 mW in the clock
 trees), IR drop, DRC, LVS, the bench, coverage and the mutation score (26 of
-30) all pass (`runs/signoff_run29.rst`). The routing tool row of
-`signoff/pending` stays open: the check counts the signal ports' terminals on
-the bond pads as routing above Metal5. The project's own checks on run28's
-final layout and netlist pass (clock insertion and skew, current density,
-supply drop from the pads, floorplan and scan chains, scan shift, memory BIST,
-four-state run).
+30) all pass (`runs/signoff_run31.rst`). Two rows of `signoff/pending` stay
+open: the routing tool row, where the check counts the signal ports' terminals
+on the bond pads as routing above Metal5, and the project's clock check, where
+`scan_clk` in shift reaches its sinks with 0.624 ns of skew at the slow corner
+against the specification's 0.6 ns. The project's other checks on run31's
+final layout and netlist pass (current density, supply drop from the pads,
+floorplan and scan chains, scan shift, memory BIST, four-state run).
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run29 sign-off (goals) |
-| Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance, each verdict against the bucket model | `tests/unit/policer` (`make units` at aa494a7); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.655 ns (func, slow; mbist +0.746, shift +2.928); release 1.1: +0.497 ns | run29 sign-off (`runs/signoff_run29.rst`) |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.75 ns | run29 sign-off, `make pin-timing` |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.113 typical, +0.167 slow); release 1.1: +0.061 ns | run29 sign-off |
-| Recovery | met in every mode and corner | run29 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | slow corner: core_clk 2.434 to 2.933 ns (skew 0.499 ns), if_clk 2.491 to 2.914 ns (0.423 ns), scan_clk in shift 2.491 to 3.016 ns (0.525 ns) | run28 and run29, `scripts/check_clocks.tcl`; sign-off clocks group |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 107.3 ps; port register skew met | run29 sign-off |
-| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run29 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.288% (VDD, 3.45 mV); fed only at the supply pads, VDD 0.36% and VSS 0.33% at 1.25 times (0.29% and 0.26% at the workload) | run29 sign-off and `make pi-report` |
-| Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.78 mW (release 1.1: 36.29 mW); goal met | run29 sign-off (power, goals) |
-| Clock trees at most 12 mW (release 1.1) | 11.25 mW (release 1.1: 11.04 mW); by tree level from `make clock-power` | run29 sign-off (power) |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 18.7% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run28 and run29, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run29 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run28 and run29, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run29 sign-off and `scripts/check_floorplan.tcl` |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.3% on the routed database without filler; die 3400 x 3400 um, goal met | run28 and run29, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run28 and run29, `scripts/check_floorplan.tcl`, `doc/pinout.rst` |
-| About 32,000 placed cells | 53,121 cells after synthesis (8,402 flops), 56,217 placed; the planned size is corrected, see the specification | run29 sign-off |
-| Full scan and clock gating | 8 chains of 891 to 1,104 flops, all 8,402 flops scanned and traced from pad to pad; shift simulation passes on the final netlist | run28 and run29, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run28 and run29, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run28 and run29, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.3% of lines, 95.1% of branches | run29 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run29 sign-off (the same draw and survivors as run28's and the function-check run's at 45938e3) |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run31 sign-off (goals) |
+| Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance, each verdict against the bucket model | `tests/unit/policer` (`make units`); bench run `police` |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.140 ns (func, slow; mbist +0.538, shift +1.895); 809f87e's layout (run29): +0.655 ns | run31 sign-off (`runs/signoff_run31.rst`) |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.75 ns on run28 (pin table not rebuilt on run31) | run31 sign-off; `make pin-timing` on run28 |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.115 typical, +0.194 slow) | run31 sign-off |
+| Recovery | met in every mode and corner | run31 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | **not met in shift**: slow corner core_clk 2.531 to 3.028 ns (skew 0.497 ns), if_clk 2.467 to 2.831 ns (0.364 ns), scan_clk in shift 2.467 to 3.091 ns (0.624 ns, over the limit; run28: 0.525 ns) | run31, `scripts/check_clocks.tcl`; `signoff/pending` |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 105.7 ps; port register skew met | run31 sign-off |
+| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run31 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.286% (VDD, 3.43 mV); fed only at the supply pads, VDD 0.36% and VSS 0.31% at 1.25 times (0.29% and 0.25% at the workload) | run31 sign-off and `make pi-report` |
+| Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.71 mW (release 1.1: 36.29 mW); goal met | run31 sign-off (power, goals) |
+| Clock trees at most 12 mW (release 1.1) | 11.16 mW (release 1.1: 11.04 mW), sign-off's clock power figure | run31 sign-off (power) |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 19.6% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run31, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run31 sign-off |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run31, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run31 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.4% on the routed database without filler; die 3400 x 3400 um, goal met | run31, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run31, `scripts/check_floorplan.tcl`; `doc/pinout.rst` from run28 |
+| About 32,000 placed cells | 53,713 cells after synthesis (8,408 flops), 57,483 placed; the planned size is corrected, see the specification | run31 sign-off |
+| Full scan and clock gating | 8 chains of 894 to 1,104 flops, all 8,408 flops scanned and traced from pad to pad; shift simulation passes on the final netlist | run31, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run31, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run31, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.0% of lines, 94.5% of branches | run31 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run31 sign-off |
 
-Every row is met on run28's layout, and run29's sign-off of it passes every
-group except the routing tool row (see Status). The own checks ran on run28's
-database in both runs, with the same figures.
+Every row but the clock skew in shift is met on run31's layout, and its
+sign-off passes every group except the routing tool row (see Status).
 
-The commits behind the figures: run28 is `make gds NUM_CORES=10` in a fresh
-clone of 809f87e with `env -i` (an empty environment and HOME), and its
-sign-off, with the clone at 2a22c98, failed two crossing entries of the
-configuration (`runs/signoff_run28.rst`). run29 is the recipe of `make
-signoff` by hand with `-j 9 --record` on run28's build after the clone took
-09c5454, which changes no flow input, and its record row equals run28's in
-`runs/signoff.csv` (`runs/signoff_run29.rst`). Release 1.1's figures are
-run26's (`runs/signoff_run26.rst`). run27, a second fresh clone of 97e404a,
-gave the same figures (`runs/signoff_run27.rst`). The earlier runs are in
-`runs/runs.rst`. CI: ci23 (`.ci/run` in a fresh clone of ade147d, empty
-environment, 12 cores) passed 6 of 6 in 897 s, and ci22 (2cccba1, 5 cores,
-beside run28's flow) in 1,389 s; ci21 (`.ci/run` in a fresh clone of 0493973,
-empty environment, 8 cores) passed 6 of 6 in 770 s; ci20 (bab003f, one core,
-`NUM_CORES=2`) took 3,972 s.
+The commits behind the figures: run31 is `make gds NUM_CORES=10` in a fresh
+clone of 3b1a1bd with `env -i` (an empty environment and HOME), followed by
+the recipe of `make signoff` by hand with `-j 13 --record` in the same clone;
+its row is now `runs/signoff.csv` (`runs/signoff_run31.rst`). The hand-off
+views, pin timing, clock power by tree level and IOVDD estimate were not
+rebuilt on run31 and are run28's and run29's (`runs/signoff_run29.rst`), the
+layout of 809f87e. Release 1.1's figures are run26's
+(`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci25
+(`.ci/run` in a fresh clone of de558c8, empty environment, 5 cores, beside
+run31's flow) passed 6 of 6 in 601 s; ci23 (`.ci/run` in a fresh clone of
+ade147d, empty environment, 12 cores) passed 6 of 6 in 897 s; ci20 (bab003f,
+one core, `NUM_CORES=2`) took 3,972 s.
 
 ## RTL freeze
 
@@ -174,9 +164,10 @@ come in the order slow, typical, fast, with the latest clock-to-out into 8 pF
 
 ## Release
 
-No release is declared from the mended RTL. 809f87e was laid out as run28 and
-signed off as run29, and its cell and frame ports have the defects that
-46b8607 and 3b1a1bd mend. Releases 1.1, 1.0.1 and 1.0 below have the RTL
+No release is declared from the mended RTL. 3b1a1bd has been laid out once,
+as run31, and misses the scan clock skew in shift. 809f87e was laid out as
+run28 and signed off as run29, and its cell and frame ports have the defects
+that 46b8607 and 3b1a1bd mend. Releases 1.1, 1.0.1 and 1.0 below have the RTL
 before all of these mends.
 
 **Release 1.1 (clock trees sized for their load) is declared from run26 and
