@@ -70,9 +70,9 @@ its row is now `runs/signoff.csv` (`runs/signoff_run31.rst`). The hand-off
 views, pin timing, clock power by tree level and IOVDD estimate were not
 rebuilt on run31 and are run28's and run29's (`runs/signoff_run29.rst`), the
 layout of 809f87e. Release 1.1's figures are run26's
-(`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci25
-(`.ci/run` in a fresh clone of de558c8, empty environment, 5 cores, beside
-run31's flow) passed 6 of 6 in 601 s; ci23 (`.ci/run` in a fresh clone of
+(`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci26
+(`.ci/run` in a fresh clone of fc015fa, empty environment, 12 cores) passed 6
+of 6 in 575 s, and ci25 (de558c8, 5 cores, beside run31's flow) in 601 s; ci23 (`.ci/run` in a fresh clone of
 ade147d, empty environment, 12 cores) passed 6 of 6 in 897 s; ci20 (bab003f,
 one core, `NUM_CORES=2`) took 3,972 s.
 
@@ -305,6 +305,15 @@ these gaps:
   arrives.
 - The reassembler's test of an abort pulse during the sweep follows a datapath
   reset only, not a BIST session.
+- The `cell_tx_port` cases of cut cells check that every later PDU arrives,
+  not the exact set of abort cells; only the case with four aborts owed checks
+  the set. The `cell_rx_port` start-edge case runs on an 8-word FIFO, where
+  any high answer on a `soc` edge with cells waiting is wrong, so it cannot
+  tell a right answer from an overcautious one.
+- The `frame_tx_port` case of a reset landing while the owed closing byte is
+  on the pins places the reset from a written-in edge time, with one cut point
+  and one `PORT_TIMEOUT`, and drives `if_rst_n` directly rather than through
+  the reset synchronizer.
 
 These are behaviours that the specifications allow or do not rule out, left
 as they are:
@@ -319,6 +328,10 @@ as they are:
 - Setting `REASM_TIMEOUT` to 0 stops the walk from the next period on, but does
   not cancel a walk that is already due.
 - `TBL_SEL` decodes bit 0 only, so values 2 and 3 select like 0 and 1.
+- With the FIFO drained, `cell_in_clav` first answers high late in a cell
+  (byte 49 in the unit bench's 8-word FIFO), so an ATM layer that polls once
+  early in each cell gets no back-to-back cells. The interface specification
+  does not state that window.
 - An abort cell for a header that a cut left short goes on whatever VC that
   header names once completed with 0x00 bytes, which need not be one of the
   device's connections, and an abort cell for a PDU whose cut first cell the
