@@ -239,7 +239,8 @@ drops. A cut within a cell's header also gets an abort on the header that the
 ATM layer makes of it with 0x00 bytes, which may be a VC the device does not
 carry, so the ATM layer may count it as an unknown cell. A frame cut on
 ``frame_out`` while the controller holds ``frame_out_enb`` low gets its closing
-byte when ``enb`` returns, after either software reset. On ``cell_in`` an
+byte after either software reset, at the time the interface specification
+(Resets) gives. On ``cell_in`` an
 interface reset gives up every PDU in reassembly, and cells offered in the
 following 2,560 core cycles or so (29 us) wait while ``cell_in_clav`` holds
 the ATM layer off. ``PHY_ADDR`` may be written while the ports are open, which

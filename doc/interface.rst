@@ -70,7 +70,8 @@ device sampled ``frame_out_enb`` high at edge k-2. When ``enb`` is first
 sampled low at edge j, at most two more bytes are taken, at edges j and j+1,
 so the controller must deassert ``enb`` while it still has room for two bytes.
 Frames are sent whole, one after another, with no other gaps than those
-``enb`` causes. ``frame_out_err`` is set only with the ``eop`` of a frame that
+``enb`` causes and the wait for an interface reset to end before a closing byte
+(Resets). ``frame_out_err`` is set only with the ``eop`` of a frame that
 a reset cut short.
 
 Cell ports
@@ -338,7 +339,8 @@ taken whole too, an incoming frame that cannot be stored is taken and dropped,
 and a transfer stalled for ``PORT_TIMEOUT`` cycles is cut. A cut outgoing frame
 ends with a byte 0x00 carrying ``frame_out_eop`` and ``frame_out_err``. When
 the controller is holding ``frame_out_enb`` low at the cut, that byte goes out
-as soon as ``enb`` returns and before any new frame. While closed,
+as soon as ``enb`` returns, but not before the frame-out port has left an
+interface reset, and before any new frame. While closed,
 ``frame_in_enb`` and ``cell_in_clav`` are low and no cell or frame starts
 outward. Then the chosen domain and all FIFOs are held in reset for 16 core
 cycles, released through each domain's synchronizer, the sweep runs for a

@@ -722,8 +722,8 @@ Ports and reset sequence
   ``sync_2ff``, and a new word is taken once two consecutive samples agree.
 - A stalled outgoing frame being closed gets a last byte of 0x00 with ``eop``
   and ``err``. If ``frame_out_enb`` is low at the cut, the port keeps the byte
-  owed and sends it as soon as ``enb`` returns, before any new frame; only an
-  interface reset, which clears the port, drops it.
+  owed, through an interface reset too, and sends it as soon as ``enb`` returns
+  and the port is out of reset, before any new frame.
 - Software requests are levels taken once and re-armed when they fall or in the
   cycle after their own done pulse, so a CTRL bit set again in its done cycle
   runs a second sequence. Requests
