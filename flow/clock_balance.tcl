@@ -1,4 +1,14 @@
 # Clock subtrees that routing left early, delayed into the skew window at the slow corner
+#
+# BALANCE_MODE func (the default) balances the functional trees, with the root mux passing
+# each tree its own clock. BALANCE_MODE shift balances the two trees as the scan clock sees
+# them: test_mode high, so that the root mux passes if_clk to the core tree too, and the
+# core tree's sinks arrive later by the pad-to-mux difference of the two clock pins (run31:
+# 0.063 ns at the slow corner on every core sink).
+set mode [expr {[info exists ::env(BALANCE_MODE)] ? $::env(BALANCE_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    utl::error FLW 967 "Clock balance: BALANCE_MODE is $mode, not func or shift."
+}
 
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) {
@@ -35,7 +45,7 @@ set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 
 array set cell_delay {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.12}
 
 set block [ord::get_db_block]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 
 # Clock sinks: register clock pins and the SRAMs' clock pins
 set sink_pins [sta::all_registers -clock_pins]
@@ -79,8 +89,8 @@ proc skew_report {label} {
     dict for {clock_name clock_arrivals} $by_clock {
         set earliest [tcl::mathfunc::min {*}$clock_arrivals]
         set latest [tcl::mathfunc::max {*}$clock_arrivals]
-        utl::info FLW 961 [format "Clock balance %s, %s: %d sinks, %.3f to %.3f ns, skew %.3f ns" \
-            $label $clock_name [llength $clock_arrivals] $earliest $latest [expr {$latest - $earliest}]]
+        utl::info FLW 961 [format "Clock balance %s %s, %s: %d sinks, %.3f to %.3f ns, skew %.3f ns" \
+            $::mode $label $clock_name [llength $clock_arrivals] $earliest $latest [expr {$latest - $earliest}]]
     }
 }
 
@@ -188,8 +198,9 @@ dict for {name size} $upsized {
 }
 # Both trees carry scan_clk in shift mode, so each is balanced to the latest sink of
 # either clock (run14: core_clk 2.878 to 3.387 ns and if_clk 2.347 to 2.852 ns left
-# scan_clk 1.101 ns of skew).
-foreach clock_name {core_clk if_clk} {
+# scan_clk 1.101 ns of skew). In shift the if_clk pin reaches both trees.
+set balance_clocks [expr {$mode eq "shift" ? {if_clk} : {core_clk if_clk}}]
+foreach clock_name $balance_clocks {
     set clock_inputs [clock_input_pins]
     lassign [sink_arrivals] arrivals by_clock
     set latest [tcl::mathfunc::max {*}[concat {*}[dict values $by_clock]]]
@@ -209,8 +220,8 @@ foreach clock_name {core_clk if_clk} {
     foreach root $roots {
         lappend subtrees {*}[early_subtrees $root $arrivals $low $high]
     }
-    utl::info FLW 962 [format "Clock balance %s: latest %.3f ns, %d early subtrees below %.3f ns." \
-        $clock_name $latest [llength $subtrees] $low]
+    utl::info FLW 962 [format "Clock balance %s %s: latest %.3f ns, %d early subtrees below %.3f ns." \
+        $mode $clock_name $latest [llength $subtrees] $low]
     foreach subtree $subtrees {
         lassign $subtree load earliest latest
         utl::info FLW 966 [format "Clock balance: %s/%s, %.3f to %.3f ns." \
@@ -243,7 +254,7 @@ foreach clock_name {core_clk if_clk} {
             if {$latest + $cell_delay($cell) > $high} {
                 break
             }
-            set buffer clock_balance_[regsub -all {[^A-Za-z0-9]+} $pin_name _]_[incr step]
+            set buffer clock_balance[expr {$mode eq "shift" ? "_shift" : ""}]_[regsub -all {[^A-Za-z0-9]+} $pin_name _]_[incr step]
             insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [list $pin] \
                 -buffer_name $buffer -net_name ${buffer}_net
             incr added
@@ -267,7 +278,7 @@ foreach clock_name {core_clk if_clk} {
         }
     }
 }
-utl::info FLW 963 "Clock balance: $added delay cells on [dict size $touched] nets."
+utl::info FLW 963 "Clock balance $mode: $added delay cells on [dict size $touched] nets."
 skew_report after
 
 # Legalize only the new and resized cells
@@ -294,15 +305,15 @@ foreach net [dict values $touched] {
 global_route -end_incremental
 
 if {[dict size $touched] > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_clock_balance_drc.rpt -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_clock_balance_${mode}_drc.rpt -verbose 1
 
-    repair_routed_antennas $::env(REPORTS_DIR)/5_clock_balance_drc.rpt $::env(REPORTS_DIR)/5_clock_balance_antennas.log
+    repair_routed_antennas $::env(REPORTS_DIR)/5_clock_balance_${mode}_drc.rpt $::env(REPORTS_DIR)/5_clock_balance_${mode}_antennas.log
 
-    set drc_report [open $::env(REPORTS_DIR)/5_clock_balance_drc.rpt]
+    set drc_report [open $::env(REPORTS_DIR)/5_clock_balance_${mode}_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $drc_report]]
     close $drc_report
     if {$violations > 0} {
-        utl::error FLW 964 "Clock balance: $violations routing violations left in 5_clock_balance_drc.rpt."
+        utl::error FLW 964 "Clock balance: $violations routing violations left in 5_clock_balance_${mode}_drc.rpt."
     }
 }
 

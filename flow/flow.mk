@@ -127,7 +127,57 @@ $(FLOW_WORK)/route_eco.log: $(FLOW_RESULTS)/5_route.odb \
 	touch $@
 	grep -A5 "^ECO after repair" $@
 
-finish: eco
+# The scan clock enters both trees through the if_clk pin in shift, and reaches the core tree
+# through the root mux, later than core_clk does (run31: 0.063 ns at the slow corner on
+# every core sink). The repair rounds also move the trees by what their rerouting and
+# extraction show: run31's balance estimated 0.528 ns across both trees and sign-off read
+# 0.624 ns on scan_clk. So once the repair rounds are done, the trees are balanced again as
+# the scan clock sees them, on sign-off's extraction of the repaired chip
+# (flow/clock_balance.tcl with BALANCE_MODE=shift), and a hold round on the new extraction
+# mends what the moved clock cells cost. The stage rewrites 5_route.odb, so it touches the
+# repair stage's log and then its own, to mark the database as repaired and balanced.
+.PHONY: scan-balance
+scan-balance: eco
+	$(MAKE) --no-print-directory $(FLOW_WORK)/scan_balance.log
+
+SCAN_PARASITICS = $(FLOW_WORK)/eco/parasitics_scan
+
+$(FLOW_WORK)/scan_balance.log: $(FLOW_WORK)/route_eco.log
+	rm -f $@.tmp
+	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
+		--out $(SCAN_PARASITICS) -j $(NUM_CORES) > $(SCAN_PARASITICS).log 2>&1; \
+		tail -1 $(SCAN_PARASITICS).log
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base BALANCE_MODE=shift \
+	ECO_SPEF_SLOW=$(SCAN_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(SCAN_PARASITICS)/parasitics/fast_1p32V_m40C.spef \
+	ECO_SLOW_LIBS="$(ECO_TIMING_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/clock_balance.tcl >> $@.tmp 2>&1
+	grep "FLW-096[123]" $@.tmp
+	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
+		--out $(SCAN_PARASITICS)_hold -j $(NUM_CORES) > $(SCAN_PARASITICS)_hold.log 2>&1; \
+		tail -1 $(SCAN_PARASITICS)_hold.log
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base \
+	ECO_DIR=$(FLOW_WORK)/eco ECO_ROUND=hold_scan PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	ECO_SPEF_SLOW=$(SCAN_PARASITICS)_hold/parasitics/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(SCAN_PARASITICS)_hold/parasitics/fast_1p32V_m40C.spef \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	ECO_SLOW_LIBS="$(ECO_TIMING_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
+	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl >> $@.tmp 2>&1
+	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
+		--out $(SCAN_PARASITICS)_final -j $(NUM_CORES) > $(SCAN_PARASITICS)_final.log 2>&1; \
+		tail -1 $(SCAN_PARASITICS)_final.log
+	grep -q "^PASS  parasitics" $(SCAN_PARASITICS)_final.log
+	touch $(FLOW_WORK)/route_eco.log
+	mv $@.tmp $@
+	touch $@
+	grep -A5 "^ECO after repair" $@
+
+finish: scan-balance
 	$(ORFS) finish
 
 # Seal ring and fill go into the top cell of the streamed GDS only, never into the database.

@@ -84,19 +84,20 @@ set setup_margin 0.1
 set hold_margin 0.05
 
 source [file join [file dirname [info script]] hold_delays.tcl]
-if {$::env(ECO_ROUND) ne "hold"} {
+if {![string match hold* $::env(ECO_ROUND)]} {
     source [file join [file dirname [info script]] route_repair.tcl]
 
     # Hold misses left by repair
     add_hold_delays eco$::env(ECO_ROUND)_hold $hold_margin 10 {}
 } else {
-    # The hold round. Each repair round reads hold met on its estimates, yet the next
-    # extraction read misses (trial e26: -0.125 ns before round 2, -0.028 before round 3,
-    # +0.043 after round 3). This round reads only sign-off's extraction of the last
-    # repair round, so the misses it sees are those that sign-off sees, and each one gets
+    # A hold round: hold after the repair rounds, hold_scan after the scan clock balance.
+    # Each repair round reads hold met on its estimates, yet the next extraction read
+    # misses (trial e26: -0.125 ns before round 2, -0.028 before round 3, +0.043 after
+    # round 3). This round reads only sign-off's extraction of the last change to the
+    # chip, so the misses it sees are those that sign-off sees, and each one gets
     # a short delay cell near its endpoint, where it delays no other path. The round's
     # margin is 10 ps over the repair rounds', for what the new cells' own wires move.
-    add_endpoint_hold_delays eco_hold [expr {$hold_margin + 0.01}] [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0] 0.7
+    add_endpoint_hold_delays eco_$::env(ECO_ROUND) [expr {$hold_margin + 0.01}] [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0] 0.7
 }
 
 # Legalize only new and resized cells. Every other cell is locked where it was routed.
