@@ -11,15 +11,12 @@ protocols and registers in the interface specification.
 
 The design is not signed off (see Open items). Every measured figure below
 names the run it comes from, and the others are the specification's. They all
-come from the layout of the RTL at 809f87e. run28 took a fresh clone of it to
-the sealed and filled GDS, and run29 is the whole sign-off of that layout with
-the corrected crossing entries, which left only the routing tool row open. The
-hand-off views and timing models are built from run28's final database and
-run29's extraction. The RTL at 3b1a1bd changes the cell and frame ports'
-behaviour after a reset and their poll answers, as the text below describes.
-run31 laid it out, and its sign-off is open on the same routing tool row,
-with setup at +0.140 ns, hold at +0.061 ns and 36.71 mW on the workload. The
-views, pin timing and current figures below were not rebuilt on run31.
+come from run32, the layout of the RTL at 3b1a1bd: run31 took a fresh clone of
+3b1a1bd to the routed and repaired database, and run32 carried that database
+on through the scan clock balance of the flow at 9ba89b8 to the sealed and
+filled GDS and the whole sign-off, which is open on the routing tool row alone.
+The hand-off views and timing models are built from run32's final database and
+extraction.
 
 Hand-off views
 --------------
@@ -54,9 +51,9 @@ corner's Liberty and SPEF loaded, because with several corners loaded the fast
 model gets the slow delays. The check times the three models on a board of
 their own and fails unless the slow model's latest clock-to-out exceeds the
 typical one's, and the typical one's exceeds the fast one's. The models hold
-one delay per arc without the 5% OCV derates of sign-off. On run29 the slow
-model gives 8.743 ns as the latest clock-to-out into 8 pF (``cell_out_soc``),
-where the late path on sign-off's extraction with the derates reads 9.21 ns at
+one delay per arc without the 5% OCV derates of sign-off. On run32 the slow
+model gives 9.008 ns as the latest clock-to-out into 8 pF (``cell_out_soc``),
+where the late path on sign-off's extraction with the derates reads 9.49 ns at
 the same pin. Timing the chip from the models therefore needs a derate of its
 own.
 
@@ -71,7 +68,7 @@ two pairs on each of the north and south edges and one on each of the east and
 west edges, and the I/O pads in one IOVDD and IOVSS pair on each edge:
 
 =======  =====================  ==========================
-Net      Pad cell               Pads (run28 pinout)
+Net      Pad cell               Pads (run32 pinout)
 =======  =====================  ==========================
 VDD      sg13g2_IOPadVdd        9, 21, 42, 60, 66, 82
 VSS      sg13g2_IOPadVss        10, 22, 41, 59, 65, 83
@@ -79,19 +76,19 @@ IOVDD    sg13g2_IOPadIOVdd      19, 28, 62, 75
 IOVSS    sg13g2_IOPadIOVss      20, 27, 61, 76
 =======  =====================  ==========================
 
-run29's sign-off gave 36.8 mW on the testbench's sustained full-duplex
+run32's sign-off gave 36.7 mW on the testbench's sustained full-duplex
 workload, of which 2.5 mW is in the pad cells and 11.2 mW in the clock trees,
 and a static drop of 0.29% of the supply at that power against the
 specification's 1.6%. Fed only at the supply pads, the drop at 1.25 times that
-power is 0.36% on VDD and 0.33% on VSS, and the worst current density is
-18.7% of the technology limit, on a Metal1 rail of VDD (run29, own check).
+power is 0.36% on VDD and 0.31% on VSS, and the worst current density is
+19.6% of the technology limit, on a Metal1 rail of VDD (run32, own checks).
 Release 1.1 (run26) drew 36.3 mW and release 1.0.1 (run22) 49.9 mW.
 
 IOVDD current
 ~~~~~~~~~~~~~
 
 Almost all of the pad ring's current is the charge that the output pads put
-into the board load. We estimate it from the activity that run29's sign-off
+into the board load. We estimate it from the activity that run32's sign-off
 computed its power with, which is the testbench's sustained full-duplex
 workload on the final netlist over 6.42 ms of simulated time (561,907 core
 clock cycles), given as toggles per second at every port. Each output draws an
@@ -103,8 +100,8 @@ because IOVDD supplies one charge per rising edge. The pads' internal energy on
 IOVDD for each transition at that load, from the same Liberty, is added. The
 load of ``irq_n`` is charged by the board's pull-up because the pad is used as
 open drain, and it did not toggle in the workload anyway. The figures come from
-``make iovdd-current`` (``scripts/iovdd_current.py``) on run29's outputs
-(run22's and run26's gave the same figures),
+``make iovdd-current`` (``scripts/iovdd_current.py``) on run32's outputs
+(run22's, run26's and run29's gave the same figures),
 which takes the pad cells from the chip top and the load from the functional
 constraints, and stops with a message when a file, a port or a Liberty figure
 is missing or a line cannot be parsed. All figures in this table are estimates:
@@ -192,7 +189,7 @@ Sign-off allows 340 ps of setup uncertainty on core_clk and 600 ps on if_clk,
 and 50 ps of hold uncertainty on both, so each source's jitter has to stay
 within that. The constraints assume a 1 ns edge at every input, clock pads
 included. Both trees start at their pads in the middle of the north edge. On
-run28 the insertion delay from the pad was at most 3.02 ns (scan_clk in shift,
+run32 the insertion delay from the pad was at most 3.06 ns (scan_clk in shift,
 slow corner, from the project's clock check), and the port timing below already contains it.
 
 Resets
@@ -254,7 +251,7 @@ neighbours see them. The neighbours' outputs reach the chip's inputs at most
 10 ns (frame ports) or 9 ns (cell ports) after the rising edge and can change
 as soon as the edge has passed, and the neighbours need the chip's outputs
 within 12 ns of the edge and held for 2 ns after it. The constraints put 8 pF on every output. The margins are
-sign-off's extraction of run28's final layout in the functional mode, setup at
+sign-off's extraction of run32's final layout in the functional mode, setup at
 the slow corner and hold at the fast one, with the specification's uncertainty
 and 5% OCV included. ``make pin-timing`` (``scripts/pin_timing.tcl``) writes the
 table from the final database: for each port it reports the worst constrained
@@ -269,20 +266,20 @@ inputs ``cell_in_data``, ``soc``, ``enb_n``, ``addr``, ``cell_out_enb_n`` and
 ``clav`` and ``cell_in_clav``.
 
 =============  ==========================  ================================  ===============================
-Pins           Budget at the pins          Setup slack, slow (run28)         Hold slack, fast (run28)
+Pins           Budget at the pins          Setup slack, slow (run32)         Hold slack, fast (run32)
 =============  ==========================  ================================  ===============================
-frame inputs   valid 10 ns after the edge  +0.78 ns (``frame_in_sop``)       +0.07 ns (``frame_in_data[5]``)
-cell inputs    valid 9 ns after the edge   +0.75 ns (``cell_in_enb_n``)      +0.06 ns (``cell_in_addr[3]``)
-frame outputs  from 2 ns to 12 ns          +3.10 ns (``frame_out_data[1]``)  +0.48 ns (``frame_out_eop``)
-cell outputs   from 2 ns to 12 ns          +2.19 ns (``cell_out_soc``)       +0.13 ns (``cell_in_clav``)
+frame inputs   valid 10 ns after the edge  +0.72 ns (``frame_in_sop``)       +0.07 ns (``frame_in_data[3]``)
+cell inputs    valid 9 ns after the edge   +0.93 ns (``cell_in_enb_n``)      +0.06 ns (``cell_in_data[4]``)
+frame outputs  from 2 ns to 12 ns          +2.53 ns (``frame_out_data[1]``)  +0.55 ns (``frame_out_sop``)
+cell outputs   from 2 ns to 12 ns          +1.91 ns (``cell_out_soc``)       +0.17 ns (``cell_in_clav``)
 =============  ==========================  ================================  ===============================
 
-For the outputs, the clock-to-out at the pins measured as arrival time is 2.54
-to 8.29 ns on the frame port and 2.18 to 9.21 ns on the cell port (run28). The
+For the outputs, the clock-to-out at the pins measured as arrival time is 2.60
+to 8.87 ns on the frame port and 2.22 to 9.49 ns on the cell port (run32). The
 setup slack counts against 11.4 ns (20 ns less the 8 ns left to the neighbour
 and the 0.6 ns uncertainty) and the hold slack against 2.05 ns, and both give
-the same ranges. The inputs have 0.75 ns of setup margin at the slow corner on
-the cell port (``cell_in_enb_n``) and 0.78 ns on the frame port, and the hold
+the same ranges. The inputs have 0.93 ns of setup margin at the slow corner on
+the cell port (``cell_in_enb_n``) and 0.72 ns on the frame port, and the hold
 margin of the inputs is under 0.1 ns at the fast corner (0.06 ns on the cell
 port and 0.07 ns on the frame port), so a board that adds
 skew between the chip's and the neighbours' clocks eats directly into it.
@@ -329,7 +326,7 @@ count and stitched by clock domain and place, so no chain needs a lockup
 latch:
 
 =====  ================  =======  ===========================  ===========================
-Chain  Functional clock  Flops    Scan in (pad, run28)         Scan out (pad, run28)
+Chain  Functional clock  Flops    Scan in (pad, run32)         Scan out (pad, run32)
 =====  ================  =======  ===========================  ===========================
 0      core_clk          1,103    ``frame_in_data[0]`` (1)     ``frame_out_data[0]`` (67)
 1      core_clk          1,103    ``frame_in_data[1]`` (2)     ``frame_out_data[1]`` (68)
@@ -337,22 +334,22 @@ Chain  Functional clock  Flops    Scan in (pad, run28)         Scan out (pad, ru
 3      core_clk          1,103    ``frame_in_data[3]`` (4)     ``frame_out_data[3]`` (70)
 4      core_clk          1,103    ``frame_in_data[4]`` (5)     ``frame_out_data[4]`` (71)
 5      core_clk          1,103    ``frame_in_data[5]`` (6)     ``frame_out_data[5]`` (72)
-6      if_clk            892      ``frame_in_data[6]`` (7)     ``frame_out_data[6]`` (73)
-7      if_clk            851      ``frame_in_data[7]`` (8)     ``frame_out_data[7]`` (74)
+6      if_clk            895      ``frame_in_data[6]`` (7)     ``frame_out_data[6]`` (73)
+7      if_clk            894      ``frame_in_data[7]`` (8)     ``frame_out_data[7]`` (74)
 =====  ================  =======  ===========================  ===========================
 
-The chains hold 8,402 flops (run28's scan chain report). A full load of the
+The chains hold 8,408 flops (run32's scan chain report). A full load of the
 longest chain takes 1,104 shift cycles, 44.2 us at 25 MHz. The scan shift
-simulation of run28's final netlist passed on each of the eight chains. The
-floorplan check traced every chain from pad to pad on run28's final database,
-with the heads 264 to 768 um from their scan-in pads and the tails 238 to 998
+simulation of run32's final netlist passed on each of the eight chains. The
+floorplan check traced every chain from pad to pad on run32's final database,
+with the heads 245 to 697 um from their scan-in pads and the tails 242 to 975
 um from their scan-out pads. In shift the
 tester's budgets match the frame ports' (inputs valid 10 ns after the edge,
 outputs at 8 ns before the next one, 1.2 ns of setup uncertainty at the 40 ns
-period). On run29 sign-off's endpoint lists in the shift mode give scan in
-(``frame_in_data``) +25.18 ns setup at the slow corner and +0.07 ns hold at the
-fast one, scan out (``frame_out_data``) +22.22 ns and +0.61 ns, and
-``scan_en`` +22.28 ns and +0.18 ns, each the worst of the endpoints whose worst
+period). On run32 sign-off's endpoint lists in the shift mode give scan in
+(``frame_in_data``) +25.39 ns setup at the slow corner and +0.07 ns hold at the
+fast one, scan out (``frame_out_data``) +21.71 ns and +0.64 ns, and
+``scan_en`` +20.58 ns and +0.26 ns, each the worst of the endpoints whose worst
 path starts or ends at those pins (``make shift-margins``).
 
 Memory BIST through SPI
@@ -379,25 +376,26 @@ time, and is started and read back through SPI alone:
 5. Software loads every table again (the connection map and the DLCI index),
    because the sweep after BIST cleared them.
 
-The memory BIST simulation of run28's final netlist saw 102,205 core cycles
+The memory BIST simulation of run32's final netlist saw 102,205 core cycles
 from the ``CTRL`` write to a ``STATUS`` read that showed BIST done and the ports
 open, reading ``STATUS`` every 20 us, and all 11 SRAMs passed.
 
 Open items
 ----------
 
-- The chip is not signed off. run29, the whole sign-off of run28's layout,
-  ends SIGNOFF OPEN on the routing tool row alone (the check counts the bond
-  pad terminals as routing above Metal5). Setup +0.655 ns, hold +0.061 ns,
-  clocks, crossings, electrical limits, antennas, power, IR drop, DRC, LVS and
-  the mutation score (26 of 30) pass.
+- The chip is not signed off. run32's sign-off ends SIGNOFF OPEN on the
+  routing tool row alone (the check counts the bond pad terminals as routing
+  above Metal5). Setup +0.198 ns, hold +0.061 ns, clocks, crossings,
+  electrical limits, antennas, power, IR drop, DRC, LVS and the mutation score
+  (26 of 30) pass, and so do the project's own checks, the clock skew in shift
+  (0.497 ns) included.
 - Hold at the fast corner is thin, +0.061 ns against the routed ECO's aim of
   0.06 ns, and so is the input hold at the pins (+0.06 ns on the cell port).
-- The RTL at 3b1a1bd was laid out once, as run31. Its sign-off is open on
-  the routing tool row, and the project's clock check finds 0.624 ns of skew
-  on ``scan_clk`` in shift at the slow corner, against the specification's
-  0.6 ns. No release is declared from it or from 809f87e, and its hand-off
-  views are not built.
+- Setup at the slow corner has +0.198 ns, on a path from the translator's
+  header buffer to a payload SRAM's data input.
+- run32 is run31's repaired database carried on through the scan clock
+  balance stage, not a build of the whole flow from a clean checkout. No release
+  is declared from 3b1a1bd or from 809f87e.
 - Release 1.1 is declared from run26 and run27 and is not signed off, since
   the same two rows stay open. The two clean runs of its commit gave the same
   database at every stage and the same GDS, on one machine; another machine
@@ -410,7 +408,7 @@ Open items
   simulated.
 - No test patterns or fault coverage exist yet. Only the shift of every chain
   is simulated.
-- The IOVDD current into the board load is an estimate from run29's activity
+- The IOVDD current into the board load is an estimate from run32's activity
   and the kit's Liberty. The instantaneous peak within an edge is not
   estimated.
 - The timing models cover the functional mode only, with nominal delays (see

@@ -479,6 +479,25 @@ the routing that the tree was balanced on, apart from the leaves the clock step
 changed. A step fails on any violation the router leaves, and the ECO ends with
 sign-off's parasitics check on its result, which fails it on an open net.
 
+Scan clock balance. In shift the scan clock enters at the ``if_clk`` pin and
+reaches the core tree through the root mux, later than ``core_clk`` does: on
+run31 every core sink's shift arrival was 0.063 ns after its functional one at
+the slow corner. The repair rounds also move the trees after the balance, which
+reads the new delay cells on estimates: run31's balance estimated 0.528 ns
+across both trees, and ``scan_clk`` ended with 0.624 ns of skew. So a stage of
+its own follows the repair stage (``make scan-balance``). It extracts the
+repaired chip with the sign-off command, runs the same balance with
+``test_mode`` held high, so that every sink's arrival is its shift arrival from
+the ``if_clk`` pin, then extracts again and runs a second hold round
+(``hold_scan``) for what the moved clock cells cost. The functional balance
+before the repair rounds is unchanged. On run31's repaired database (run32) the
+stage put one ``sg13g2_buf_2`` in front of the interface trunk's first buffer,
+which moves the whole interface tree later in every mode, and the hold round
+put delay cells on 16 endpoints of the interface domain. The project's clock
+check then read ``scan_clk`` in shift at 2.564 to 3.062 ns at the slow corner,
+0.497 ns of skew, with ``if_clk`` at 2.594 to 2.958 ns in func
+(runs/signoff_run32.rst).
+
 Antennas. After each ECO step's detailed route, ``repair_antennas`` adds diodes a
 round at a time while each round lowers the count of nets over a ratio; a round
 that leaves the count as it was ends the loop. A gate that diodes do not mend

@@ -10,66 +10,75 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run31's final layout (`make layout-image`).
+The picture is run32's final layout (`make layout-image`).
 
 **Status: not signed off.** The RTL at 3b1a1bd mends the defects listed under
 RTL freeze, each with a unit bench case that fails on the RTL before it;
 `make units` passes 19 of 19. run31, a fresh clone of 3b1a1bd with an empty
-environment, took it through the unchanged flow to the sealed and filled GDS,
-and its sign-off (the `make signoff` recipe by hand in the same clone) ended:
+environment, took it to the sealed and filled GDS, where the project's clock
+check found 0.624 ns of skew on `scan_clk` in shift against the
+specification's 0.6 ns. 9ba89b8 adds a flow stage after the routed ECO that
+balances the two clock trees again as the scan clock sees them, with a hold
+round after it (specification, "Routed ECO"). run32 carried run31's repaired
+database on through that stage, the finishing steps and sign-off (the `make
+signoff` recipe by hand), which ended:
 
     SIGNOFF OPEN southerly_iwf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-Setup (+0.140 ns), hold (+0.061 ns), both clocks, crossings, the electrical
-limits, antennas, power (36.71 mW against the 40 mW goal, 11.16 mW in the clock
+Setup (+0.198 ns), hold (+0.061 ns), both clocks, crossings, the electrical
+limits, antennas, power (36.72 mW against the 40 mW goal, 11.17 mW in the clock
 trees), IR drop, DRC, LVS, the bench, coverage and the mutation score (26 of
-30) all pass (`runs/signoff_run31.rst`). Two rows of `signoff/pending` stay
+30) all pass (`runs/signoff_run32.rst`). One row of `signoff/pending` stays
 open: the routing tool row, where the check counts the signal ports' terminals
-on the bond pads as routing above Metal5, and the project's clock check, where
-`scan_clk` in shift reaches its sinks with 0.624 ns of skew at the slow corner
-against the specification's 0.6 ns. The project's other checks on run31's
-final layout and netlist pass (current density, supply drop from the pads,
-floorplan and scan chains, scan shift, memory BIST, four-state run).
+on the bond pads as routing above Metal5. Every one of the project's own checks
+on run32's final layout and netlist passes, the clock check included
+(`scan_clk` in shift 0.497 ns), and so do current density, supply drop from the
+pads, floorplan and scan chains, scan shift, memory BIST and the four-state
+run. run32 is not a build of the whole flow from a clean checkout.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run31 sign-off (goals) |
+| Throughput: one frame per 186 core cycles at most, each direction, 64-byte frames at cell-port line rate | 185.51 core cycles, both directions | bench run `test=workload`, run32 sign-off (goals) |
 | Policer read-modify-write at most 6 core cycles, back-to-back frames of one DLCI see the updated bucket | verdict within 6 cycles of acceptance, each verdict against the bucket model | `tests/unit/policer` (`make units`); bench run `police` |
-| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.140 ns (func, slow; mbist +0.538, shift +1.895); 809f87e's layout (run29): +0.655 ns | run31 sign-off (`runs/signoff_run31.rst`) |
-| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `cell_in_enb_n` +0.75 ns on run28 (pin table not rebuilt on run31) | run31 sign-off; `make pin-timing` on run28 |
-| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.115 typical, +0.194 slow) | run31 sign-off |
-| Recovery | met in every mode and corner | run31 sign-off |
-| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | **not met in shift**: slow corner core_clk 2.531 to 3.028 ns (skew 0.497 ns), if_clk 2.467 to 2.831 ns (0.364 ns), scan_clk in shift 2.467 to 3.091 ns (0.624 ns, over the limit; run28: 0.525 ns) | run31, `scripts/check_clocks.tcl`; `signoff/pending` |
-| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 105.7 ps; port register skew met | run31 sign-off |
-| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run31 sign-off |
-| Static IR drop 1.6% at the workload's power | passes, 0.286% (VDD, 3.43 mV); fed only at the supply pads, VDD 0.36% and VSS 0.31% at 1.25 times (0.29% and 0.25% at the workload) | run31 sign-off and `make pi-report` |
-| Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.71 mW (release 1.1: 36.29 mW); goal met | run31 sign-off (power, goals) |
-| Clock trees at most 12 mW (release 1.1) | 11.16 mW (release 1.1: 11.04 mW), sign-off's clock power figure | run31 sign-off (power) |
-| Current density under 70% of the LEF limit at 1.25 times the workload's power | 19.6% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run31, `scripts/check_current_density.py` |
-| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run31 sign-off |
-| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run31, `scripts/check_floorplan.tcl` |
-| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run31 sign-off and `scripts/check_floorplan.tcl` |
-| Utilization 52%; die-area goal 11,560,000 um2 | 53.4% on the routed database without filler; die 3400 x 3400 um, goal met | run31, `scripts/check_floorplan.tcl`, sign-off goals |
-| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run31, `scripts/check_floorplan.tcl`; `doc/pinout.rst` from run28 |
-| About 32,000 placed cells | 53,713 cells after synthesis (8,408 flops), 57,483 placed; the planned size is corrected, see the specification | run31 sign-off |
-| Full scan and clock gating | 8 chains of 894 to 1,104 flops, all 8,408 flops scanned and traced from pad to pad; shift simulation passes on the final netlist | run31, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
-| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run31, `scripts/bist_netlist_sim.sh` |
-| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run31, `scripts/xcheck_sim.sh` |
-| RTL coverage 90% of lines and branches | 97.0% of lines, 94.5% of branches | run31 sign-off |
-| Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run31 sign-off |
+| Core clock 87.5 MHz, setup at the slow corner with 5% OCV and 340 ps uncertainty | met in every mode and corner, +0.198 ns (func, slow; mbist +0.538, shift +1.895); run31: +0.140 ns; 809f87e's layout (run29): +0.655 ns | run32 sign-off (`runs/signoff_run32.rst`) |
+| Interface clock 50 MHz, 600 ps uncertainty | met: paths captured on if_clk pass in every mode and corner; worst board input `frame_in_sop` +0.72 ns | run32 sign-off; `make pin-timing` on run32 |
+| Hold at every corner with 50 ps uncertainty; board output hold 2 ns | met in every mode and corner, +0.061 ns at the fast corner (+0.115 typical, +0.195 slow) | run32 sign-off |
+| Recovery | met in every mode and corner | run32 sign-off |
+| Clock insertion 3.5 ns and skew 0.6 ns, both clocks | met: slow corner core_clk 2.531 to 3.028 ns (skew 0.497 ns), if_clk 2.594 to 2.958 ns (0.364 ns), scan_clk in shift 2.564 to 3.062 ns (0.497 ns; run31: 0.624 ns, over the limit) | run32, `scripts/check_clocks.tcl` |
+| Clock pin slew 150 ps at the typical corner (sign-off) | met at every clock pin, worst 105.7 ps; port register skew met | run32 sign-off |
+| Slew, capacitance, fanout | met at every corner, with the 26 board-facing pad pins left out as sign-off notes | run32 sign-off |
+| Static IR drop 1.6% at the workload's power | passes, 0.286% (VDD, 3.43 mV); fed only at the supply pads, VDD 0.36% and VSS 0.31% at 1.25 times (0.29% and 0.25% at the workload) | run32 sign-off and `make pi-report` |
+| Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.72 mW (release 1.1: 36.29 mW); goal met | run32 sign-off (power, goals) |
+| Clock trees at most 12 mW (release 1.1) | 11.17 mW (release 1.1: 11.04 mW), sign-off's clock power figure | run32 sign-off (power) |
+| Current density under 70% of the LEF limit at 1.25 times the workload's power | 19.6% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run32, `scripts/check_current_density.py` |
+| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run32 sign-off |
+| TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run32, `scripts/check_floorplan.tcl` |
+| Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run32 sign-off and `scripts/check_floorplan.tcl` |
+| Utilization 52%; die-area goal 11,560,000 um2 | 53.4% on the routed database without filler; die 3400 x 3400 um, goal met | run32, `scripts/check_floorplan.tcl`, sign-off goals |
+| Die square, 88 pads, supply pads in pairs on every side | 3.4 mm square, 22 pads a side, 20 supply pads, in pairs | run32, `scripts/check_floorplan.tcl` and `doc/pinout.rst` |
+| About 32,000 placed cells | 53,713 cells after synthesis (8,408 flops), 57,501 placed; the planned size is corrected, see the specification | run32 sign-off |
+| Full scan and clock gating | 8 chains of 894 to 1,104 flops, all 8,408 flops scanned and traced from pad to pad; shift simulation passes on the final netlist | run32, `scripts/check_floorplan.tcl` and `scripts/scan_shift_sim.sh` |
+| Memory BIST on every SRAM | all 11 pass on the final netlist through SPI, SRAM by SRAM (102,205 core cycles from the CTRL write to ready) | run32, `scripts/bist_netlist_sim.sh` |
+| No control output unknown after reset | 0 errors in 9,030 samples on the RTL and on the final netlist | run32, `scripts/xcheck_sim.sh` |
+| RTL coverage 90% of lines and branches | 97.0% of lines, 94.5% of branches | run32 sign-off |
+| Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run32 sign-off |
 
-Every row but the clock skew in shift is met on run31's layout, and its
-sign-off passes every group except the routing tool row (see Status).
+Every row is met on run32's layout, and its sign-off passes every group except
+the routing tool row (see Status).
 
 The commits behind the figures: run31 is `make gds NUM_CORES=10` in a fresh
 clone of 3b1a1bd with `env -i` (an empty environment and HOME), followed by
-the recipe of `make signoff` by hand with `-j 13 --record` in the same clone;
-its row is now `runs/signoff.csv` (`runs/signoff_run31.rst`). The hand-off
-views, pin timing, clock power by tree level and IOVDD estimate were not
-rebuilt on run31 and are run28's and run29's (`runs/signoff_run29.rst`), the
-layout of 809f87e. Release 1.1's figures are run26's
+the recipe of `make signoff` by hand with `-j 13 --record` in the same clone
+(`runs/signoff_run31.rst`). run32 is a copy of run31's clone and build folder,
+checked out at 9ba89b8 (no RTL, constraint or flow configuration change from
+3b1a1bd), where `make .../build/flow/scan_balance.log NUM_CORES=10` ran the new
+stage, `make gds NUM_CORES=10` the finishing steps, and the recipe of `make
+signoff` by hand with `-j 13 --record` the sign-off, all with `env -i`; its row
+is now `runs/signoff.csv` (`runs/signoff_run32.rst`). The hand-off views, pin
+timing, shift margins, clock power by tree level, IOVDD estimate and pinout
+were rebuilt on run32 (same record). Release 1.1's figures are run26's
 (`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci26
 (`.ci/run` in a fresh clone of fc015fa, empty environment, 12 cores) passed 6
 of 6 in 575 s, and ci25 (de558c8, 5 cores, beside run31's flow) in 601 s; ci23 (`.ci/run` in a fresh clone of
@@ -126,7 +135,7 @@ freeze's changes move a few hundred cells).
 | `make clock-power CLOCK_POWER_RUN=NAME` | The clock network's power by clock and tree level, summed from sign-off's instance power table |
 | `make iovdd-current` | The estimated IOVDD current of the output pads into the board load, from the activity of sign-off's power group |
 | `make pin-timing PIN_TIMING_RUN=NAME` | The pin timing table of the integration notes, from the final database and sign-off's SPEF, one corner a session |
-| `make eco`, `make gds` | The flow through the routed ECO, or through the seal ring and fill; the sealed and filled GDS is made again only when the routed GDS or the fill script is newer |
+| `make eco`, `make scan-balance`, `make gds` | The flow through the routed ECO, through the scan clock balance and its hold round that follow it, or through the seal ring and fill; the sealed and filled GDS is made again only when the routed GDS or the fill script is newer |
 | `make views` | The hand-off views from the final database and sign-off's parasitics, without running the flow again (see below) |
 | `make views-check` | Reads each view back once with the tool that uses it; `make views` ends with it |
 | `make pinout PINOUT_RUN=NAME` | Writes `doc/pinout.rst` from the final database and the scan chain report |
@@ -149,23 +158,25 @@ pins, and a Liberty timing model at the slow, typical and fast corners
 `build/views` (`VIEWS_OUT` moves it). It needs the database of a finished
 `make signoff` and fails when an input is missing. Each timing model is written
 in a session with only its own corner loaded, and the models hold nominal
-delays without the OCV derates. The views are built, never committed. On run28's
-final database and run29's sign-off SPEF, `make views` and `make views-check`
+delays without the OCV derates. The views are built, never committed. On run32's
+final database and sign-off SPEF, `make views` and `make views-check`
 read them all back. The GDS has one top cell, `southerly_iwf`, 3400 x 3400 um,
-with 24 seal ring shapes and 2,468,065 fill shapes on 9 layers. The abstract's
+with 24 seal ring shapes and 2,470,447 fill shapes on 9 layers. The abstract's
 72 pins equal the netlist's ports, with obstructions on Metal1 to TopMetal2;
-both netlists link (56,316 logical and 280,933 physical instances); and each
+both netlists link (57,600 logical and 282,158 physical instances); and each
 SPEF leaves no driver partly annotated. The 68 drivers without parasitics are
 the port and pad nets joined by overlap on the bond pads, none on routed wire;
 the check fails on an unannotated driver with routed wire. The three models
 come in the order slow, typical, fast, with the latest clock-to-out into 8 pF
-8.743, 5.443 and 3.707 ns (`cell_out_soc`) and the earliest 6.726, 3.998 and
-2.684 ns (`frame_out_eop`).
+9.008, 5.584 and 3.781 ns (`cell_out_soc`) and the earliest 6.900, 4.099 and
+2.749 ns (`frame_out_sop`).
 
 ## Release
 
-No release is declared from the mended RTL. 3b1a1bd has been laid out once,
-as run31, and misses the scan clock skew in shift. 809f87e was laid out as
+No release is declared from the mended RTL. 3b1a1bd was laid out as run31,
+which misses the scan clock skew in shift, and run32 carried run31's database
+on through the scan clock balance of 9ba89b8 and meets it; a build of
+9ba89b8's whole flow from a clean checkout has not been signed off. 809f87e was laid out as
 run28 and signed off as run29, and its cell and frame ports have the defects
 that 46b8607 and 3b1a1bd mend. Releases 1.1, 1.0.1 and 1.0 below have the RTL
 before all of these mends.
@@ -240,7 +251,7 @@ run22's record row in `runs/signoff.csv`, and the export of `PDK_ROOT` from
 the Makefile. Every stage input is that of 60e0970. Every figure in this README
 names its run, and the release's are run22's (`runs/signoff_run22.rst`,
 `runs/power_integrity_run22.rst`, `runs/clock_power_run22.rst`). The pinout,
-the layout picture and the views described above now come from run28's final
+the layout picture and the views described above now come from run32's final
 database.
 
 1.0.1 mends what 1.0 left open on repeatability. A clean-checkout rebuild of
