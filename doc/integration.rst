@@ -394,7 +394,8 @@ Open items
 - Setup at the slow corner has +0.198 ns, on a path from the translator's
   header buffer to a payload SRAM's data input.
 - run32 is run31's repaired database carried on through the scan clock
-  balance stage, not a build of the whole flow from a clean checkout. No release
+  balance stage. run33, a build of the same flow from a clean checkout, gave
+  the same database at every stage, but its own sign-off was not run. No release
   is declared from 3b1a1bd or from 809f87e.
 - Release 1.1 is declared from run26 and run27 and is not signed off, since
   the same two rows stay open. The two clean runs of its commit gave the same

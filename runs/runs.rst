@@ -43,6 +43,7 @@ run28    2026-12-29  GDS, sign-off      +0.655           0           +0.061    0
 run29    2026-12-30  sign-off           +0.655           0           +0.061    .         .      53.3%        56,217
 run31    2026-12-30  GDS, sign-off      +0.140           0           +0.061    0         0      53.4%        57,483
 run32    2026-12-31  GDS, sign-off      +0.198           0           +0.061    .         0      53.4%        57,501
+run33    2026-12-31  GDS                .                .           .         0         .      .            57,501
 =======  ==========  =================  ===============  ==========  ========  ========  =====  ===========  ============
 
 From run4 on, slack after the tree is the flow's own over both corners with placement
@@ -163,6 +164,13 @@ threads with ``env -i``. Sign-off ends OPEN on the routing tool row alone, and
 every own check passes, the shift-mode skew of ``scan_clk`` at 0.497 ns
 included (``runs/signoff_run32.rst``). Its DRC column counts the router's
 markers of the new stage.
+run33 is ``make gds NUM_CORES=10`` in a fresh clone of 9ba89b8 with ``env -i``
+on cores 0 to 9, with CI on the other five for its first 13 minutes. It took
+2 hours 25 minutes. Its
+stage fingerprints equal run31's up to the detailed route and run32's at every
+stage, its final netlist equals run32's byte for byte, and KLayout's
+``strmcmp`` finds the two sealed and filled GDS files equal. Its sign-off was
+not run, so its figures are run32's by the fingerprints.
 The bench, coverage and
 mutation figures in the README come from 5f1dc88, through ``signoff run --only``
 and CI's ``make check``.

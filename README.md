@@ -34,7 +34,11 @@ on the bond pads as routing above Metal5. Every one of the project's own checks
 on run32's final layout and netlist passes, the clock check included
 (`scan_clk` in shift 0.497 ns), and so do current density, supply drop from the
 pads, floorplan and scan chains, scan shift, memory BIST and the four-state
-run. run32 is not a build of the whole flow from a clean checkout.
+run. run33, `make gds NUM_CORES=10` in a fresh clone of 9ba89b8 with an empty
+environment, gave run32's stage fingerprints at every stage and its final
+netlist byte for byte, and `strmcmp` finds its sealed and filled GDS equal to
+run32's; its sign-off was not run, so its figures are run32's
+by the fingerprints (`runs/runs.rst`).
 
 ## Targets and results
 
@@ -79,7 +83,9 @@ signoff` by hand with `-j 13 --record` the sign-off, all with `env -i`; its row
 is now `runs/signoff.csv` (`runs/signoff_run32.rst`). The hand-off views, pin
 timing, shift margins, clock power by tree level, IOVDD estimate and pinout
 were rebuilt on run32 (same record). Release 1.1's figures are run26's
-(`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci26
+(`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci28
+(`.ci/run` in a fresh clone of 114464b, empty environment, 5 cores, beside
+run33's flow) passed 6 of 6 in 740 s, and ci27 (9ba89b8, 12 cores) in 655 s; ci26
 (`.ci/run` in a fresh clone of fc015fa, empty environment, 12 cores) passed 6
 of 6 in 575 s, and ci25 (de558c8, 5 cores, beside run31's flow) in 601 s; ci23 (`.ci/run` in a fresh clone of
 ade147d, empty environment, 12 cores) passed 6 of 6 in 897 s; ci20 (bab003f,
@@ -175,8 +181,9 @@ come in the order slow, typical, fast, with the latest clock-to-out into 8 pF
 
 No release is declared from the mended RTL. 3b1a1bd was laid out as run31,
 which misses the scan clock skew in shift, and run32 carried run31's database
-on through the scan clock balance of 9ba89b8 and meets it; a build of
-9ba89b8's whole flow from a clean checkout has not been signed off. 809f87e was laid out as
+on through the scan clock balance of 9ba89b8 and meets it. run33 rebuilt
+9ba89b8 from a clean checkout to the same final database, but its own sign-off
+was not run. 809f87e was laid out as
 run28 and signed off as run29, and its cell and frame ports have the defects
 that 46b8607 and 3b1a1bd mend. Releases 1.1, 1.0.1 and 1.0 below have the RTL
 before all of these mends.
