@@ -38,7 +38,11 @@ run. run33, `make gds NUM_CORES=10` in a fresh clone of 9ba89b8 with an empty
 environment, gave run32's stage fingerprints at every stage and its final
 netlist byte for byte, and `strmcmp` finds its sealed and filled GDS equal to
 run32's; its sign-off was not run, so its figures are run32's
-by the fingerprints (`runs/runs.rst`).
+by the fingerprints (`runs/runs.rst`). Still open on run32: the
+routing tool row, hold at +0.061 ns at the fast corner and +0.06 ns on the
+cell-port inputs (thin, though met), no test patterns or fault coverage, timing
+models for the functional mode only, and an IOVDD current that is an estimate
+(integration notes, Open items). No release is declared from it.
 
 ## Targets and results
 
