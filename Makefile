@@ -45,6 +45,7 @@ signoff: gds
 	BUILD=$(BUILD) bash scripts/scan_shift_sim.sh $(FINAL_NETLIST) || status=1; \
 	BUILD=$(BUILD) bash scripts/bist_netlist_sim.sh $(FINAL_NETLIST) || status=1; \
 	BUILD=$(BUILD) bash scripts/xcheck_sim.sh --netlist $(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-antennas-gds BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # Stage fingerprints, to compare two runs stage by stage

@@ -58,6 +58,7 @@ foreach pin [get_pins -hierarchical */*_CLK] {
 # Clock buffers that the clock ECO left slow are sized up on this extraction first
 # (flow/clock_sizing.tcl), before any cell gets a placement estimate.
 source [file join [file dirname [info script]] route_wires.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 source [file join [file dirname [info script]] clock_sizing.tcl]
 set sink_ids {}
 foreach pin $sink_pins {
@@ -280,6 +281,12 @@ foreach clock_name $balance_clocks {
 }
 utl::info FLW 963 "Clock balance $mode: $added delay cells on [dict size $touched] nets."
 skew_report after
+
+# Diodes of SRAM pins that moved to a new net, and of gates that now hang on an SRAM
+# output (flow/macro_diodes.tcl)
+dict for {name net} [macro_diodes] {
+    dict set touched $name $net
+}
 
 # Legalize only the new and resized cells
 set unchanged {}

@@ -47,6 +47,7 @@ foreach pin $clock_pins {
 utl::info FLW 991 "Clock ECO: [llength [concat {*}[dict values $slow_sinks]]] clock pins over $slew_limit ns on [dict size $slow_sinks] leaf nets."
 
 source [file join [file dirname [info script]] route_wires.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set touched {}
 
 # A slow leaf whose driver is below the largest size is first sized up, to the smallest
@@ -321,6 +322,12 @@ dict for {net_name sinks} $slow_sinks {
     incr twins
 }
 utl::info FLW 994 "Clock ECO: $twins twin leaf drivers, $moved leaf drivers moved."
+
+# Diodes of SRAM pins that moved to a new net, and of gates that now hang on an SRAM
+# output (flow/macro_diodes.tcl)
+dict for {name net} [macro_diodes] {
+    dict set touched $name $net
+}
 
 # Legalize only the new and moved drivers
 set unchanged {}

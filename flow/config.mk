@@ -101,7 +101,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # Routing. The stock repair at global route is skipped, because its long-wire buffers land
 # between stacked SRAMs and its own legalization then fails (DPL-0036). flow.mk repairs
 # setup on global-route parasitics in a session of its own before detailed routing.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+# Before global routing, every SRAM input and every gate that an SRAM drives gets an antenna
+# diode beside it (flow/macro_diodes.tcl, through flow/global_route_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

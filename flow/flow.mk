@@ -202,6 +202,20 @@ $(FINAL_GDS): $(FLOW_RESULTS)/6_final.gds flow/activ_fill.py
 	$(KLAYOUT_KIT) -r flow/activ_fill.py -rd input=$(FLOW_WORK)/metal_fill.gds -rd output=$(FLOW_WORK)/filled.gds
 	mv $(FLOW_WORK)/filled.gds $@
 
+# Antenna rules on the sealed and filled GDS, where a driver or diode protects a gate only
+# through the metal that joins them (scripts/antenna_gds.py). The kit's own deck passes a
+# gate whose diode only a higher metal joins, and check_antennas sees neither the metal nor
+# the gates inside the SRAMs. The whole chip takes over half an hour. Each failing gate is
+# named from the final database.
+.PHONY: check-antennas-gds antenna-gds-selftest
+check-antennas-gds:
+	python3 scripts/antenna_gds.py --gds $(FINAL_GDS) --top southerly_iwf \
+		--odb $(FLOW_RESULTS)/6_final.odb --out $(abspath $(BUILD))/antenna_gds
+
+# The same check on three small layouts, one of which it must fail
+antenna-gds-selftest:
+	python3 scripts/antenna_gds.py --self-test --out $(abspath $(BUILD))/antenna_gds_selftest
+
 # Floorplan and scan plan of the placed database, with the chain lengths that scan
 # stitching reported
 check-floorplan:

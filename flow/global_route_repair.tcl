@@ -16,6 +16,7 @@ read_db $::env(RESULTS_DIR)/5_1_grt.odb
 read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] global_route_setup.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 global_route -congestion_iterations 30
@@ -24,8 +25,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 global_route -start_incremental
+# New buffers next to an SRAM get the SRAM's diodes (flow/macro_diodes.tcl)
+macro_diodes
 detailed_placement -max_displacement {1000 150}
 global_route -end_incremental
+if {[macro_diodes_check] > 0} {
+    utl::error FLW 1039 "Macro diodes: pins without a diode beside them after the global-route repair."
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

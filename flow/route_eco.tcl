@@ -14,6 +14,7 @@ read_sdc $::env(ECO_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] global_route_setup.tcl]
 source [file join [file dirname [info script]] route_wires.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
@@ -100,6 +101,10 @@ if {![string match hold* $::env(ECO_ROUND)]} {
     add_endpoint_hold_delays eco_$::env(ECO_ROUND) [expr {$hold_margin + 0.01}] [lindex [get_lib_cells */sg13g2_dlygate4sd1_1] 0] 0.7
 }
 
+# Diodes of SRAM pins that moved to a new net (a hold delay cell in front of the pin), and
+# of gates that now hang on an SRAM output (flow/macro_diodes.tcl)
+set diode_nets [macro_diodes]
+
 # Legalize only new and resized cells. Every other cell is locked where it was routed.
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -136,6 +141,12 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
             dict lappend touched_by [$net getName] $name
         }
+    }
+}
+dict for {name net} $diode_nets {
+    if {![dict exists $touched $name]} {
+        dict set touched $name $net
+        dict lappend touched_by $name "a macro diode"
     }
 }
 foreach name [dict keys $touched] {
@@ -177,6 +188,9 @@ foreach object $held {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+if {[macro_diodes_check] > 0} {
+    utl::error FLW 1039 "Macro diodes: pins without a diode beside them after ECO round $::env(ECO_ROUND)."
+}
 
 # Written before the extraction, which drops the router's patches (run9: 16,026 Metal2
 # minimum-area violations in sign-off's routing check)
