@@ -212,6 +212,13 @@ check-antennas-gds:
 	python3 scripts/antenna_gds.py --gds $(FINAL_GDS) --top southerly_iwf \
 		--odb $(FLOW_RESULTS)/6_final.odb --out $(abspath $(BUILD))/antenna_gds
 
+# The SRAM antenna diodes on the placed database, as the step before global routing puts
+# them in (scripts/check_macro_diodes.tcl)
+.PHONY: check-macro-diodes
+check-macro-diodes:
+	CHECK_ODB=$(or $(CHECK_ODB),$(FLOW_RESULTS)/3_place.odb) \
+		openroad -exit -no_init -threads 2 scripts/check_macro_diodes.tcl
+
 # The same check on three small layouts, one of which it must fail
 antenna-gds-selftest:
 	python3 scripts/antenna_gds.py --self-test --out $(abspath $(BUILD))/antenna_gds_selftest

@@ -322,8 +322,8 @@ proc macro_diodes {} {
 
 # Every macro input has its own diode on its net within macro_pin_rows rows, and every
 # standard-cell load of a macro output has a diode on its net within macro_load_reach.
-# Returns the count of pins without one, each reported.
-proc macro_diodes_check {} {
+# Returns the count of pins without one, each reported unless verbose is 0.
+proc macro_diodes_check {{verbose 1}} {
     set block [ord::get_db_block]
     set missing 0
     set pins 0
@@ -337,14 +337,14 @@ proc macro_diodes_check {} {
             set diode [$block findInst $name]
             set pbox [$iterm getBBox]
             if {$diode eq "NULL" || [[$diode findITerm A] getNet] ne [$iterm getNet]} {
-                utl::warn FLW 1034 "Macro diodes: [$macro getName]/[[$iterm getMTerm] getName] has no diode of its own on its net."
+                if {$verbose} {utl::warn FLW 1034 "Macro diodes: [$macro getName]/[[$iterm getMTerm] getName] has no diode of its own on its net."}
                 incr missing
                 continue
             }
             set dbox [$diode getBBox]
             set distance [expr {abs([$dbox xMin] - [$pbox xMin]) + abs([$dbox yMin] - [$pbox yMin])}]
             if {$distance > $reach} {
-                utl::warn FLW 1034 "Macro diodes: the diode of [$macro getName]/[[$iterm getMTerm] getName] is [ord::dbu_to_microns $distance] um from the pin."
+                if {$verbose} {utl::warn FLW 1034 "Macro diodes: the diode of [$macro getName]/[[$iterm getMTerm] getName] is [ord::dbu_to_microns $distance] um from the pin."}
                 incr missing
             }
         }
@@ -360,7 +360,7 @@ proc macro_diodes_check {} {
                 }
                 incr pins
                 if {![macro_diode_load_covered $load]} {
-                    utl::warn FLW 1034 "Macro diodes: [$inst getName]/[[$load getMTerm] getName], a load of [$macro getName]/[[$iterm getMTerm] getName], has no diode beside it."
+                    if {$verbose} {utl::warn FLW 1034 "Macro diodes: [$inst getName]/[[$load getMTerm] getName], a load of [$macro getName]/[[$iterm getMTerm] getName], has no diode beside it."}
                     incr missing
                 }
             }

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The project's test command: unit benches, sign-off's function checks, the flow
-# through placement with its early sign-off, the floorplan check and the reset check.
+# through placement with its early sign-off, the floorplan check, the reset check, the
+# SRAM antenna diodes on the placed database and the self-test of the GDS antenna check.
 set -u
 build=${BUILD:-build}
 logs=$build/check
@@ -70,16 +71,17 @@ begin function signoff_verdict "$build/function.log" run signoff/southerly_iwf.t
     --only "${SIGNOFF_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" -j "$function_cores" \
     --out "$build/signoff-function"
 begin place make BUILD="$build" NUM_CORES="$flow_cores" place
+begin antennas make BUILD="$build" antenna-gds-selftest
 
-# Results in the order that the steps end. The early sign-off, the floorplan check and
-# the reset check of the synthesized netlist start once placement has passed, and fail
-# without it.
+# Results in the order that the steps end. The early sign-off, the floorplan check, the
+# reset check of the synthesized netlist and the diode check start once placement has
+# passed, and fail without it.
 passed=0
 failed=0
 reported=" "
-while [ $((passed + failed)) -lt 6 ]; do
+while [ $((passed + failed)) -lt 8 ]; do
     sleep 2
-    for name in units function place early floorplan resets; do
+    for name in units function place antennas early floorplan resets diodes; do
         case "$reported" in
             *" $name "*) continue ;;
         esac
@@ -105,10 +107,12 @@ while [ $((passed + failed)) -lt 6 ]; do
                     --early "$odb" -j "$early_cores" --out "$build/signoff-early"
                 begin floorplan make BUILD="$build" check-floorplan
                 begin resets make BUILD="$build" check-resets
+                begin diodes make BUILD="$build" check-macro-diodes
             else
                 begin early place_failed
                 begin floorplan place_failed
                 begin resets place_failed
+                begin diodes place_failed
             fi
         fi
     done
@@ -117,4 +121,4 @@ wait
 
 echo "== all steps: $(( $(date +%s) - started )) s"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]
