@@ -252,7 +252,8 @@ bank buses on Metal2 to Metal4. A 40 um slot between the north banks carries the
 clock trunk and supply straps from the middle of the north edge to the channel.
 Every macro's pin edge faces rows at least 100 um deep that reach the rest of the
 logic without crossing another macro. Halos are 40 um on pin edges and 20 um
-elsewhere. The DLCI index sits beside the bucket state so that the west edge
+elsewhere, and hold no standard cell but the antenna diodes of the macro's own
+input pins (see Routed ECO, SRAM antenna diodes). The DLCI index sits beside the bucket state so that the west edge
 stays free for the frame ports, and the two descriptor RAMs are flush with the
 west and east core edges. No macro is turned by 90 degrees, because the macros' supply pins run
 upright on Metal4 and must meet horizontal Metal5 straps.
@@ -513,6 +514,31 @@ beside it for its net's far loads (more than 200 um from the gate, and further
 from the driver than the gate is): the long wire then hangs on the buffer's
 output, whose diffusion protects it, and the gate keeps a short wire. Clock nets
 are left to the clock steps.
+
+SRAM antenna diodes. OpenROAD's antenna check and repair read an SRAM input's
+gate area from the macro's LEF, but see neither the metal nor the gates inside
+the macro, and they count an SRAM output's driver as a diode on every layer. In
+the GDS a driver or diode protects a gate only through the metal that joins
+them, and an SRAM input's own wire inside the macro already takes up to 41% of
+the limit of 200 (the LEF's ``ANTENNAMAXAREACAR`` of 82.4 on the link RAM's
+``A_ADDR[7]``). So before global routing every SRAM input gets an
+``sg13g2_antennanp`` of its own, and every standard-cell input on a net that an
+SRAM output drives gets one beside its cell (``flow/macro_diodes.tcl``, run by
+``flow/global_route_pre.tcl``). A pin's diode is named after the macro, in
+name order, and the pin (``macro_diode_4_B_ADDR_8_``), and stands fixed in the
+nearest free sites of the rows just outside the pin edge, inside the SRAM's
+placement halo. The halo's blockage is cut around the diodes, and the rest of
+their rows stays blocked, so that no other cell is legalized there. The
+global-route repair and every routed ECO step (clock ECO, clock balance, the
+repair and hold rounds, the scan clock balance) run the same insertion after
+their edits: when a delay cell or a clock buffer goes in front of an SRAM pin,
+the pin's diode moves to the pin's new net, a gate newly driven by an SRAM gets
+a diode, and the nets that changed are routed again. Each of these steps fails
+on an SRAM pin left without its diode. The project's GDS antenna check
+(``make check-antennas-gds``, part of ``make signoff``) runs a copy of the
+kit's antenna deck, written at run time, in which a diode protects a gate only
+through the metal that joins it to the gate up to each layer, and fails on any
+item of any antenna rule.
 
 Seal ring and fill
 ------------------

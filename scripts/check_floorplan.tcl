@@ -87,23 +87,46 @@ foreach inst $macros {
     report [$inst isPlaced] placed/$name [$inst getPlacementStatus]
 }
 
-# Halos: no standard cell inside any macro's halo
+# Halos: no standard cell inside any macro's halo, other than the antenna diodes of the
+# macro's own input pins (flow/macro_diodes.tcl): an sg13g2_antennanp whose net reaches an
+# input pin of that macro
 set cell_boxes {}
 foreach inst $cells {
     set box [$inst getBBox]
-    lappend cell_boxes [list [$inst getName] \
+    lappend cell_boxes [list $inst \
         [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]]
+}
+proc pin_diode_of {cell macro} {
+    if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+        return 0
+    }
+    set net [[$cell findITerm A] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $macro && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
 }
 foreach inst $macros {
     set halo [halo_box $inst]
     set intruders {}
+    set diodes 0
     foreach entry $cell_boxes {
         if {[overlaps $halo [lindex $entry 1]]} {
-            lappend intruders [lindex $entry 0]
+            set cell [lindex $entry 0]
+            if {[pin_diode_of $cell $inst]} {
+                incr diodes
+            } else {
+                lappend intruders [$cell getName]
+            }
         }
     }
     report [expr {[llength $intruders] == 0}] halo/[$inst getName] \
-        "[llength $intruders] cells inside [lrange $intruders 0 2]"
+        "[llength $intruders] cells inside [lrange $intruders 0 2], besides $diodes diodes of its own input pins"
 }
 
 # Pin edges face rows at least 100 um deep, clear of every other macro and its halo
