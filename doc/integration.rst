@@ -383,7 +383,13 @@ open, reading ``STATUS`` every 20 us, and all 11 SRAMs passed.
 Open items
 ----------
 
-- The chip is not signed off. run32's sign-off ends SIGNOFF OPEN on the
+- The chip is not signed off. run34, the layout with an antenna diode at every
+  SRAM input and at every gate that an SRAM drives, passed every sign-off group that had ended when these
+  notes were last changed, LVS and slack among them, apart from the routing
+  tool row; its DRC group and verdict had not ended (runs/signoff_run34.rst).
+  The figures in these notes are run32's, the layout before those diodes,
+  unless they name run34.
+- run32's sign-off ends SIGNOFF OPEN on the
   routing tool row alone (the check counts the bond pad terminals as routing
   above Metal5). Setup +0.198 ns, hold +0.061 ns, clocks, crossings,
   electrical limits, antennas, power, IR drop, DRC, LVS and the mutation score

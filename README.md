@@ -10,39 +10,34 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run32's final layout (`make layout-image`).
+The picture is run34's final layout (`make layout-image`).
 
-**Status: not signed off.** The RTL at 3b1a1bd mends the defects listed under
-RTL freeze, each with a unit bench case that fails on the RTL before it;
-`make units` passes 19 of 19. run31, a fresh clone of 3b1a1bd with an empty
-environment, took it to the sealed and filled GDS, where the project's clock
-check found 0.624 ns of skew on `scan_clk` in shift against the
-specification's 0.6 ns. 9ba89b8 adds a flow stage after the routed ECO that
-balances the two clock trees again as the scan clock sees them, with a hold
-round after it (specification, "Routed ECO"). run32 carried run31's repaired
-database on through that stage, the finishing steps and sign-off (the `make
-signoff` recipe by hand), which ended:
-
-    SIGNOFF OPEN southerly_iwf (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
-
-Setup (+0.198 ns), hold (+0.061 ns), both clocks, crossings, the electrical
-limits, antennas, power (36.72 mW against the 40 mW goal, 11.17 mW in the clock
-trees), IR drop, DRC, LVS, the bench, coverage and the mutation score (26 of
-30) all pass (`runs/signoff_run32.rst`). One row of `signoff/pending` stays
-open: the routing tool row, where the check counts the signal ports' terminals
-on the bond pads as routing above Metal5. Every one of the project's own checks
-on run32's final layout and netlist passes, the clock check included
-(`scan_clk` in shift 0.497 ns), and so do current density, supply drop from the
-pads, floorplan and scan chains, scan shift, memory BIST and the four-state
-run. run33, `make gds NUM_CORES=10` in a fresh clone of 9ba89b8 with an empty
-environment, gave run32's stage fingerprints at every stage and its final
-netlist byte for byte, and `strmcmp` finds its sealed and filled GDS equal to
-run32's; its sign-off was not run, so its figures are run32's
-by the fingerprints (`runs/runs.rst`). Still open on run32: the
-routing tool row, hold at +0.061 ns at the fast corner and +0.06 ns on the
-cell-port inputs (thin, though met), no test patterns or fault coverage, timing
-models for the functional mode only, and an IOVDD current that is an estimate
-(integration notes, Open items). No release is declared from it.
+**Status: not signed off.** aa43d76 gives every SRAM input and every gate
+that an SRAM drives an antenna diode of its own, before global routing and
+again after each step that changes those nets (specification, Routed ECO,
+"SRAM antenna diodes"), and `make check-antennas-gds` checks the sealed GDS
+with a diode counted only through the metal that joins it to the gate. run34
+took a fresh clone of it from synthesis to the sealed and filled GDS with an
+empty environment (`runs/signoff_run34.rst`), then the recipe of `make
+signoff` by hand. By 03:52 its sign-off had passed 25 groups, LVS among
+them, with routing open on its tool row alone; the DRC group and the verdict
+had not ended when these records were committed, so run34 has no verdict here.
+On run34's layouts the GDS antenna check found 0 items on the detailed
+route's GDS and on the final unfilled GDS; with the pin diodes of the link RAM
+and bank 3 deleted from the first, it found 16 gates over the limit inside
+those two SRAMs (worst ratios 206 to 866 against 200), so it sees faults of this kind. On the
+sealed and filled GDS, the one that `make check-antennas-gds` reads, it found
+0 items (92 minutes, beside sign-off).
+The project's own checks on run34 pass: clocks (`scan_clk` in shift 0.540 ns
+of skew at the slow corner, run32: 0.497 ns), current density 20.3%, the
+floorplan with the SRAMs' own pin diodes as the only cells in their halos,
+scan shift of 8 chains, memory BIST of 11 SRAMs and the four-state run. Still
+open: the routing tool row, hold that is thin though met, no test patterns
+or fault coverage, timing models for the functional mode only, and an IOVDD
+current that is an estimate (integration notes, Open items). The hand-off
+views, pin timing, shift margins, clock power by level, IOVDD estimate and
+pinout were not made again on run34 and remain run32's, the layout before
+the diodes. No release is declared.
 
 ## Targets and results
 
@@ -61,6 +56,7 @@ models for the functional mode only, and an IOVDD current that is an estimate
 | Chip power at most 40.0 mW on the workload at the typical corner (sign-off goal on `power_mw`, release 1.1) | 36.72 mW (release 1.1: 36.29 mW); goal met | run32 sign-off (power, goals) |
 | Clock trees at most 12 mW (release 1.1) | 11.17 mW (release 1.1: 11.04 mW), sign-off's clock power figure | run32 sign-off (power) |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 19.6% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run32, `scripts/check_current_density.py` |
+| Antenna rules of the kit on the GDS, with a diode counted only through the metal that joins it to the gate | 0 items on the sealed and filled GDS, and on the unfilled one; 16 gates over 200 inside the link RAM and bank 3 once their pin diodes are deleted | run34, `make check-antennas-gds` (`runs/signoff_run34.rst`) |
 | DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run32 sign-off |
 | TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run32, `scripts/check_floorplan.tcl` |
 | Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run32 sign-off and `scripts/check_floorplan.tcl` |
@@ -134,13 +130,13 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, and the reset check of the synthesized netlist. CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 537 s (9 minutes) in a fresh clone at 578ca36 with an empty environment on 7 cores (ci15), 6 passed, while a sign-off run on 7 threads ran beside it. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, the reset check of the synthesized netlist, the SRAM antenna diodes on the placed database (`make check-macro-diodes`) and the self-test of the GDS antenna check (`make antenna-gds-selftest`). CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 1,035 s (17 minutes) in a fresh clone at 6ce4c1d with an empty environment on 5 cores (ci29), 8 passed, while run34's flow ran beside it on 10 threads. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
 | `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
 | `make units` | Unit benches and proofs under `tests/unit` |
 | `make bench` | The top-level testbench on the RTL, through the sign-off tool |
-| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist). It needs about 30 GB of memory (the sign-off command alone reached 23 GB on run22), so two of them do not fit side by side on a 47 GB machine. run22 took 45 minutes from synthesis to the routed chip on 7 threads, 78 for the ECO, 33 for the finishing steps and the GDS, 71 for the sign-off command and 7 for the own checks, 3 hours 53 minutes in all, with a second flow beside it; `SIGNOFF_FLAGS=--record` records the run's figures. |
+| `make signoff` | The whole flow from a clean checkout to the sealed and filled GDS, with the routed ECO, then the sign-off command and the project's own checks (clock insertion and skew, current density, floorplan, scan shift, memory BIST and the four-state run on the final netlist, and the GDS antenna check). It needs about 30 GB of memory (the sign-off command alone reached 23 GB on run22), so two of them do not fit side by side on a 47 GB machine. run22 took 45 minutes from synthesis to the routed chip on 7 threads, 78 for the ECO, 33 for the finishing steps and the GDS, 71 for the sign-off command and 7 for the own checks, 3 hours 53 minutes in all, with a second flow beside it; `SIGNOFF_FLAGS=--record` records the run's figures. |
 | `make fingerprints` | The md5 of each stage database written as DEF, without its header lines, into `build/fingerprints.txt`, to compare two runs stage by stage (`make signoff` writes it first) |
 | `make clock-power CLOCK_POWER_RUN=NAME` | The clock network's power by clock and tree level, summed from sign-off's instance power table |
 | `make iovdd-current` | The estimated IOVDD current of the output pads into the board load, from the activity of sign-off's power group |
@@ -150,6 +146,9 @@ freeze's changes move a few hundred cells).
 | `make views-check` | Reads each view back once with the tool that uses it; `make views` ends with it |
 | `make pinout PINOUT_RUN=NAME` | Writes `doc/pinout.rst` from the final database and the scan chain report |
 | `make shift-margins` | The shift-mode setup and hold margins of scan in, scan out and `scan_en`, from sign-off's endpoint tables |
+| `make check-antennas-gds` | The antenna rules on the sealed and filled GDS, with a diode counted only through the metal that joins it to the gate (`scripts/antenna_gds.py`, a run-time copy of the kit's antenna deck); fails on any item, and names each failing gate from the final database (`make signoff` runs it) |
+| `make antenna-gds-selftest` | The same check on three small layouts: an inverter alone, and one with a 1,000 um input wire whose diode is joined on Metal1, must pass; the same wire with a diode that only Metal2 joins must fail |
+| `make check-macro-diodes` | Puts the SRAM antenna diodes into the placed database as the step before global routing does, and fails unless every SRAM input and every gate an SRAM drives lacks a diode before and has one after |
 | `make pi-report` | Static drop and DC current density at 1.25 times the workload's power, fed only at the supply pads, with a drop map of each rail (`make signoff` runs it) |
 
 Tools the project needs, all on the machine image: the installed `signoff`
@@ -359,6 +358,16 @@ as they are:
   device's connections, and an abort cell for a PDU whose cut first cell the
   ATM layer dropped arrives alone. An ITU-T I.363.5 receiver discards both as
   CPCS-PDUs of length 0, and it may count them.
+- Only the SRAMs get antenna diodes at their pins and at the gates they drive.
+  The pad cells, the other hard cells on the chip, get none; the GDS antenna
+  check reads the whole GDS, pads included.
+- The GDS antenna check names a failing gate inside an SRAM by the SRAM input
+  nearest to the gate, which is a guess by distance, not a traced connection.
+  It runs only in `make signoff` (about half an hour on the chip), not in
+  `make check`, which runs its self-test on three small layouts.
+- An SRAM pin's diode is placed once, before global routing. A later step
+  that needed a new pin diode (none does, since no step adds SRAM pins) would
+  place it in the halo, and the placement check would then stop the step.
 - OpenROAD-flow-scripts' finish stage writes `6_final.gds` again on every
   `make` call, and the sealed and filled GDS follows the file's date, so a
   second `make` after `make gds` repeats the seal ring and fill on an unchanged
