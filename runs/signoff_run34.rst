@@ -109,7 +109,7 @@ build/signoff/southerly_iwf -j 13 --record`` started at 02:08 in the clone at
           exceptions, constrained, clocks, sdc, gatesim, macros, power, ir,
           mutants, rtl
     OPEN  routing      5 of 6 items passed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock copy beside the clone, so nothing was compared)
     N/A   rebuilt, frozen
 
 The routing group stays open on its pending tool row, with the same 68 signal
