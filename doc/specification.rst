@@ -527,14 +527,23 @@ SRAM output drives gets one beside its cell (``flow/macro_diodes.tcl``, run by
 ``flow/global_route_pre.tcl``). A pin's diode is named after the macro, in
 name order, and the pin (``macro_diode_4_B_ADDR_8_``), and stands fixed in the
 nearest free sites of the rows just outside the pin edge, inside the SRAM's
-placement halo. The halo's blockage is cut around the diodes, and the rest of
-their rows stays blocked, so that no other cell is legalized there. The
+placement halo. A row whose NWell half faces the SRAM gets no pin diode when
+it lies closer to the SRAM than 2.42 um: the SRAMs draw NWell up to 0.225 um
+outside their outline at the pin edge, a cell's NWell reaches 0.39 um past its
+row, and NW.b1 asks for 1.8 um between NWells of different nets. The halo's
+blockage is cut around the diodes, and the rest of their rows stays blocked, so
+that no other cell is legalized there, except a single free site between two
+diodes, which a filler cell closes, because NW.b asks for 0.62 um between the
+NWells of one net and a site is 0.48 um wide. The
 global-route repair and every routed ECO step (clock ECO, clock balance, the
 repair and hold rounds, the scan clock balance) run the same insertion after
 their edits: when a delay cell or a clock buffer goes in front of an SRAM pin,
 the pin's diode moves to the pin's new net, a gate newly driven by an SRAM gets
-a diode, and the nets that changed are routed again. Each of these steps fails
-on an SRAM pin left without its diode. The project's GDS antenna check
+a diode, and the nets that changed are routed again. A last routed round
+(``make diode-eco``, after the scan clock balance) places again any pin diode
+that stands in a row too close for its well and reroutes its net, and repairs
+no timing; on a chip placed by these rules from the start it moves none. Each
+of these steps fails on an SRAM pin left without its diode. The project's GDS antenna check
 (``make check-antennas-gds``, part of ``make signoff``) runs a copy of the
 kit's antenna deck, written at run time, in which a diode protects a gate only
 through the metal that joins it to the gate up to each layer, and fails on any
@@ -553,8 +562,12 @@ of 1.2 um squares on a 1.8 um pitch, 0.42 um from any Metal1, and 2.0 by 2.4 um
 Metal1 tiles between the rails of the filler cells, one a row, because the
 filler rows of the sparse west band otherwise stay under the 25% density in an
 800 um window (run10's two M1Fil.h markers). Metal2 to
-Metal5 fill of 4.0 um squares, then 1.2 um squares, in every gap of the routing
-0.42 um from the layer's own shapes.
+Metal5 fill of 4.0 um squares on a 4.6 um pitch, then 1.2 um squares on a
+1.8 um pitch, goes in every gap of the routing 0.42 um from the layer's own
+shapes. The kit's own Metal2 fill (3.5 um squares on a 5 um pitch, then 1 um
+squares on a 2.5 um pitch) is taken out first, so that Metal2 gets these
+denser tiles everywhere, because one 800 um window of run34 held 24.905%
+Metal2 against M2Fil.h's 25%.
 
 Timing budgets
 --------------

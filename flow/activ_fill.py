@@ -1,5 +1,6 @@
 # Activ, GatPoly and Metal1 to Metal5 fill in tiles inside the seal ring. Activ and GatPoly stay
-# outside every cell outline. Metal1 also goes between the rails of the filler cells.
+# outside every cell outline. Metal1 also goes between the rails of the filler cells. The kit's
+# Metal2 fill is taken out and drawn again in these tiles.
 import pya
 
 ACTIV_FILLER = (1, 22)
@@ -140,6 +141,20 @@ metal_small = fill_cell("metal1_fill_small", [(METAL1_FILLER, 1.2, 1.2)])
 left = fill(metal_free, metal_large, 4.6, 0.6)
 left = fill(left, metal_row, 4.6, 0.6, ROW_HEIGHT, row_middle)
 fill(left, metal_small, 1.8, 0.6)
+
+# The kit's Metal2 fill: 3.5 um squares 5 um apart and 1 um squares 2.5 um apart, 49% and 16%
+# of an open area. On run34 one 800 um window then held 24.905% Metal2, against the 25% of
+# M2Fil.h. The tiles below come 4.6 um and 1.8 um apart (76% and 44%), so Metal2's are drawn
+# in their place.
+KIT_FILL_REDRAWN = ("Met2_M_FILL_CELL", "Met2_S_FILL_CELL")
+redrawn = 0
+for instance in list(top.each_inst()):
+    if instance.cell.name in KIT_FILL_REDRAWN:
+        redrawn += instance.size()
+        instance.delete()
+if redrawn == 0:
+    raise SystemExit("fill: no Metal2 fill of the kit's filler found to draw again")
+print(f"fill: {redrawn} Metal2 squares of the kit's filler taken out")
 
 # Metal2 to Metal5 in every gap of the routing
 # Standard cells carry no metal above Metal1, so only the outlines of cells that draw on a

@@ -177,7 +177,37 @@ $(FLOW_WORK)/scan_balance.log: $(FLOW_WORK)/route_eco.log
 	touch $@
 	grep -A5 "^ECO after repair" $@
 
-finish: scan-balance
+# SRAM pin diodes that stand in a row too close to their SRAM for the row's NWell are placed
+# again further out, and their nets rerouted, by the round named diodes of flow/route_eco.tcl,
+# which repairs no timing (flow/macro_diodes.tcl, Wells). On run34 the first row above the
+# 512x64 SRAMs broke NW.b1 at sign-off's DRC, and single free sites between pin diodes,
+# which a blockage kept free of filler cells, broke NW.b. On a chip whose diodes were placed
+# by these rules from the start, the round moves none and leaves the routing as it is. It
+# rewrites 5_route.odb, so it touches the earlier stages' logs before its own.
+.PHONY: diode-eco
+diode-eco: scan-balance
+	$(MAKE) --no-print-directory $(FLOW_WORK)/diode_eco.log
+
+$(FLOW_WORK)/diode_eco.log: $(FLOW_WORK)/scan_balance.log
+	rm -f $@.tmp
+	RESULTS_DIR=$(FLOW_RESULTS) REPORTS_DIR=$(FLOW_WORK)/reports/ihp-sg13g2/southerly_iwf/base \
+	ECO_DIR=$(FLOW_WORK)/eco ECO_ROUND=diodes PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	ECO_SPEF_SLOW= ECO_SPEF_FAST= RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	ECO_SLOW_LIBS="$(ECO_TIMING_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_TIMING_LIBS)" LAYER_PARASITICS_FILE=$(abspath flow/parasitics.tcl) \
+	ECO_SDC=$(abspath constraints/flow.sdc) CONSTRAINTS_DIR=$(abspath constraints) \
+	DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/route_eco.tcl >> $@.tmp 2>&1
+	signoff run $(SIGNOFF_CONFIG) -D build=$(abspath $(BUILD)) -D stage=5_route --only parasitics \
+		--out $(FLOW_WORK)/eco/parasitics_diodes -j $(NUM_CORES) > $(FLOW_WORK)/eco/parasitics_diodes.log 2>&1; \
+		tail -1 $(FLOW_WORK)/eco/parasitics_diodes.log
+	grep -q "^PASS  parasitics" $(FLOW_WORK)/eco/parasitics_diodes.log
+	touch $(FLOW_WORK)/route_eco.log $(FLOW_WORK)/scan_balance.log
+	mv $@.tmp $@
+	touch $@
+	grep -E "FLW-103[357]" $@
+
+finish: diode-eco
 	$(ORFS) finish
 
 # Seal ring and fill go into the top cell of the streamed GDS only, never into the database.

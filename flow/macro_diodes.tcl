@@ -20,10 +20,23 @@
 # Returns the nets whose pins it changed, as a dict of name to dbNet, so that an ECO step
 # reroutes them. A pin diode that cannot be placed within macro_pin_rows rows of its pin is
 # an error.
+#
+# Wells: a row whose NWell half faces the macro gets no pin diode when it lies closer to the
+# macro than macro_nwell_clearance. The kit's SRAMs draw NWell up to 0.225 um outside their
+# outline at the pin edge (RM_IHPSG13_1P_512x64 in MX), a cell's NWell reaches 0.39 um past
+# its row, and NW.b1 asks for 1.8 um of PWell between NWells of different nets; on run34
+# the first row above the 512x64 SRAMs, 2.15 um from their edge, broke it. A pin diode
+# that stands in such a row is placed again. Sites left free in the diode rows are blocked,
+# except a single site between two diodes, which the filler cells close: NW.b asks for
+# 0.62 um between NWells of one net, and a site is 0.48 um wide.
 
 set ::macro_pin_rows 10
 set ::macro_pin_reach_sites 60
 set ::macro_load_reach 30.0
+set ::macro_nwell_clearance 2.42
+# Halo of flow/macro_halos.tcl: on the pin edge and on the other edges
+set ::macro_pin_halo 40.0
+set ::macro_side_halo 20.0
 
 proc macro_diode_master {} {
     set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -121,10 +134,13 @@ proc macro_diode_power {inst} {
     }
 }
 
-# Rows outside the pin edge of a macro, nearest first
-proc macro_diode_rows {macro} {
+# Rows outside the pin edge of a macro, nearest first, as pairs of gap and row: the first
+# macro_pin_rows of them, and without the rows whose NWell comes too close to the macro
+# unless all is given. A row in R0 has its NWell in its upper half, one in MX in its lower.
+proc macro_diode_rows {macro {all 0}} {
     set box [$macro getBBox]
     set pins_up [expr {[$macro getOrient] eq "MX"}]
+    set clearance [ord::microns_to_dbu $::macro_nwell_clearance]
     set rows {}
     foreach row [[ord::get_db_block] getRows] {
         set rbox [$row getBBox]
@@ -132,13 +148,20 @@ proc macro_diode_rows {macro} {
             continue
         }
         if {$pins_up && [$rbox yMin] >= [$box yMax]} {
-            lappend rows [list [expr {[$rbox yMin] - [$box yMax]}] $row]
+            lappend rows [list [expr {[$rbox yMin] - [$box yMax]}] $row [expr {[$row getOrient] eq "MX"}]]
         } elseif {!$pins_up && [$rbox yMax] <= [$box yMin]} {
-            lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row]
+            lappend rows [list [expr {[$box yMin] - [$rbox yMax]}] $row [expr {[$row getOrient] eq "R0"}]]
         }
     }
-    set rows [lsort -integer -index 0 $rows]
-    return [lrange $rows 0 [expr {$::macro_pin_rows - 1}]]
+    set rows [lrange [lsort -integer -index 0 $rows] 0 [expr {$::macro_pin_rows - 1}]]
+    set result {}
+    foreach entry $rows {
+        lassign $entry gap row facing
+        if {$all || !$facing || $gap >= $clearance} {
+            lappend result [list $gap $row]
+        }
+    }
+    return $result
 }
 
 # Occupied sites of the given rows, as a dict of row name to a dict of site index, from one
@@ -231,6 +254,8 @@ proc macro_diode_place_at_pin {diode iterm rows occupancy_name} {
     lassign $best cost row start
     set rbox [$row getBBox]
     set site_width [[$row getSite] getWidth]
+    # A FIRM diode placed again is released first, since ODB moves no FIRM instance
+    $diode setPlacementStatus PLACED
     $diode setOrient [$row getOrient]
     $diode setLocation [expr {[$rbox xMin] + $start * $site_width}] [$rbox yMin]
     $diode setPlacementStatus FIRM
@@ -270,8 +295,10 @@ proc macro_diodes {} {
     set occupancy [macro_diode_occupancy [lsort -unique $all_rows]]
 
     set index 0
+    set replaced 0
     foreach macro [macro_diode_macros] {
         set rows [dict get $edge_rows [$macro getName]]
+        set row_ys [lmap entry $rows {[[lindex $entry 1] getBBox] yMin}]
         foreach iterm [macro_diode_inputs $macro] {
             set net [$iterm getNet]
             set name macro_diode_${index}_[regsub -all {[^A-Za-z0-9]+} [[$iterm getMTerm] getName] _]
@@ -281,8 +308,16 @@ proc macro_diodes {} {
                 macro_diode_power $diode
                 macro_diode_place_at_pin $diode $iterm $rows occupancy
                 incr placed
-            } elseif {[[$diode findITerm A] getNet] ne $net} {
-                incr moved
+            } else {
+                if {[[$diode findITerm A] getNet] ne $net} {
+                    incr moved
+                }
+                # A diode in a row that its well bars is placed again, and its net rerouted
+                if {[[$diode getBBox] yMin] ni $row_ys} {
+                    macro_diode_place_at_pin $diode $iterm $rows occupancy
+                    dict set changed [$net getName] $net
+                    incr replaced
+                }
             }
             macro_diode_connect [$diode findITerm A] $net changed
         }
@@ -316,7 +351,7 @@ proc macro_diodes {} {
         }
         incr index
     }
-    utl::info FLW 1033 "Macro diodes: $placed new pin diodes, $moved moved to their pin's new net, $loads new load diodes, on [dict size $changed] nets."
+    utl::info FLW 1033 "Macro diodes: $placed new pin diodes, $moved moved to their pin's new net, $replaced placed again out of rows too close for their well, $loads new load diodes, on [dict size $changed] nets."
     return $changed
 }
 
@@ -374,28 +409,55 @@ proc macro_diodes_check {{verbose 1}} {
 # The pin diodes stand in the macro's placement halo, whose hard blockage the placement
 # check reads as no row. Each macro's halo is cut again: the band of rows that hold its pin
 # diodes, across the macro's width, is left out, and the free sites in that band are blocked
-# one span at a time, so that no other cell can be legalized there. Run once, after the
-# pin diodes are placed.
+# one span at a time, so that no other cell can be legalized there. A span of one site
+# between two diodes is left open for a filler cell (see Wells above). Every hard blockage
+# inside the halo is made again, so the step can run after each one that places diodes.
+proc macro_diode_halo_box {macro} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$macro getBBox]
+    set pin [ord::microns_to_dbu $::macro_pin_halo]
+    set side [ord::microns_to_dbu $::macro_side_halo]
+    set below [expr {[$macro getOrient] eq "R0" ? $pin : $side}]
+    set above [expr {[$macro getOrient] eq "MX" ? $pin : $side}]
+    return [list [expr {max([$box xMin] - $side, [$core xMin])}] [expr {max([$box yMin] - $below, [$core yMin])}] \
+        [expr {min([$box xMax] + $side, [$core xMax])}] [expr {min([$box yMax] + $above, [$core yMax])}]]
+}
+
+proc macro_diode_inside {bbox box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {[$bbox xMin] >= $x0 && [$bbox yMin] >= $y0 && [$bbox xMax] <= $x1 && [$bbox yMax] <= $y1}]
+}
+
 proc macro_diode_halos {} {
     set block [ord::get_db_block]
+    set halo_boxes {}
+    foreach macro [macro_diode_macros] {
+        dict set halo_boxes [$macro getName] [macro_diode_halo_box $macro]
+    }
     set index 0
     foreach macro [macro_diode_macros] {
         set mbox [$macro getBBox]
         set pins_up [expr {[$macro getOrient] eq "MX"}]
-        # The halo holds the macro's centre. It is clipped to the core, which a macro on the
-        # core's edge may overhang by part of a site.
-        set cx [expr {([$mbox xMin] + [$mbox xMax]) / 2}]
-        set cy [expr {([$mbox yMin] + [$mbox yMax]) / 2}]
-        set halo ""
+        lassign [dict get $halo_boxes [$macro getName]] hx0 hy0 hx1 hy1
+        # The halo's blockages: the whole halo, or the pieces of an earlier cut. A blockage
+        # that also lies inside another macro's halo is left alone.
+        set own {}
         foreach blockage [$block getBlockages] {
             set bbox [$blockage getBBox]
-            if {![$blockage isSoft] && [$bbox xMin] <= $cx && [$bbox xMax] >= $cx
-                && [$bbox yMin] <= $cy && [$bbox yMax] >= $cy} {
-                set halo $blockage
-                break
+            if {[$blockage isSoft] || ![macro_diode_inside $bbox [list $hx0 $hy0 $hx1 $hy1]]} {
+                continue
+            }
+            set shared 0
+            dict for {name box} $halo_boxes {
+                if {$name ne [$macro getName] && [macro_diode_inside $bbox $box]} {
+                    set shared 1
+                }
+            }
+            if {!$shared} {
+                lappend own $blockage
             }
         }
-        if {$halo eq ""} {
+        if {![llength $own]} {
             utl::error FLW 1036 "Macro diodes: no halo blockage around [$macro getName]."
         }
         # The rows that hold this macro's pin diodes
@@ -410,7 +472,7 @@ proc macro_diode_halos {} {
             continue
         }
         set band_rows {}
-        foreach entry [macro_diode_rows $macro] {
+        foreach entry [macro_diode_rows $macro 1] {
             set row [lindex $entry 1]
             set rbox [$row getBBox]
             foreach diode $diodes {
@@ -429,14 +491,11 @@ proc macro_diode_halos {} {
         } else {
             set band_y1 [$mbox yMin]
         }
-        set hbox [$halo getBBox]
-        set hx0 [$hbox xMin]
-        set hy0 [$hbox yMin]
-        set hx1 [$hbox xMax]
-        set hy1 [$hbox yMax]
         set bx0 [expr {max([$mbox xMin], $hx0)}]
         set bx1 [expr {min([$mbox xMax], $hx1)}]
-        odb::dbBlockage_destroy $halo
+        foreach blockage $own {
+            odb::dbBlockage_destroy $blockage
+        }
         # The halo without the band: beyond it, on either flank, and the rest of the side
         set pieces {}
         if {$pins_up} {
@@ -449,8 +508,10 @@ proc macro_diode_halos {} {
         lappend pieces [list $hx0 $band_y0 $bx0 $band_y1]
         lappend pieces [list $bx1 $band_y0 $hx1 $band_y1]
         # Free spans of each band row, inside the macro's width
+        set open_sites 0
         foreach row $band_rows {
             set rbox [$row getBBox]
+            set site_width [[$row getSite] getWidth]
             set spans {}
             foreach diode $diodes {
                 set dbox [$diode getBBox]
@@ -459,19 +520,26 @@ proc macro_diode_halos {} {
                 }
             }
             set x $bx0
+            set after_diode 0
             foreach span [lsort -integer -index 0 $spans] {
                 lassign $span a b
                 if {$a > $x} {
-                    lappend pieces [list $x [$rbox yMin] $a [$rbox yMax]]
+                    if {$after_diode && $a - $x == $site_width} {
+                        incr open_sites
+                    } else {
+                        lappend pieces [list $x [$rbox yMin] $a [$rbox yMax]]
+                    }
                 }
                 set x [expr {max($x, $b)}]
+                set after_diode 1
             }
             if {$x < $bx1} {
                 lappend pieces [list $x [$rbox yMin] $bx1 [$rbox yMax]]
             }
         }
-        # Rows of the band that hold no diode (between the macro and the outermost diode row)
-        foreach entry [macro_diode_rows $macro] {
+        # Rows of the band that hold no diode (between the macro and the outermost diode
+        # row), those too close for a diode's well among them
+        foreach entry [macro_diode_rows $macro 1] {
             set row [lindex $entry 1]
             set rbox [$row getBBox]
             if {$row ni $band_rows && [$rbox yMin] >= $band_y0 && [$rbox yMax] <= $band_y1} {
@@ -484,7 +552,7 @@ proc macro_diode_halos {} {
                 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
             }
         }
-        utl::info FLW 1037 "Macro diodes: [$macro getName] halo cut around [llength $diodes] pin diodes in [llength $band_rows] rows, [llength $pieces] blockages."
+        utl::info FLW 1037 "Macro diodes: [$macro getName] halo cut around [llength $diodes] pin diodes in [llength $band_rows] rows, [llength $pieces] blockages, $open_sites single sites left to filler cells."
         incr index
     }
 }

@@ -1,4 +1,6 @@
-# Timing repair on the routed chip, with extracted parasitics at the slow and fast corners
+# Timing repair on the routed chip, with extracted parasitics at the slow and fast corners.
+# The round named diodes repairs no timing: it only places again the SRAM pin diodes that
+# stand in a row too close for their well, and reroutes their nets (flow/macro_diodes.tcl).
 
 # Libraries by corner
 define_corners slow fast
@@ -28,10 +30,14 @@ proc extract_routed {spef} {
 }
 remove_fillers
 global_route -start_incremental
+set repair_round [expr {$::env(ECO_ROUND) ne "diodes"}]
 
 # Repair reads sign-off's own parasitics, maximum RC at the slow corner and minimum RC at
 # the fast one. OpenRCX's nominal extraction read about 0.9 ns better than sign-off on run9.
 foreach {corner file} [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)] {
+    if {!$repair_round} {
+        break
+    }
     if {![file exists $file]} {
         utl::error FLW 982 "ECO: no sign-off parasitics $file for the $corner corner."
     }
@@ -58,7 +64,11 @@ foreach inst [$block getInsts] {
     dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-source [file join [file dirname [info script]] clock_trim.tcl]
+if {$repair_round} {
+    source [file join [file dirname [info script]] clock_trim.tcl]
+} else {
+    set trim_nets {}
+}
 
 # Registers keep their size, so no clock pin moves and the clock wires stay as routed.
 # Their masters are barred rather than the instances held, because repair cannot put a
@@ -85,7 +95,9 @@ set setup_margin 0.1
 set hold_margin 0.05
 
 source [file join [file dirname [info script]] hold_delays.tcl]
-if {![string match hold* $::env(ECO_ROUND)]} {
+if {!$repair_round} {
+    puts "ECO round diodes: no timing repair"
+} elseif {![string match hold* $::env(ECO_ROUND)]} {
     source [file join [file dirname [info script]] route_repair.tcl]
 
     # Hold misses left by repair
@@ -104,6 +116,7 @@ if {![string match hold* $::env(ECO_ROUND)]} {
 # Diodes of SRAM pins that moved to a new net (a hold delay cell in front of the pin), and
 # of gates that now hang on an SRAM output (flow/macro_diodes.tcl)
 set diode_nets [macro_diodes]
+macro_diode_halos
 
 # Legalize only new and resized cells. Every other cell is locked where it was routed.
 set unchanged {}
@@ -149,11 +162,18 @@ dict for {name net} $diode_nets {
         dict lappend touched_by $name "a macro diode"
     }
 }
+# A clock net may change only by the clock trim, or by a pin diode of an SRAM clock input
+# that is placed again
 foreach name [dict keys $touched] {
     set net [dict get $touched $name]
-    if {[$net getSigType] eq "CLOCK" && $net ni $trim_nets} {
-        utl::error FLW 980 "ECO: clock net $name was changed, by [join [dict get $touched_by $name] {, }]."
+    if {[$net getSigType] ne "CLOCK" || $net in $trim_nets} {
+        continue
     }
+    set by [dict get $touched_by $name]
+    if {[llength [lsearch -all -inline -not -regexp $by {^(macro_diode_[0-9]+_.*|a macro diode)$}]] > 0} {
+        utl::error FLW 980 "ECO: clock net $name was changed, by [join $by {, }]."
+    }
+    utl::info FLW 978 "ECO: clock net $name rerouted for its SRAM pin diode."
 }
 utl::info FLW 981 "ECO: $changed_cells new, resized or moved cells on [dict size $touched] nets."
 
