@@ -406,6 +406,53 @@ proc macro_diodes_check {{verbose 1}} {
     return $missing
 }
 
+# The well rules of the pin diodes (see Wells above): no pin diode in a row that its well
+# bars, and no hard blockage over a single free site between two pin diodes of a row.
+# Returns the count of faults, each reported unless verbose is 0.
+proc macro_diodes_wells_check {{verbose 1}} {
+    set block [ord::get_db_block]
+    set faults 0
+    set index 0
+    foreach macro [macro_diode_macros] {
+        set allowed [lmap entry [macro_diode_rows $macro] {[[lindex $entry 1] getBBox] yMin}]
+        set by_row {}
+        foreach inst [$block getInsts] {
+            if {![string match macro_diode_${index}_* [$inst getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box yMin] ni $allowed} {
+                if {$verbose} {utl::warn FLW 1043 "Macro diodes: [$inst getName] stands in a row too close to [$macro getName] for its well."}
+                incr faults
+            }
+            dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+        set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+        dict for {y spans} $by_row {
+            set spans [lsort -integer -index 0 $spans]
+            for {set i 1} {$i < [llength $spans]} {incr i} {
+                set x0 [lindex $spans [expr {$i - 1}] 1]
+                set x1 [lindex $spans $i 0]
+                if {$x1 - $x0 != $site_width} {
+                    continue
+                }
+                foreach blockage [$block getBlockages] {
+                    set bbox [$blockage getBBox]
+                    if {![$blockage isSoft] && [$bbox xMin] < $x1 && [$bbox xMax] > $x0
+                        && [$bbox yMin] <= $y && [$bbox yMax] > $y} {
+                        if {$verbose} {utl::warn FLW 1044 "Macro diodes: a blockage keeps the single site at ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y]) beside [$macro getName] free of filler."}
+                        incr faults
+                        break
+                    }
+                }
+            }
+        }
+        incr index
+    }
+    utl::info FLW 1045 "Macro diodes: well rules checked, $faults faults."
+    return $faults
+}
+
 # The pin diodes stand in the macro's placement halo, whose hard blockage the placement
 # check reads as no row. Each macro's halo is cut again: the band of rows that hold its pin
 # diodes, across the macro's width, is left out, and the free sites in that band are blocked

@@ -211,6 +211,9 @@ check_placement -verbose
 if {[macro_diodes_check] > 0} {
     utl::error FLW 1039 "Macro diodes: pins without a diode beside them after ECO round $::env(ECO_ROUND)."
 }
+if {$::env(ECO_ROUND) eq "diodes" && [macro_diodes_wells_check] > 0} {
+    utl::error FLW 1049 "Macro diodes: well rules broken after ECO round diodes."
+}
 
 # Written before the extraction, which drops the router's patches (run9: 16,026 Metal2
 # minimum-area violations in sign-off's routing check)
