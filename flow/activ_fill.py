@@ -148,10 +148,13 @@ fill(left, metal_small, 1.8, 0.6)
 # in their place.
 KIT_FILL_REDRAWN = ("Met2_M_FILL_CELL", "Met2_S_FILL_CELL")
 redrawn = 0
-for instance in list(top.each_inst()):
+for instance in top.each_inst():
     if instance.cell.name in KIT_FILL_REDRAWN:
         redrawn += instance.size()
-        instance.delete()
+# Deleting the cells takes their instances with them, and leaves no cell without a parent
+for name in KIT_FILL_REDRAWN:
+    if layout.has_cell(name):
+        layout.delete_cell(layout.cell(name).cell_index())
 if redrawn == 0:
     raise SystemExit("fill: no Metal2 fill of the kit's filler found to draw again")
 print(f"fill: {redrawn} Metal2 squares of the kit's filler taken out")
