@@ -528,13 +528,16 @@ SRAM output drives gets one beside its cell (``flow/macro_diodes.tcl``, run by
 name order, and the pin (``macro_diode_4_B_ADDR_8_``), and stands fixed in the
 nearest free sites of the rows just outside the pin edge, inside the SRAM's
 placement halo. A row whose NWell half faces the SRAM gets no pin diode when
-it lies closer to the SRAM than 2.42 um: the SRAMs draw NWell up to 0.225 um
-outside their outline at the pin edge, a cell's NWell reaches 0.39 um past its
-row, and NW.b1 asks for 1.8 um between NWells of different nets. The halo's
+it lies closer to the SRAM than 2.42 um: the 512x64 SRAM draws NWell 0.225 um
+outside its outline at the pin edge (read from the GDS, and taken for every
+SRAM), a cell's NWell reaches 0.39 um past its row, and NW.b1 asks for 1.8 um
+between NWells of different nets. The halo's
 blockage is cut around the diodes, and the rest of their rows stays blocked, so
-that no other cell is legalized there, except a single free site between two
-diodes, which a filler cell closes, because NW.b asks for 0.62 um between the
-NWells of one net and a site is 0.48 um wide. The
+that no other cell is legalized there, except a span of one or two free sites
+between two diodes, which filler cells close: ``sg13g2_antennanp`` draws its
+NWell 0.24 um past each side of its outline, so two diodes two sites (0.96 um)
+apart leave 0.48 um between their NWells, and NW.b asks for 0.62 um between
+the NWells of one net. The
 global-route repair and every routed ECO step (clock ECO, clock balance, the
 repair and hold rounds, the scan clock balance) run the same insertion after
 their edits: when a delay cell or a clock buffer goes in front of an SRAM pin,

@@ -180,7 +180,7 @@ $(FLOW_WORK)/scan_balance.log: $(FLOW_WORK)/route_eco.log
 # SRAM pin diodes that stand in a row too close to their SRAM for the row's NWell are placed
 # again further out, and their nets rerouted, by the round named diodes of flow/route_eco.tcl,
 # which repairs no timing (flow/macro_diodes.tcl, Wells). On run34 the first row above the
-# 512x64 SRAMs broke NW.b1 at sign-off's DRC, and single free sites between pin diodes,
+# 512x64 SRAMs broke NW.b1 at sign-off's DRC, and free spans between pin diodes,
 # which a blockage kept free of filler cells, broke NW.b. On a chip whose diodes were placed
 # by these rules from the start, the round moves none and leaves the routing as it is. It
 # rewrites 5_route.odb, so it touches the earlier stages' logs before its own.

@@ -27,13 +27,17 @@
 # its row, and NW.b1 asks for 1.8 um of PWell between NWells of different nets; on run34
 # the first row above the 512x64 SRAMs, 2.15 um from their edge, broke it. A pin diode
 # that stands in such a row is placed again. Sites left free in the diode rows are blocked,
-# except a single site between two diodes, which the filler cells close: NW.b asks for
-# 0.62 um between NWells of one net, and a site is 0.48 um wide.
+# except a span of one or two sites between two diodes, which the filler cells close:
+# sg13g2_antennanp draws its NWell 0.24 um past each side of its outline, so two diodes two
+# sites (0.96 um) apart leave 0.48 um between their NWells, and NW.b asks for 0.62 um
+# between NWells of one net (run35: 25 markers). Three sites leave 0.96 um.
 
 set ::macro_pin_rows 10
 set ::macro_pin_reach_sites 60
 set ::macro_load_reach 30.0
 set ::macro_nwell_clearance 2.42
+# Widest span between two pin diodes that is left to the filler cells, in sites
+set ::macro_fill_span_sites 2
 # Halo of flow/macro_halos.tcl: on the pin edge and on the other edges
 set ::macro_pin_halo 40.0
 set ::macro_side_halo 20.0
@@ -407,7 +411,8 @@ proc macro_diodes_check {{verbose 1}} {
 }
 
 # The well rules of the pin diodes (see Wells above): no pin diode in a row that its well
-# bars, and no hard blockage over a single free site between two pin diodes of a row.
+# bars, and no hard blockage over a free span of one or two sites between two pin diodes
+# of a row.
 # Returns the count of faults, each reported unless verbose is 0.
 proc macro_diodes_wells_check {{verbose 1}} {
     set block [ord::get_db_block]
@@ -433,14 +438,14 @@ proc macro_diodes_wells_check {{verbose 1}} {
             for {set i 1} {$i < [llength $spans]} {incr i} {
                 set x0 [lindex $spans [expr {$i - 1}] 1]
                 set x1 [lindex $spans $i 0]
-                if {$x1 - $x0 != $site_width} {
+                if {$x1 <= $x0 || $x1 - $x0 > $::macro_fill_span_sites * $site_width} {
                     continue
                 }
                 foreach blockage [$block getBlockages] {
                     set bbox [$blockage getBBox]
                     if {![$blockage isSoft] && [$bbox xMin] < $x1 && [$bbox xMax] > $x0
                         && [$bbox yMin] <= $y && [$bbox yMax] > $y} {
-                        if {$verbose} {utl::warn FLW 1044 "Macro diodes: a blockage keeps the single site at ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y]) beside [$macro getName] free of filler."}
+                        if {$verbose} {utl::warn FLW 1044 "Macro diodes: a blockage keeps the span at ([ord::dbu_to_microns $x0], [ord::dbu_to_microns $y]) beside [$macro getName] free of filler."}
                         incr faults
                         break
                     }
@@ -456,8 +461,8 @@ proc macro_diodes_wells_check {{verbose 1}} {
 # The pin diodes stand in the macro's placement halo, whose hard blockage the placement
 # check reads as no row. Each macro's halo is cut again: the band of rows that hold its pin
 # diodes, across the macro's width, is left out, and the free sites in that band are blocked
-# one span at a time, so that no other cell can be legalized there. A span of one site
-# between two diodes is left open for a filler cell (see Wells above). Every hard blockage
+# one span at a time, so that no other cell can be legalized there. A span of one or two
+# sites between two diodes is left open for the filler cells (see Wells above). Every hard blockage
 # inside the halo is made again, so the step can run after each one that places diodes.
 proc macro_diode_halo_box {macro} {
     set core [[ord::get_db_block] getCoreArea]
@@ -571,7 +576,7 @@ proc macro_diode_halos {} {
             foreach span [lsort -integer -index 0 $spans] {
                 lassign $span a b
                 if {$a > $x} {
-                    if {$after_diode && $a - $x == $site_width} {
+                    if {$after_diode && $a - $x <= $::macro_fill_span_sites * $site_width} {
                         incr open_sites
                     } else {
                         lappend pieces [list $x [$rbox yMin] $a [$rbox yMax]]
@@ -599,7 +604,7 @@ proc macro_diode_halos {} {
                 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
             }
         }
-        utl::info FLW 1037 "Macro diodes: [$macro getName] halo cut around [llength $diodes] pin diodes in [llength $band_rows] rows, [llength $pieces] blockages, $open_sites single sites left to filler cells."
+        utl::info FLW 1037 "Macro diodes: [$macro getName] halo cut around [llength $diodes] pin diodes in [llength $band_rows] rows, [llength $pieces] blockages, $open_sites spans of one or two sites left to filler cells."
         incr index
     }
 }

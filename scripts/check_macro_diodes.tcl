@@ -38,7 +38,7 @@ if {$wells > 0} {
     utl::error FLW 1046 "Macro diode check: $wells faults of the well rules."
 }
 # The well check must see a pin diode moved into a row that its well bars, and a blockage
-# put over a single site between two diodes
+# put over a span of two sites (or else one) between two diodes
 set barred_moved 0
 foreach macro [macro_diode_macros] {
     set allowed [lmap entry [macro_diode_rows $macro] {lindex $entry 1}]
@@ -81,20 +81,25 @@ foreach inst [$block getInsts] {
         lappend pin_diodes $inst
     }
 }
-foreach inst $pin_diodes {
-    set box [$inst getBBox]
-    set x [expr {[$box xMax] + $site_width}]
-    if {[dict exists $starts "$x,[$box yMin]"]} {
-        set gap [odb::dbBlockage_create $block [$box xMax] [$box yMin] $x [$box yMax]]
+foreach sites {2 1} {
+    foreach inst $pin_diodes {
+        set box [$inst getBBox]
+        set x [expr {[$box xMax] + $sites * $site_width}]
+        if {[dict exists $starts "$x,[$box yMin]"]} {
+            set gap [odb::dbBlockage_create $block [$box xMax] [$box yMin] $x [$box yMax]]
+            break
+        }
+    }
+    if {$gap ne ""} {
         break
     }
 }
 if {$gap eq ""} {
-    utl::error FLW 1047 "Macro diode check: no single site between two pin diodes, so the bad case could not be made."
+    utl::error FLW 1047 "Macro diode check: no span of one or two sites between two pin diodes, so the bad case could not be made."
 }
 set bad_site [macro_diodes_wells_check 0]
 odb::dbBlockage_destroy $gap
 if {$bad_row == 0 || $bad_site == 0} {
-    utl::error FLW 1048 "Macro diode check: the well check missed a bad case (diode in a barred row: $bad_row, blocked single site: $bad_site faults)."
+    utl::error FLW 1048 "Macro diode check: the well check missed a bad case (diode in a barred row: $bad_row, blocked span: $bad_site faults)."
 }
-puts "Macro diode check: PASS ($before pins without a diode before insertion, none after, a second insertion changed nothing, well rules met; the well check found $bad_row fault with a diode moved into a barred row and $bad_site with a single site blocked)"
+puts "Macro diode check: PASS ($before pins without a diode before insertion, none after, a second insertion changed nothing, well rules met; the well check found $bad_row fault with a diode moved into a barred row and $bad_site with a span between two diodes blocked)"
