@@ -10,13 +10,13 @@ package engineers. The pads themselves are listed in the pinout, and the
 protocols and registers in the interface specification.
 
 The design is not signed off (see Open items). Every measured figure below
-names the run it comes from, and the others are the specification's. They all
-come from run32, the layout of the RTL at 3b1a1bd: run31 took a fresh clone of
-3b1a1bd to the routed and repaired database, and run32 carried that database
-on through the scan clock balance of the flow at 9ba89b8 to the sealed and
-filled GDS and the whole sign-off, which is open on the routing tool row alone.
-The hand-off views and timing models are built from run32's final database and
-extraction.
+names the run it comes from, and the others are the specification's. The
+port, clock, scan, BIST, pinout and view figures come from run35, the layout
+with an antenna diode at every SRAM input and at every gate that an SRAM
+drives, whose DRC still fails on the diode rows; the power and drop figures
+come from run32, the layout before those diodes, unless they name another
+run. run35's hand-off views and timing models are built from its final
+database and sign-off's extraction.
 
 Hand-off views
 --------------
@@ -51,9 +51,9 @@ corner's Liberty and SPEF loaded, because with several corners loaded the fast
 model gets the slow delays. The check times the three models on a board of
 their own and fails unless the slow model's latest clock-to-out exceeds the
 typical one's, and the typical one's exceeds the fast one's. The models hold
-one delay per arc without the 5% OCV derates of sign-off. On run32 the slow
-model gives 9.008 ns as the latest clock-to-out into 8 pF (``cell_out_soc``),
-where the late path on sign-off's extraction with the derates reads 9.49 ns at
+one delay per arc without the 5% OCV derates of sign-off. On run35 the slow
+model gives 9.145 ns as the latest clock-to-out into 8 pF (``cell_out_soc``),
+where the late path on sign-off's extraction with the derates reads 9.63 ns at
 the same pin. Timing the chip from the models therefore needs a derate of its
 own.
 
@@ -68,7 +68,7 @@ two pairs on each of the north and south edges and one on each of the east and
 west edges, and the I/O pads in one IOVDD and IOVSS pair on each edge:
 
 =======  =====================  ==========================
-Net      Pad cell               Pads (run32 pinout)
+Net      Pad cell               Pads (run35 pinout)
 =======  =====================  ==========================
 VDD      sg13g2_IOPadVdd        9, 21, 42, 60, 66, 82
 VSS      sg13g2_IOPadVss        10, 22, 41, 59, 65, 83
@@ -88,7 +88,7 @@ IOVDD current
 ~~~~~~~~~~~~~
 
 Almost all of the pad ring's current is the charge that the output pads put
-into the board load. We estimate it from the activity that run32's sign-off
+into the board load. We estimate it from the activity that run35's sign-off
 computed its power with, which is the testbench's sustained full-duplex
 workload on the final netlist over 6.42 ms of simulated time (561,907 core
 clock cycles), given as toggles per second at every port. Each output draws an
@@ -100,8 +100,8 @@ because IOVDD supplies one charge per rising edge. The pads' internal energy on
 IOVDD for each transition at that load, from the same Liberty, is added. The
 load of ``irq_n`` is charged by the board's pull-up because the pad is used as
 open drain, and it did not toggle in the workload anyway. The figures come from
-``make iovdd-current`` (``scripts/iovdd_current.py``) on run32's outputs
-(run22's, run26's and run29's gave the same figures),
+``make iovdd-current`` (``scripts/iovdd_current.py``) on run35's outputs
+(run22's, run26's, run29's, run32's and run34's gave the same figures),
 which takes the pad cells from the chip top and the load from the functional
 constraints, and stops with a message when a file, a port or a Liberty figure
 is missing or a line cannot be parsed. All figures in this table are estimates:
@@ -189,7 +189,7 @@ Sign-off allows 340 ps of setup uncertainty on core_clk and 600 ps on if_clk,
 and 50 ps of hold uncertainty on both, so each source's jitter has to stay
 within that. The constraints assume a 1 ns edge at every input, clock pads
 included. Both trees start at their pads in the middle of the north edge. On
-run32 the insertion delay from the pad was at most 3.06 ns (scan_clk in shift,
+run35 the insertion delay from the pad was at most 3.12 ns (scan_clk in shift,
 slow corner, from the project's clock check), and the port timing below already contains it.
 
 Resets
@@ -251,7 +251,7 @@ neighbours see them. The neighbours' outputs reach the chip's inputs at most
 10 ns (frame ports) or 9 ns (cell ports) after the rising edge and can change
 as soon as the edge has passed, and the neighbours need the chip's outputs
 within 12 ns of the edge and held for 2 ns after it. The constraints put 8 pF on every output. The margins are
-sign-off's extraction of run32's final layout in the functional mode, setup at
+sign-off's extraction of run35's final layout in the functional mode, setup at
 the slow corner and hold at the fast one, with the specification's uncertainty
 and 5% OCV included. ``make pin-timing`` (``scripts/pin_timing.tcl``) writes the
 table from the final database: for each port it reports the worst constrained
@@ -266,22 +266,22 @@ inputs ``cell_in_data``, ``soc``, ``enb_n``, ``addr``, ``cell_out_enb_n`` and
 ``clav`` and ``cell_in_clav``.
 
 =============  ==========================  ================================  ===============================
-Pins           Budget at the pins          Setup slack, slow (run32)         Hold slack, fast (run32)
+Pins           Budget at the pins          Setup slack, slow (run35)         Hold slack, fast (run35)
 =============  ==========================  ================================  ===============================
-frame inputs   valid 10 ns after the edge  +0.72 ns (``frame_in_sop``)       +0.07 ns (``frame_in_data[3]``)
-cell inputs    valid 9 ns after the edge   +0.93 ns (``cell_in_enb_n``)      +0.06 ns (``cell_in_data[4]``)
-frame outputs  from 2 ns to 12 ns          +2.53 ns (``frame_out_data[1]``)  +0.55 ns (``frame_out_sop``)
-cell outputs   from 2 ns to 12 ns          +1.91 ns (``cell_out_soc``)       +0.17 ns (``cell_in_clav``)
+frame inputs   valid 10 ns after the edge  +0.93 ns (``frame_in_val``)       +0.06 ns (``frame_in_data[3]``)
+cell inputs    valid 9 ns after the edge   +0.63 ns (``cell_in_soc``)        +0.01 ns (``cell_in_data[1]``)
+frame outputs  from 2 ns to 12 ns          +2.90 ns (``frame_out_data[1]``)  +0.61 ns (``frame_out_sop``)
+cell outputs   from 2 ns to 12 ns          +1.77 ns (``cell_out_soc``)       +0.23 ns (``cell_in_clav``)
 =============  ==========================  ================================  ===============================
 
-For the outputs, the clock-to-out at the pins measured as arrival time is 2.60
-to 8.87 ns on the frame port and 2.22 to 9.49 ns on the cell port (run32). The
+For the outputs, the clock-to-out at the pins measured as arrival time is 2.66
+to 8.50 ns on the frame port and 2.28 to 9.63 ns on the cell port (run35). The
 setup slack counts against 11.4 ns (20 ns less the 8 ns left to the neighbour
 and the 0.6 ns uncertainty) and the hold slack against 2.05 ns, and both give
-the same ranges. The inputs have 0.93 ns of setup margin at the slow corner on
-the cell port (``cell_in_enb_n``) and 0.72 ns on the frame port, and the hold
-margin of the inputs is under 0.1 ns at the fast corner (0.06 ns on the cell
-port and 0.07 ns on the frame port), so a board that adds
+the same ranges. The inputs have 0.63 ns of setup margin at the slow corner on
+the cell port (``cell_in_soc``) and 0.93 ns on the frame port, and the hold
+margin of the inputs is under 0.1 ns at the fast corner (0.014 ns on the cell
+port and 0.06 ns on the frame port), so a board that adds
 skew between the chip's and the neighbours' clocks eats directly into it.
 
 The SPI pins, ``rst_n`` and ``irq_n`` have no clock relation to the board. The
@@ -326,7 +326,7 @@ count and stitched by clock domain and place, so no chain needs a lockup
 latch:
 
 =====  ================  =======  ===========================  ===========================
-Chain  Functional clock  Flops    Scan in (pad, run32)         Scan out (pad, run32)
+Chain  Functional clock  Flops    Scan in (pad, run35)         Scan out (pad, run35)
 =====  ================  =======  ===========================  ===========================
 0      core_clk          1,103    ``frame_in_data[0]`` (1)     ``frame_out_data[0]`` (67)
 1      core_clk          1,103    ``frame_in_data[1]`` (2)     ``frame_out_data[1]`` (68)
@@ -338,18 +338,18 @@ Chain  Functional clock  Flops    Scan in (pad, run32)         Scan out (pad, ru
 7      if_clk            894      ``frame_in_data[7]`` (8)     ``frame_out_data[7]`` (74)
 =====  ================  =======  ===========================  ===========================
 
-The chains hold 8,408 flops (run32's scan chain report). A full load of the
+The chains hold 8,408 flops (run35's scan chain report). A full load of the
 longest chain takes 1,104 shift cycles, 44.2 us at 25 MHz. The scan shift
-simulation of run32's final netlist passed on each of the eight chains. The
-floorplan check traced every chain from pad to pad on run32's final database,
-with the heads 245 to 697 um from their scan-in pads and the tails 242 to 975
+simulation of run35's final netlist passed on each of the eight chains. The
+floorplan check traced every chain from pad to pad on run35's final database,
+with the heads 245 to 697 um from their scan-in pads and the tails 246 to 979
 um from their scan-out pads. In shift the
 tester's budgets match the frame ports' (inputs valid 10 ns after the edge,
 outputs at 8 ns before the next one, 1.2 ns of setup uncertainty at the 40 ns
-period). On run32 sign-off's endpoint lists in the shift mode give scan in
-(``frame_in_data``) +25.39 ns setup at the slow corner and +0.07 ns hold at the
-fast one, scan out (``frame_out_data``) +21.71 ns and +0.64 ns, and
-``scan_en`` +20.58 ns and +0.26 ns, each the worst of the endpoints whose worst
+period). On run35 sign-off's endpoint lists in the shift mode give scan in
+(``frame_in_data``) +25.31 ns setup at the slow corner and +0.06 ns hold at the
+fast one, scan out (``frame_out_data``) +22.28 ns and +0.71 ns, and
+``scan_en`` +20.68 ns and +0.21 ns, each the worst of the endpoints whose worst
 path starts or ends at those pins (``make shift-margins``).
 
 Memory BIST through SPI
@@ -376,29 +376,30 @@ time, and is started and read back through SPI alone:
 5. Software loads every table again (the connection map and the DLCI index),
    because the sweep after BIST cleared them.
 
-The memory BIST simulation of run32's final netlist saw 102,205 core cycles
+The memory BIST simulation of run35's final netlist saw 102,205 core cycles
 from the ``CTRL`` write to a ``STATUS`` read that showed BIST done and the ports
 open, reading ``STATUS`` every 20 us, and all 11 SRAMs passed.
 
 Open items
 ----------
 
-- The chip is not signed off. run34, the layout with an antenna diode at every
-  SRAM input and at every gate that an SRAM drives, passed every sign-off group that had ended when these
-  notes were last changed, LVS and slack among them, apart from the routing
-  tool row; its DRC group and verdict had not ended (runs/signoff_run34.rst).
-  The figures in these notes are run32's, the layout before those diodes,
-  unless they name run34.
-- run32's sign-off ends SIGNOFF OPEN on the
+- The chip is not signed off, and the layouts with the SRAM antenna diodes
+  fail DRC. run34's sign-off failed NW.b, NW.b1 and M2Fil.h
+  (runs/signoff_run34.rst); run35 mends NW.b1 and M2Fil.h and still fails
+  NW.b, with 25 markers between pin diodes two sites apart
+  (runs/signoff_run35.rst). The mend of NW.b (af6696b) has not yet been taken
+  to a sealed GDS and signed off.
+- run32's sign-off, on the layout before the diodes, ended SIGNOFF OPEN on the
   routing tool row alone (the check counts the bond pad terminals as routing
   above Metal5). Setup +0.198 ns, hold +0.061 ns, clocks, crossings,
   electrical limits, antennas, power, IR drop, DRC, LVS and the mutation score
-  (26 of 30) pass, and so do the project's own checks, the clock skew in shift
-  (0.497 ns) included.
-- Hold at the fast corner is thin, +0.061 ns against the routed ECO's aim of
-  0.06 ns, and so is the input hold at the pins (+0.06 ns on the cell port).
-- Setup at the slow corner has +0.198 ns, on a path from the translator's
-  header buffer to a payload SRAM's data input.
+  (26 of 30) passed, and so did the project's own checks.
+- Hold at the fast corner is thin: +0.014 ns on run34, at the board input
+  ``cell_in_data[1]`` (+0.061 ns on run32), and the input hold at the pins is
+  under 0.1 ns on both ports.
+- Setup at the slow corner has +0.198 ns on run32, on a path from the
+  translator's header buffer to a payload SRAM's data input (+0.232 ns on
+  run34).
 - run32 is run31's repaired database carried on through the scan clock
   balance stage. run33, a build of the same flow from a clean checkout, gave
   the same database at every stage, but its own sign-off was not run. No release
@@ -415,7 +416,7 @@ Open items
   simulated.
 - No test patterns or fault coverage exist yet. Only the shift of every chain
   is simulated.
-- The IOVDD current into the board load is an estimate from run32's activity
+- The IOVDD current into the board load is an estimate from run35's activity
   and the kit's Liberty. The instantaneous peak within an edge is not
   estimated.
 - The timing models cover the functional mode only, with nominal delays (see

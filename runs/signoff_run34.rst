@@ -102,25 +102,54 @@ Sign-off
 
 ``signoff run signoff/southerly_iwf.toml -D build=... --out
 build/signoff/southerly_iwf -j 13 --record`` started at 02:08 in the clone at
-6ce4c1d. By 03:34 these groups had ended::
+6ce4c1d and was cut off in its DRC group by the end of that session, after 25
+groups had passed, LVS (26 of 26) among them. It ran again from the start on
+the same GDS, database and netlist (the same files, by date and size), in the
+clone at 13de72a, with ``-j 14 --record``, an empty environment and a copy of
+the locked limits beside the clone, from 04:49 to 06:36::
 
-    PASS  design, size, structure, bench, placement, equiv, antenna, grid,
-          parasitics, electrical, crossings, slack, corners, coverage,
-          exceptions, constrained, clocks, sdc, gatesim, macros, power, ir,
-          mutants, rtl
-    OPEN  routing      5 of 6 items passed
-    N/A   lock         (no lock copy beside the clone, so nothing was compared)
-    N/A   rebuilt, frozen
+    SIGNOFF FAIL southerly_iwf (not signed off): 27 passed; failed: drc; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
-The routing group stays open on its pending tool row, with the same 68 signal
-ports whose terminals sit on the bond pads. The clone sits where no lock copy
-is beside it, so the run compared no lock; ``signoff run --only lock`` in the
-main checkout at 6738a22, whose locked files are the same, passed 3 of 3. The
-antenna group passed, and notes that sign-off does not check the inputs of
-the output pads and the bond pads, whose LEF has no gate area. LVS then passed 26 of 26 items (5,543 s). The DRC
-group, and with it the verdict, the record row and the figures, had not ended
-at 03:52, when this record was committed; setup and hold are therefore not
-given here, beyond the slack group's pass in every mode and corner.
+    FAIL  drc          3 of 6 items passed, 6675 s
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (800.00, 1600.00) in southerly_iwf
+            fail rule/NW.b: 16 of '5.1.NW.b : Min. NWell space or notch (same net). ... is 0.62 um' at (1276.80, 1586.78) in southerly_iwf, (2101.44, 522.46) in southerly_iwf, (1282.08, 1588.81) in southerly_iwf and 13 more
+            fail rule/NW.b1: 203 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um' at (1834.08, 2690.20) in southerly_iwf, (2435.04, 2690.20) in southerly_iwf, (3006.24, 2690.20) in southerly_iwf and 200 more
+
+So run34's layout is not clean, and the pin diodes caused two of the three
+rules that fail:
+
+- NW.b1: all 203 markers lie between the pin diodes in the first row above two
+  SRAMs in MX, the connection map (512x64) and the frame-to-ATM descriptor RAM
+  (256x32), and the SRAM's own NWell, which the connection map's edge cells
+  draw 0.225 um outside its outline (read from the GDS). That row starts 2.15 um
+  above the SRAM, and in MX a cell's NWell lies in its lower half and reaches
+  0.39 um below it, so the two NWells stand 1.535 um apart, against 1.8 um.
+- NW.b: the 16 markers lie between two pin diodes two sites (0.96 um) apart,
+  a span that the blockage over the free spans of the diode rows kept free of
+  filler cells. ``sg13g2_antennanp`` draws its NWell 0.24 um past each side of
+  its outline, so the two NWells stand 0.48 um apart, against 0.62 um between
+  the NWells of one net. (ca90d5f first took them for single free sites; run35
+  showed otherwise.)
+- M2Fil.h: the window from (400, 1200) to (1200, 2000) holds 24.905% of
+  Metal2 and Metal2 fill, against 25% (611 um2 short). run32 passed this rule.
+
+Every other group passed: LVS 26 of 26 (5,663 s), the antenna group, slack in
+every mode and corner, the clocks, electrical limits, power and IR drop, the
+mutants and the RTL comparison. The routing group stays open on its pending
+tool row, with the same 68 signal ports whose terminals sit on the bond pads,
+and the lock group compared the locked files and passed 3 of 3. The figures:
+
+- Setup +0.232 ns (func, slow; mbist +0.628, shift +2.044); run32: +0.198 ns.
+- Hold +0.014 ns at the fast corner in every mode, at the board input
+  ``cell_in_data[1]`` (+0.117 typical, +0.218 slow); run32: +0.061 ns.
+- Power 36.70 mW, of which 11.15 mW in the clock network and 2.46 mW in the
+  pad cells; static drop 0.286% (3.43 mV).
+- Clock skew 0.514 ns and clock pin slew 107.5 ps, as sign-off measures them.
+- 60,710 placed cells, 53.7% utilization, 5,151,840 um of wire.
+
+The run's record row is not committed, since its verdict is FAIL. run35
+(``runs/signoff_run35.rst``) mends NW.b1 and M2Fil.h, and run36 applies the
+mend of NW.b.
 
 Own checks
 ----------
@@ -128,7 +157,7 @@ Own checks
 On run34's final database and netlist, from the clone's scripts at 6ce4c1d
 except where named:
 
-- ``make check-clocks`` passed all 15 rows, run while sign-off ran, from its
+- ``make check-clocks`` passed all 15 rows, run while the first sign-off ran, from its
   finished extraction. At the slow corner ``core_clk`` reaches 6,643 sinks
   from 2.514 to 3.054 ns (skew 0.540 ns), ``if_clk`` 1,789 sinks from 2.697 to
   3.112 ns (0.415 ns), and ``scan_clk`` in shift 8,432 sinks from 2.576 to
@@ -153,9 +182,19 @@ except where named:
   workload), as on run32. It and the current density check ran while
   sign-off ran, from its finished IR and power groups.
 
-Not rebuilt on run34
---------------------
+Hand-off products
+-----------------
 
-The hand-off views, pin timing, shift margins, clock power by tree level, IOVDD
-estimate and pinout page were not made again on run34; their figures in the
-README and the integration notes are run32's, the layout before the diodes.
+After the second sign-off had passed its parasitics, power and timing groups,
+``make views``, ``make pin-timing PIN_TIMING_RUN=run34``, ``make clock-power
+CLOCK_POWER_RUN=run34``, ``make shift-margins``, ``make iovdd-current`` and
+``make pinout PINOUT_RUN=run34`` ran on run34's final database at 13de72a, from
+05:10 to 05:14, and each passed. The pinout did not change but for the run's
+name. ``make views-check`` read every view back; the three timing models give
+the latest clock-to-out into 8 pF as 9.145, 5.696 and 3.882 ns
+(``cell_out_soc``). Pin timing at the slow and fast corners::
+
+    frame inputs   valid 10 ns after the edge  +0.93 ns (frame_in_val)       +0.06 ns (frame_in_data[3])
+    cell inputs    valid 9 ns after the edge   +0.63 ns (cell_in_soc)        +0.01 ns (cell_in_data[1])
+    frame outputs  from 2 ns to 12 ns          +2.90 ns (frame_out_data[1])  +0.61 ns (frame_out_sop)
+    cell outputs   from 2 ns to 12 ns          +1.77 ns (cell_out_soc)       +0.23 ns (cell_in_clav)

@@ -10,34 +10,42 @@ four SRAM banks. The chip has 88 pads and 11 SRAMs.
 
 ![Routed chip](runs/layout.png)
 
-The picture is run34's final layout (`make layout-image`).
+The picture is run35's final layout (`make layout-image`).
 
-**Status: not signed off.** aa43d76 gives every SRAM input and every gate
-that an SRAM drives an antenna diode of its own, before global routing and
-again after each step that changes those nets (specification, Routed ECO,
-"SRAM antenna diodes"), and `make check-antennas-gds` checks the sealed GDS
-with a diode counted only through the metal that joins it to the gate. run34
-took a fresh clone of it from synthesis to the sealed and filled GDS with an
-empty environment (`runs/signoff_run34.rst`), then the recipe of `make
-signoff` by hand. By 03:52 its sign-off had passed 25 groups, LVS among
-them, with routing open on its tool row alone; the DRC group and the verdict
-had not ended when these records were committed, so run34 has no verdict here.
-On run34's layouts the GDS antenna check found 0 items on the detailed
-route's GDS and on the final unfilled GDS; with the pin diodes of the link RAM
-and bank 3 deleted from the first, it found 16 gates over the limit inside
-those two SRAMs (worst ratios 206 to 866 against 200), so it sees faults of this kind. On the
-sealed and filled GDS, the one that `make check-antennas-gds` reads, it found
-0 items (92 minutes, beside sign-off).
-The project's own checks on run34 pass: clocks (`scan_clk` in shift 0.540 ns
-of skew at the slow corner, run32: 0.497 ns), current density 20.3%, the
-floorplan with the SRAMs' own pin diodes as the only cells in their halos,
-scan shift of 8 chains, memory BIST of 11 SRAMs and the four-state run. Still
-open: the routing tool row, hold that is thin though met, no test patterns
-or fault coverage, timing models for the functional mode only, and an IOVDD
-current that is an estimate (integration notes, Open items). The hand-off
-views, pin timing, shift margins, clock power by level, IOVDD estimate and
-pinout were not made again on run34 and remain run32's, the layout before
-the diodes. No release is declared.
+**Status: not signed off; the layout with the SRAM antenna diodes fails
+DRC.** Every SRAM input and every gate that an SRAM drives has an antenna
+diode of its own (specification, Routed ECO, "SRAM antenna diodes"), and
+`make check-antennas-gds` checks the sealed GDS with a diode counted only
+through the metal that joins it to the gate. run34, a fresh clone of aa43d76
+taken to the sealed and filled GDS, gave 0 items in that check, and its
+sign-off ended SIGNOFF FAIL on DRC (`runs/signoff_run34.rst`): the diodes
+broke NW.b1 (their NWell 1.535 um from the SRAM's own, in the first row above
+the connection map and the frame-to-ATM descriptor RAM) and NW.b (two diodes
+two sites apart leave 0.48 um between their NWells), and one 800 um window
+held 24.905% Metal2 against M2Fil.h's 25%. run35 (`runs/signoff_run35.rst`)
+carried run34's database through the diode round of ca90d5f, which moved 788
+pin diodes out of the rows too close to the SRAMs and rerouted 648 nets with
+0 router violations, and through the denser Metal2 fill of 7c3fcb9: its
+sign-off ends SIGNOFF FAIL with 27 groups passed (LVS, slack with setup
++0.232 ns and hold +0.011 ns, power, IR drop, clocks among them), routing open
+on its tool row, and DRC passing NW.b1 and M2Fil.h but still failing NW.b,
+with 25 markers between pin diodes two sites apart. af6696b leaves those spans to the filler cells;
+run36 applies it to run35's database, and the kit's well deck on a GDS
+merged from the result, with the SRAM cells emptied as sign-off's black
+boxes, finds 0 items (25 NW.b on run35's GDS made the same way), but no sealed GDS and
+no sign-off of af6696b exist yet (`runs/signoff_run35.rst`, run36). The
+GDS antenna check of run35's sealed GDS had not ended when these records were
+committed; run34's gave 0 items. The project's
+own checks on run35 pass: clocks (`scan_clk` in shift 0.541 ns of skew at the
+slow corner), current density 20.3%, the floorplan, scan shift of 8 chains,
+memory BIST of 11 SRAMs and the four-state run, and the hand-off views, pin
+timing, shift margins, clock power by level, IOVDD estimate and pinout were
+made on run35. Still open: DRC on the diode rows until a sign-off of
+af6696b's layout passes it, the routing tool row, hold that is thin though
+met (+0.011 ns at the fast corner on run35), no test
+patterns or fault coverage, timing models for the functional mode only, and
+an IOVDD current that is an estimate (integration notes, Open items). No
+release is declared.
 
 ## Targets and results
 
@@ -57,7 +65,7 @@ the diodes. No release is declared.
 | Clock trees at most 12 mW (release 1.1) | 11.17 mW (release 1.1: 11.04 mW), sign-off's clock power figure | run32 sign-off (power) |
 | Current density under 70% of the LEF limit at 1.25 times the workload's power | 19.6% on the worst Metal1 rail, VDD (release 1.1: 23.3%) | run32, `scripts/check_current_density.py` |
 | Antenna rules of the kit on the GDS, with a diode counted only through the metal that joins it to the gate | 0 items on the sealed and filled GDS, and on the unfilled one; 16 gates over 200 inside the link RAM and bank 3 once their pin diodes are deleted | run34, `make check-antennas-gds` (`runs/signoff_run34.rst`) |
-| DRC and LVS clean, seal ring and fill | DRC 0 and LVS clean, on the sealed and filled GDS | run32 sign-off |
+| DRC and LVS clean, seal ring and fill | **not met** on the layouts with the SRAM antenna diodes: run35's DRC fails NW.b with 25 markers between pin diodes two sites apart (run34: NW.b 16, NW.b1 203, M2Fil.h 1); LVS clean (26 of 26) on run34. run32, before the diodes: DRC 0 and LVS clean | run34 sign-off, run35 `signoff run --only drc` |
 | TopMetal2 supply lines 5 um apart where wider than 5 um | 0 of 530 shapes closer | run32, `scripts/check_floorplan.tcl` |
 | Routing on Metal1 to Metal5 | every rule met; top_layer stands as a tool row (the check counts the bond pad terminals on TopMetal2 as routing); `scripts/check_floorplan.tcl` stands in and finds no signal wire above Metal5 | run32 sign-off and `scripts/check_floorplan.tcl` |
 | Utilization 52%; die-area goal 11,560,000 um2 | 53.4% on the routed database without filler; die 3400 x 3400 um, goal met | run32, `scripts/check_floorplan.tcl`, sign-off goals |
@@ -69,8 +77,11 @@ the diodes. No release is declared.
 | RTL coverage 90% of lines and branches | 97.0% of lines, 94.5% of branches | run32 sign-off |
 | Mutants: 85% of 30, 70% of 20 in control | 87% (26 of 30), control 75% (15 of 20); release 1.1: 83% (25 of 30) | run32 sign-off |
 
-Every row is met on run32's layout, and its sign-off passes every group except
-the routing tool row (see Status).
+Every row was met on run32's layout, before the SRAM antenna diodes, whose
+sign-off passed every group except the routing tool row. The layouts with the
+diodes (run34, run35) fail the DRC row (see Status); the rows that name run32
+keep run32's figures, and run34's and run35's are in their records (setup
++0.232 ns and hold +0.014 ns on run34).
 
 The commits behind the figures: run31 is `make gds NUM_CORES=10` in a fresh
 clone of 3b1a1bd with `env -i` (an empty environment and HOME), followed by
@@ -83,7 +94,9 @@ signoff` by hand with `-j 13 --record` the sign-off, all with `env -i`; its row
 is now `runs/signoff.csv` (`runs/signoff_run32.rst`). The hand-off views, pin
 timing, shift margins, clock power by tree level, IOVDD estimate and pinout
 were rebuilt on run32 (same record). Release 1.1's figures are run26's
-(`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci28
+(`runs/signoff_run26.rst`). The earlier runs are in `runs/runs.rst`. CI: ci30
+(`.ci/run` in a fresh clone of 7c3fcb9, empty environment, 5 cores) passed 8 of
+8 in 1,299 s, and ci29 (6ce4c1d, 5 cores, beside run34's flow) in 1,035 s; ci28
 (`.ci/run` in a fresh clone of 114464b, empty environment, 5 cores, beside
 run33's flow) passed 6 of 6 in 740 s, and ci27 (9ba89b8, 12 cores) in 655 s; ci26
 (`.ci/run` in a fresh clone of fc015fa, empty environment, 12 cores) passed 6
@@ -130,7 +143,7 @@ freeze's changes move a few hundred cells).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, the reset check of the synthesized netlist, the SRAM antenna diodes on the placed database (`make check-macro-diodes`) and the self-test of the GDS antenna check (`make antenna-gds-selftest`). CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 1,035 s (17 minutes) in a fresh clone at 6ce4c1d with an empty environment on 5 cores (ci29), 8 passed, while run34's flow ran beside it on 10 threads. |
+| `make check` | The test command: unit benches and proofs, the sign-off tool's function checks on the RTL (lock, design, bench, coverage, mutants), the flow through placement, early sign-off on the placed database, the floorplan check, the reset check of the synthesized netlist, the SRAM antenna diodes on the placed database (`make check-macro-diodes`) and the self-test of the GDS antenna check (`make antenna-gds-selftest`). CI runs exactly this. The units, the function checks and the flow run side by side, and each step's output is kept in `build/check` and printed when the step ends. It took 1,299 s (22 minutes) in a fresh clone at 7c3fcb9 with an empty environment on 5 cores (ci30), 8 passed, while run35's fill ran beside it. The diode step also checks the pin diodes' well rules, and shows that the check sees a diode moved into a barred row and a blocked single site. |
 | `make synth`, `make floorplan`, `make place` | Flow stages through OpenROAD-flow-scripts, results under `build/flow` |
 | `make check-resets` | Fails on any flop or latch of the synthesized netlist whose asynchronous reset pin is tied to a constant or left unconnected (`make check` runs it) |
 | `make model` | Murphi models of the buffer manager protocol (needs the Debian package `rumur`; not run in CI) |
@@ -148,7 +161,8 @@ freeze's changes move a few hundred cells).
 | `make shift-margins` | The shift-mode setup and hold margins of scan in, scan out and `scan_en`, from sign-off's endpoint tables |
 | `make check-antennas-gds` | The antenna rules on the sealed and filled GDS, with a diode counted only through the metal that joins it to the gate (`scripts/antenna_gds.py`, a run-time copy of the kit's antenna deck); fails on any item, and names each failing gate from the final database (`make signoff` runs it) |
 | `make antenna-gds-selftest` | The same check on three small layouts: an inverter alone, and one with a 1,000 um input wire whose diode is joined on Metal1, must pass; the same wire with a diode that only Metal2 joins must fail |
-| `make check-macro-diodes` | Puts the SRAM antenna diodes into the placed database as the step before global routing does, and fails unless every SRAM input and every gate an SRAM drives lacks a diode before and has one after |
+| `make check-macro-diodes` | Puts the SRAM antenna diodes into the placed database as the step before global routing does, and fails unless every SRAM input and every gate an SRAM drives lacks a diode before and has one after, and unless the pin diodes keep the well rules (no diode in a row whose NWell faces the SRAM within 2.42 um, no blockage over a single site between two diodes) |
+| `make diode-eco` | The routed round that places again any SRAM pin diode standing in a row too close for its well and reroutes its net, without timing repair, between the scan clock balance and the finish stage (`make gds` runs it) |
 | `make pi-report` | Static drop and DC current density at 1.25 times the workload's power, fed only at the supply pads, with a drop map of each rail (`make signoff` runs it) |
 
 Tools the project needs, all on the machine image: the installed `signoff`
@@ -167,18 +181,18 @@ pins, and a Liberty timing model at the slow, typical and fast corners
 `build/views` (`VIEWS_OUT` moves it). It needs the database of a finished
 `make signoff` and fails when an input is missing. Each timing model is written
 in a session with only its own corner loaded, and the models hold nominal
-delays without the OCV derates. The views are built, never committed. On run32's
+delays without the OCV derates. The views are built, never committed. On run34's
 final database and sign-off SPEF, `make views` and `make views-check`
 read them all back. The GDS has one top cell, `southerly_iwf`, 3400 x 3400 um,
-with 24 seal ring shapes and 2,470,447 fill shapes on 9 layers. The abstract's
+with 24 seal ring shapes and 2,468,491 fill shapes on 9 layers. The abstract's
 72 pins equal the netlist's ports, with obstructions on Metal1 to TopMetal2;
-both netlists link (57,600 logical and 282,158 physical instances); and each
+both netlists link (60,809 logical and 285,096 physical instances); and each
 SPEF leaves no driver partly annotated. The 68 drivers without parasitics are
 the port and pad nets joined by overlap on the bond pads, none on routed wire;
 the check fails on an unannotated driver with routed wire. The three models
 come in the order slow, typical, fast, with the latest clock-to-out into 8 pF
-9.008, 5.584 and 3.781 ns (`cell_out_soc`) and the earliest 6.900, 4.099 and
-2.749 ns (`frame_out_sop`).
+9.145, 5.696 and 3.882 ns (`cell_out_soc`) and the earliest 6.992, 4.171 and
+2.815 ns (`frame_out_sop`).
 
 ## Release
 
@@ -365,9 +379,23 @@ as they are:
   nearest to the gate, which is a guess by distance, not a traced connection.
   It runs only in `make signoff` (about half an hour on the chip), not in
   `make check`, which runs its self-test on three small layouts.
-- An SRAM pin's diode is placed once, before global routing. A later step
-  that needed a new pin diode (none does, since no step adds SRAM pins) would
-  place it in the halo, and the placement check would then stop the step.
+- An SRAM pin's diode is placed before global routing, and the halo's
+  blockages are cut around it then and again in each round of the routed ECO.
+  The global-route repair, the clock ECO and the clock balance do not cut
+  them again, so a new pin diode there (none comes, since no step adds SRAM
+  pins) would stand on a blockage, and the placement check would stop the
+  step.
+- The rule that keeps a pin diode's NWell clear of the SRAM's own NWell takes
+  the 0.225 um by which the connection map's edge cells reach outside its
+  outline, read from the GDS, for every SRAM, and leaves out every row whose
+  NWell faces the SRAM within 2.42 um. On run34 the same row above the bucket
+  state and the DLCI index gave no DRC marker, so the rule may bar rows that
+  the SRAMs' own wells would allow. The SRAMs' wells are not read from their
+  GDS.
+- Spans of one or two free sites between two pin diodes are left open for the
+  filler cells. A cell of one or two sites that a later step legalizes could
+  take such a span inside the SRAM's halo; the floorplan check would then
+  fail on it.
 - OpenROAD-flow-scripts' finish stage writes `6_final.gds` again on every
   `make` call, and the sealed and filled GDS follows the file's date, so a
   second `make` after `make gds` repeats the seal ring and fill on an unchanged
