@@ -83,7 +83,14 @@ diodes (run34, run35) fail the DRC row (see Status); the rows that name run32
 keep run32's figures, and run34's and run35's are in their records (setup
 +0.232 ns and hold +0.014 ns on run34).
 
-The commits behind the figures: run31 is `make gds NUM_CORES=10` in a fresh
+The commits behind the figures: run34 is a fresh clone taken through the tree
+at 692b1ec and then through `make gds NUM_CORES=10` at aa43d76, with `env -i`;
+its sign-off ran at 13de72a (`runs/signoff_run34.rst`). run35 is run34's clone
+and build folder through the diode round of ca90d5f, `make gds` with the fill
+of 7c3fcb9, and the recipe of `make signoff` by hand at 7c3fcb9; run36 is a
+copy of run35's build folder through the diode round of af6696b, with a merged
+GDS and the kit's well deck only (both in `runs/signoff_run35.rst`). The rows of
+the table that name run32 come from the runs below. run31 is `make gds NUM_CORES=10` in a fresh
 clone of 3b1a1bd with `env -i` (an empty environment and HOME), followed by
 the recipe of `make signoff` by hand with `-j 13 --record` in the same clone
 (`runs/signoff_run31.rst`). run32 is a copy of run31's clone and build folder,
